@@ -81,5 +81,42 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
 
+# clock-domain crossings (specification, Clocks and resets; interface, Register port)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_q", "u_reg_port.ack_core"]
+reason = "four-phase request and acknowledge of the register port; each enters the other domain through a two-flop synchroniser (u_request_sync, u_ack_sync)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1"]
+modes = ["func"]
+reason = "rst_n is asserted and released asynchronously and reaches clk only through the two-flop synchroniser u_core_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset.stage1", "u_reg_reset_core.stage1"]
+modes = ["func"]
+reason = "reg_rst_n reaches reg_clk through u_reg_reset and clk through u_reg_reset_core, two-flop synchronisers each"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.access_address", "u_reg_port.access_write", "u_reg_port.access_wdata"]
+reason = "command registers, loaded as reg_req rises and held until the request falls; the core uses them only while the synchronised request (u_request_sync) is high, through access and the read-hold clock gate"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.read_hold"]
+to = ["u_reg_port.reg_rdata"]
+reason = "read data held in clk from the access until the next one; reg_rdata loads it through a clock gate enabled by the synchronised acknowledge (u_ack_sync)"
+
+# the widest writable field is FLUSH_TIME[15:0]; writes ignore the upper half of the data
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register field lies above bit 15 (interface, register map); a write to a counter clears it whatever the data"
+
 [power]
 workload = "test=workload"
