@@ -66,8 +66,18 @@ module change_detect
     end
   end
 
+  // The lane bit is a constant of the lane and is not taken from the register: synthesis
+  // removed that flip-flop, so the SRAM write data of the netlist and of the RTL differed
+  // until the first record.
+  logic [RECORD_BITS-1:0] record_q;
+
   always_ff @(posedge clk_record) begin
-    record_data <= record;
+    record_q <= record;
+  end
+
+  always_comb begin
+    record_data = record_q;
+    record_data[RECORD_LANE] = LANE;
   end
 
 endmodule

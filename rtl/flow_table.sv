@@ -91,8 +91,10 @@ module flow_table
   logic [WAYS-1:0]           cap_path;
   logic [WAYS-1:0]           cap_age_now;
   logic [WAYS-1:0]           cap_age_ahead;
-  logic [BIN_BITS-1:0]       cap_bin [WAYS];
-  logic [COUNT_BITS-1:0]     cap_count [WAYS];
+  // Packed, so that synthesis keeps one flip-flop a bit under the RTL's name: as arrays of
+  // words they became memories, whose words synthesis merged and renamed.
+  logic [WAYS-1:0][BIN_BITS-1:0]   cap_bin;
+  logic [WAYS-1:0][COUNT_BITS-1:0] cap_count;
   logic [PAIRS-1:0]          cap_lower_older;
   logic [PAIRS-1:0]          cap_same_age;
 
