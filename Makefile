@@ -30,6 +30,16 @@ picture:
 # landing checks: bench, flow through placement, early sign-off, floorplan rules
 ci: bench place early floorplan-check floorplan-check-test
 
-# full sign-off from a clean checkout
+# Full sign-off from a clean checkout: the sign-off run on the final layout, then the project's own
+# checks on the same layout. Every part runs even when an earlier one fails, and the target fails
+# if any did. SIGNOFF_RECORD=--record adds the run's figures to runs/signoff.csv.
+SIGNOFF_RECORD ?=
+SIGNOFF_OWN := checks scan-shift-final floorplan-check-final
 signoff: final
-	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/correlator
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/correlator || status=1; \
+	for check in $(SIGNOFF_OWN); do \
+	  $(MAKE) --no-print-directory BACKEND_AFTER= $$check || { echo "signoff: FAIL own check $$check"; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAIL, see above"; fi; \
+	exit $$status

@@ -47,7 +47,7 @@ CTS_INPUTS := $(FLOW_STAMPS)/scan.sha256 $(FLOW_PROJECT)/constraints/func.sdc \
 ROUTE_INPUTS := $(FLOW_STAMPS)/cts.sha256 $(FLOW_PROJECT)/flow/route_post_global.tcl
 FINAL_INPUTS := $(FLOW_STAMPS)/route.sha256 $(addprefix $(FLOW_PROJECT)/flow/,final_pre_report.tcl final_picture.tcl)
 
-.PHONY: scan cts route final scan-shift scan-shift-test clock-tree-report
+.PHONY: scan cts route final scan-shift scan-shift-final floorplan-check-final scan-shift-test clock-tree-report
 
 # Stitch the chains on the placed database
 SCAN_LOG := $(BACKEND_LOGS)/3_6_scan_stitch.log
@@ -76,6 +76,7 @@ FINAL_RUN := $(BACKEND_ORFS) do-finish && $(BACKEND_ORFS) do-gds && mkdir -p $(F
   cp $(BACKEND_RESULTS)/6_final.def $(FINAL_BUILD)/correlator.def && \
   cp $(BACKEND_RESULTS)/6_final.v $(FINAL_BUILD)/correlator.v && \
   cp $(FLOW_RESULTS)/1_2_yosys.v $(FINAL_BUILD)/correlator.synth.v && \
+  cp $(BACKEND_RESULTS)/6_final.spef $(FINAL_BUILD)/correlator.spef && \
   PICTURE_DB=$(FINAL_BUILD)/correlator.odb PICTURE_PNG=$(FINAL_BUILD)/correlator.png PICTURE_WIDTH=2400 \
     QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(BACKEND_THREADS) $(FLOW_PROJECT)/flow/final_picture.tcl && \
   cp $(BACKEND_RESULTS)/6_final.gds $(FINAL_BUILD)/correlator.gds
@@ -91,6 +92,16 @@ SCAN_SHIFT := python3 $(FLOW_PROJECT)/scripts/checks/scan_shift.py \
 
 scan-shift: scan
 	$(SCAN_SHIFT) --netlist $(SCAN_BUILD)/correlator_scan.v --out $(SCAN_BUILD)/shift
+
+# The same on the final, routed netlist
+scan-shift-final: final
+	$(SCAN_SHIFT) --netlist $(FINAL_BUILD)/correlator.v --out $(SCAN_BUILD)/shift_final
+
+# The floorplan rules and utilization on the final layout
+floorplan-check-final: final
+	openroad -python -exit -threads 8 $(FLOW_PROJECT)/scripts/checks/floorplan_check.py \
+	  --floorplan $(FLOW_RESULTS)/2_1_floorplan.odb --placed $(FINAL_BUILD)/correlator.odb \
+	  --settings $(FLOW_PROJECT)/flow/config.mk
 
 # The check must reject chains with a skipped flip-flop and a broken link
 scan-shift-test: scan

@@ -67,6 +67,10 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 20
+# Repair aims 30% under Liberty's slew limit: placement estimates read long nets' slew about a
+# quarter lower than the routed layout's extraction (run 03: 399 ps against a limit of 320).
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
 # Clock tree

@@ -42,10 +42,38 @@ proc clock_tree_nets {root} {
   return [list $trunk $leaves]
 }
 
-# Drive each SRAM from a buffer of its own beside its clock pins
-# The buffer hangs on the net that feeds the nearest leaf buffer of the register tree, so the SRAM
-# is clocked about when the flip-flops are. A leaf net stretched to the pins, 40 um north of the
-# leaves, came 150 ps late at the slow corner and ran out of hold buffers.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# The clock port at the root of a clock net, through buffers and clock gates
+proc root_port {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set ports [$net getBTerms]
+    if {[llength $ports]} {
+      return [[lindex $ports 0] getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} break
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$driver findITerm $input] getNet]
+    if {$net eq "NULL"} break
+  }
+  utl::error FLW 963 "cts_post: no clock port above a net of [llength [$net getITerms]] pins"
+}
+
+# Drive each SRAM from a buffer of its own beside its clock pins, fed by a branch one level up
+# Each SRAM clock pin loads its driver with 25 fF at the end of a long wire from the logic. Run
+# 03 hung a buffer at the pins on the net that feeds the nearest leaf buffer: the buffer stage
+# and its input wire then clocked the SRAMs 30 to 80 ps after the flip-flops. Here that buffer
+# hangs on a branch buffer that sits beside the leaf buffer's own driver and takes that driver's
+# input, so the two buffers to an SRAM stand in for two levels of the register tree. A buffer
+# beside the leaf buffer driving the long wire and the pins came later still.
 set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set sram_pins [dict create]
 foreach item $::sram_clock_pins {
@@ -53,6 +81,8 @@ foreach item $::sram_clock_pins {
   dict lappend sram_pins $inst_name [list $pin $net_name]
 }
 set joined 0
+set branches 0
+set ::sram_buffers {}
 dict for {inst_name pins} $sram_pins {
   set inst [$block findInst $inst_name]
   set net_name [lindex $pins 0 1]
@@ -81,13 +111,32 @@ dict for {inst_name pins} $sram_pins {
   }
   set feed [[$best findITerm A] getNet]
 
+  # One branch buffer for each driver of a feed net, beside that driver
+  set feed_driver [driver_of $feed]
+  if {$feed_driver eq "NULL" || ![is_clock_buffer $feed_driver]} {
+    utl::error FLW 964 "cts_post: the feed of $inst_name has no clock buffer above it"
+  }
+  set driver_name [$feed_driver getName]
+  if {![info exists branch_of($driver_name)]} {
+    set branch [odb::dbInst_create $block $clock_buffer "sram_clock_branch_$branches"]
+    set branch_net [odb::dbNet_create $block "sram_clock_branch_$branches"]
+    $branch_net setSigType CLOCK
+    [$branch findITerm A] connect [[$feed_driver findITerm A] getNet]
+    [$branch findITerm Y] connect $branch_net
+    set driver_box [$feed_driver getBBox]
+    $branch setLocation [$driver_box xMax] [$driver_box yMin]
+    $branch setPlacementStatus PLACED
+    set branch_of($driver_name) $branch_net
+    incr branches
+  }
+
   # Place the buffer outside the macro, level with its clock pins
   set box [$inst getBBox]
   set buffer_name "sram_clock_buffer_$joined"
   set buffer [odb::dbInst_create $block $clock_buffer $buffer_name]
   set net [odb::dbNet_create $block "sram_clock_$joined"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
+  [$buffer findITerm A] connect $branch_of($driver_name)
   [$buffer findITerm Y] connect $net
   if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
     set buffer_x [expr {[$box xMin] - [[$buffer getMaster] getWidth] - 1000}]
@@ -96,11 +145,15 @@ dict for {inst_name pins} $sram_pins {
   }
   $buffer setLocation $buffer_x [expr {$y - 2000}]
   $buffer setPlacementStatus PLACED
+  set pin_names {}
   foreach item $pins {
     [$inst findITerm [lindex $item 0]] connect $net
+    lappend pin_names [lindex $item 0]
   }
+  lappend ::sram_buffers [list $buffer_name $inst_name $pin_names [root_port $net]]
   incr joined
 }
+puts "cts_post: $branches SRAM clock branches"
 puts "cts_post: $joined SRAM clock buffers hung on the register tree"
 detailed_placement
 
@@ -123,6 +176,56 @@ set ::clock_tree_built 1
 source $::env(BACKEND_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Report each SRAM's clock arrival against the flip-flops of its clock
+proc escaped {name} {
+  # Names from the database already carry escaped brackets
+  if {[string first "\\" $name] >= 0} {
+    return $name
+  }
+  return [string map {[ \\[ ] \\]} $name]
+}
+proc pin_arrival {name} {
+  return [get_property [get_pins [escaped $name]] arrival_max_rise]
+}
+proc mean_flop_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "direction == input"] {
+    if {![get_property $pin is_register_clock]} continue
+    if {[get_property $pin lib_pin_name] in {rclk wclk}} continue
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 962 "cts_post: no flip-flop clock pins on $clock"
+  }
+  return [expr {$total / $count}]
+}
+proc sram_arrivals {} {
+  set arrivals {}
+  foreach item $::sram_buffers {
+    lassign $item buffer_name inst_name pins clock
+    set latest 0.0
+    foreach pin $pins {
+      set latest [expr {max($latest, [pin_arrival "$inst_name/$pin"])}]
+    }
+    lappend arrivals $latest
+  }
+  return $arrivals
+}
+foreach item $::sram_buffers {
+  set clock [lindex $item 3]
+  if {![info exists target($clock)]} {
+    set target($clock) [mean_flop_arrival $clock]
+    puts [format "cts_post: %s mean flip-flop clock arrival %.1f ps" $clock $target($clock)]
+  }
+}
+foreach item $::sram_buffers arrival [sram_arrivals] {
+  lassign $item buffer_name inst_name pins clock
+  puts [format "cts_post: %s clocked at %.1f ps, %+.1f ps from the flip-flops' mean" $inst_name $arrival \
+    [expr {$arrival - $target($clock)}]]
+}
 
 # Report the tree before repair
 foreach corner $::env(CORNERS) {

@@ -64,9 +64,11 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch \
   -spacing [expr {$m7_pitch / 2 - $m7_width}] -offset 1.44 -snap_to_grid -extend_to_boundary
 
 # Stack the rails up to M7
-# Cuts on V6 stand 0.08 um apart, so they keep the 45 nm spacing of V6. V3 to V5 split into
-# single cuts on the M3 and M5 tracks.
-add_pdn_connect -grid core -layers {M1 M7} -cut_pitch {0.08 0.08} -split_cuts {M3 0.036 M5 0.048}
+# Cuts on V6 stand 0.08 um apart, so they keep the 45 nm spacing of V6. V2 to V5 split into
+# single cuts on every other M3 and M5 track. On every track (0.036 and 0.048 um), the M3 pads
+# stood 18 nm apart and the V4 cuts 24 nm, against the deck's 25 and 33 nm (M3.S.2, M3.S.6,
+# M5.S.1, V4.S.1-2-3 and M5.AUX.3 at every stack of run 03).
+add_pdn_connect -grid core -layers {M1 M7} -cut_pitch {0.08 0.08} -split_cuts {M3 0.072 M5 0.096}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # Declare M1 to M6 so pdngen takes the rails under the M6 straps as served. It finds no via

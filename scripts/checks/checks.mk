@@ -12,8 +12,9 @@ CHECKS_ODB ?= $(CHECKS_FINAL)/correlator.odb
 CHECKS_DEF ?= $(CHECKS_FINAL)/correlator.def
 CHECKS_GDS ?= $(CHECKS_FINAL)/correlator.gds
 CHECKS_NETLIST ?= $(CHECKS_FINAL)/correlator.v
-CHECKS_SPEF_SLOW ?= $(CHECKS_FINAL)/spef/correlator.slow.spef
-CHECKS_SPEF_FAST ?= $(CHECKS_FINAL)/spef/correlator.fast.spef
+# The kit has one set of extraction rules, so one SPEF serves both corners
+CHECKS_SPEF_SLOW ?= $(CHECKS_FINAL)/correlator.spef
+CHECKS_SPEF_FAST ?= $(CHECKS_FINAL)/correlator.spef
 
 # Kit and cut-stack platform
 CHECKS_KIT ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
