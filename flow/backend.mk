@@ -47,7 +47,7 @@ CTS_INPUTS := $(FLOW_STAMPS)/scan.sha256 $(FLOW_PROJECT)/constraints/func.sdc \
 ROUTE_INPUTS := $(FLOW_STAMPS)/cts.sha256 $(FLOW_PROJECT)/flow/route_post_global.tcl
 FINAL_INPUTS := $(FLOW_STAMPS)/route.sha256 $(addprefix $(FLOW_PROJECT)/flow/,final_pre_report.tcl final_picture.tcl)
 
-.PHONY: scan cts route final scan-shift scan-shift-final floorplan-check-final scan-shift-test clock-tree-report
+.PHONY: scan cts route final views scan-shift scan-shift-final floorplan-check-final scan-shift-test clock-tree-report
 
 # Stitch the chains on the placed database
 SCAN_LOG := $(BACKEND_LOGS)/3_6_scan_stitch.log
@@ -83,6 +83,26 @@ FINAL_RUN := $(BACKEND_ORFS) do-finish && $(BACKEND_ORFS) do-gds && mkdir -p $(F
 
 final: route
 	$(call flow_stage,final,$(FINAL_INPUTS),$(FINAL_BUILD)/correlator.gds,$(FINAL_RUN))
+
+# Hand-off views: the abstract and a timing model for each corner, each corner in a session of
+# its own
+VIEWS_BUILD := $(abspath $(BUILD))/views
+VIEWS_LIB_DIR := $(PLATFORM_BUILD)/asap7/lib/NLDM
+VIEWS_MACRO_LIB := $(PLATFORM_BUILD)/macros/fakeregfile_128x64.lib
+views_libs = $(filter-out %SRAM%,$(wildcard $(VIEWS_LIB_DIR)/*_$(1)_*.lib*)) $(VIEWS_MACRO_LIB)
+define views_corner
+	VIEWS_CORNER=$(1) VIEWS_OUT=$(VIEWS_BUILD) VIEWS_DB=$(FINAL_BUILD)/correlator.odb \
+	  VIEWS_SPEF=$(FINAL_BUILD)/correlator.spef VIEWS_SDC=$(FLOW_PROJECT)/constraints/func.sdc \
+	  VIEWS_LIBS="$(call views_libs,$(2))" VIEWS_ABSTRACT=$(3) \
+	  openroad -no_init -exit -threads 4 $(FLOW_PROJECT)/flow/write_views.tcl > $(VIEWS_BUILD)/$(1).log 2>&1 || \
+	  { tail -20 $(VIEWS_BUILD)/$(1).log; exit 1; }
+	@grep '^write_views:' $(VIEWS_BUILD)/$(1).log
+endef
+
+views: final
+	@mkdir -p $(VIEWS_BUILD)
+	$(call views_corner,slow,SS,1)
+	$(call views_corner,fast,FF,0)
 
 # Shift a pattern through every chain of the stitched netlist
 SCAN_SHIFT := python3 $(FLOW_PROJECT)/scripts/checks/scan_shift.py \
