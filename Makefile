@@ -31,10 +31,10 @@ picture:
 ci: bench place early floorplan-check floorplan-check-test
 
 # Full sign-off from a clean checkout: the sign-off run on the final layout, then the project's own
-# checks on the same layout. Every part runs even when an earlier one fails, and the target fails
+# checks on the same layout, and each own check on its bad input, where it must fail. Every part runs even when an earlier one fails, and the target fails
 # if any did. SIGNOFF_RECORD=--record adds the run's figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
-SIGNOFF_OWN := checks scan-shift-final floorplan-check-final
+SIGNOFF_OWN := checks scan-shift-final floorplan-check-final checks-selftest scan-shift-test floorplan-check-test
 signoff: final
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/correlator || status=1; \

@@ -172,3 +172,64 @@ their plusargs (see the README for the list).
      - Bench ``test=table`` (postcards to one set 1 to 4 cycles apart, on
        both lanes) and the random runs; the lane pipeline model, which models
        this structure.
+   * - L1
+     - high
+     - Found by sign-off drc on the run 03 GDS: the supply stacks from M1 to
+       M7 split their V2 to V5 cuts on every M3 and M5 track, so the M3 pads
+       stood 18 nm apart and the V4 cuts 24 nm, against 25 and 33 nm
+       (M3.S.2, M3.S.6, M5.S.1, V4.S.1-2-3, M5.AUX.3; 118,737 markers in 40
+       of the 196 windows).
+     - The cuts split on every other M3 and M5 track. On a 50 x 27 um window
+       of the new grid, the kit's deck found none of the first four rules
+       broken; M5.AUX.3 stayed (row L5).
+     - Sign-off drc on the run 04 GDS.
+   * - L2
+     - medium
+     - Found by sign-off rtl on the run 03 netlist: synthesis turned the
+       unpacked capture arrays ``cap_bin`` and ``cap_count`` into memories and
+       merged and renamed their words, so 98 registers were paired wrongly;
+       and it removed the record register's lane bit, whose input is a
+       constant, so two SRAMs' write data differed from the RTL until the
+       first record.
+     - Packed capture arrays; the lane bit comes from the lane's parameter.
+       Sign-off rtl and equiv pass on the new synthesized netlist.
+     - Sign-off rtl and equiv on the run 04 netlist; the bench.
+   * - L3
+     - medium
+     - Found by sign-off electrical on the run 03 layout: a buffer driving 154
+       loads in the batch buffer read 399 ps of slew at SS after extraction,
+       where placement had estimated it under the 320 ps limit, so repair
+       left it.
+     - Repair aims 30% under Liberty's slew limit (``SLEW_MARGIN``).
+     - Sign-off electrical on the run 04 layout.
+   * - L4
+     - medium
+     - Found by the clock tree check on the run 03 layout: the SRAM clock
+       pins came 30 to 80 ps after the flip-flops, and the tree's maximum
+       insertion delay (377 ps slow, 244 ps fast) was over the integration
+       notes' limits. Each SRAM's buffer hung at its pins one level above the
+       leaves, and its long input wire and the two 25 fF clock pins added a
+       stage.
+     - Each SRAM buffer hangs on a branch buffer that stands beside the leaf
+       buffer's driver and takes that driver's input.
+     - The project's clock tree check on the run 04 layout.
+   * - L5
+     - high
+     - Found by the flow's drop analysis on the routed run 04 layout
+       (PSM-0069) and by the kit's deck on a window of it: with the V4 cuts
+       on every other M5 track, pdngen's single V5 cut of a rail stack could
+       stand off every V4 landing, on an M5 island, or be left out where the
+       stack is narrow, which cut rails between two SRAMs off VDD; its M5
+       enclosure bent the 24 nm pad under it (M5.AUX.3, V4.M5.AUX.2); and in
+       the stacks copied under the M6 straps, V3 cuts every 72 nm and V4 cuts
+       every 96 nm left short M4 pieces with small gaps (M4.W.5, M4.S.2).
+     - A scripted supply-via ECO on the routed database (``flow/pdn_eco.tcl``,
+       stage ``eco``): a kit VIA56 on every V4 landing under an M6 shape,
+       the generated V5 cuts removed, and the M4 of each stack joined into
+       one bar. No new metal reaches beyond a stack's supply shapes. On the
+       same 25 x 27 um window, 1,944 M5.AUX.3, 1,380 M4.S.2, 831
+       V4.M5.AUX.2 and 160 M4.W.5 markers fell to none, and the drop
+       analysis finds both nets in one piece. The grid script itself still
+       builds such stacks; a V3 and V4 pitch of 144 nm in it is the fix for
+       the next floorplan.
+     - Sign-off drc, grid and ir on the run 04 layout.

@@ -45,9 +45,10 @@ SCAN_INPUTS := $(FLOW_STAMPS)/place.sha256 $(FLOW_PROJECT)/flow/scan_stitch.tcl
 CTS_INPUTS := $(FLOW_STAMPS)/scan.sha256 $(FLOW_PROJECT)/constraints/func.sdc \
   $(addprefix $(FLOW_PROJECT)/flow/,cts_pre.tcl cts_post.tcl cts_wire_rc.tcl) $(BACKEND_SETTINGS_FILE)
 ROUTE_INPUTS := $(FLOW_STAMPS)/cts.sha256 $(FLOW_PROJECT)/flow/route_post_global.tcl
-FINAL_INPUTS := $(FLOW_STAMPS)/route.sha256 $(addprefix $(FLOW_PROJECT)/flow/,final_pre_report.tcl final_picture.tcl)
+ECO_INPUTS := $(FLOW_STAMPS)/route.sha256 $(FLOW_PROJECT)/flow/pdn_eco.tcl
+FINAL_INPUTS := $(FLOW_STAMPS)/eco.sha256 $(addprefix $(FLOW_PROJECT)/flow/,final_pre_report.tcl final_picture.tcl)
 
-.PHONY: scan cts route final views scan-shift scan-shift-final floorplan-check-final scan-shift-test clock-tree-report
+.PHONY: scan cts route eco final views scan-shift scan-shift-final floorplan-check-final scan-shift-test clock-tree-report
 
 # Stitch the chains on the placed database
 SCAN_LOG := $(BACKEND_LOGS)/3_6_scan_stitch.log
@@ -81,7 +82,19 @@ FINAL_RUN := $(BACKEND_ORFS) do-finish && $(BACKEND_ORFS) do-gds && mkdir -p $(F
     QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(BACKEND_THREADS) $(FLOW_PROJECT)/flow/final_picture.tcl && \
   cp $(BACKEND_RESULTS)/6_final.gds $(FINAL_BUILD)/correlator.gds
 
-final: route
+# Supply-via ECO on the routed database (flow/pdn_eco.tcl): the routed database is kept as
+# 5_route_unpatched.odb, and the patched one takes its name for the final stage.
+ECO_LOG := $(BACKEND_LOGS)/5_4_pdn_eco.log
+ECO_RUN := { [ -f $(BACKEND_RESULTS)/5_route_unpatched.odb ] || \
+  cp $(BACKEND_RESULTS)/5_route.odb $(BACKEND_RESULTS)/5_route_unpatched.odb; } && \
+  PDN_ECO_IN=$(BACKEND_RESULTS)/5_route_unpatched.odb PDN_ECO_OUT=$(BACKEND_RESULTS)/5_route.odb \
+  openroad -no_init -exit -threads $(BACKEND_THREADS) $(FLOW_PROJECT)/flow/pdn_eco.tcl > $(ECO_LOG) 2>&1 && \
+  grep -E '^pdn_eco:' $(ECO_LOG) || { tail -20 $(ECO_LOG); false; }
+
+eco: route
+	$(call flow_stage,eco,$(ECO_INPUTS),$(BACKEND_RESULTS)/5_route_unpatched.odb,$(ECO_RUN))
+
+final: eco
 	$(call flow_stage,final,$(FINAL_INPUTS),$(FINAL_BUILD)/correlator.gds,$(FINAL_RUN))
 
 # Hand-off views: the abstract and a timing model for each corner, each corner in a session of

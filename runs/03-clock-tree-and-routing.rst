@@ -91,3 +91,42 @@ synthesized netlist in ``build/final`` comes from a re-synthesis of the same
 RTL after the first was deleted by a concurrent run; it has not been compared
 with the one that the placement came from. Not run: drc, lvs, gatesim,
 equivalence, crossings, power, ir and the full sign-off.
+
+Whole sign-off run on this layout
+---------------------------------
+
+Later, ``signoff run signoff/correlator.toml`` (every check, at commit
+cff1bc8's configuration) was run on these final views. It was stopped before
+``routing``, ``mutants``, ``goals`` and ``record`` had reported, once the
+fixes below were known. Its own lines:
+
+::
+
+   FAIL  structure    5 of 6 items passed
+         fail unread_input: 16 unread inputs not listed under [[allow]] what = "unread_input": reg_wdata[16], ...
+   PASS  equiv        6 of 6 items passed
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 108 pins over; worst u_buffer/_0817_/B 0.3989 ns (at most 0.32)
+   FAIL  crossings    (no [[crossing]] entries yet; 3,564 crossings unlisted)
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      18 of 18 items passed
+   PASS  lvs          7 of 7 items passed
+         note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   FAIL  drc          3 of 8 items passed
+         fail rule/M3.S.2: 29138 of 'Min. spacing between two M3' edges, when one edge is > 36 nm : 25nm'
+         fail rule/M3.S.6: 29138 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+         fail rule/M5.AUX.3: 14636 of 'M5 may not bend'
+         fail rule/M5.S.1: 24983 of 'Min. horizontal spacing between M5 : 24nm'
+         fail rule/V4.S.1-2-3: 20842 of 'Min. spacing between V4 : 33nm'
+         note: the deck ran on 40 of the die's 196 windows
+   FAIL  rtl          4 of 6 items passed
+         fail registers: 98 of 4215 registers' next states differ from the RTL: u_lane0.u_table.cap_bin[1][0], ...
+         fail macros: 2 of 2920 macro inputs differ from the RTL: u_buffer.g_sram[2].u_sram.u_macro/wdata_in[5], ...
+
+The other checks passed (placement, grid, size, design, parasitics, slack,
+corners, macros, clocks, exceptions, constrained, sdc, coverage, bench). The
+drc markers are the supply via stacks, whose M3 pads and V4 cuts were split on
+every track; the rtl misses come from synthesis turning two unpacked capture
+arrays into memories and removing a register bit with a constant input. Run
+04 carries the fixes (design review rows L1 to L4).
