@@ -175,5 +175,18 @@ foreach net_name {VDD VSS} {
   puts "pdn_eco: $net_name $bars M4 bars over the rail stacks"
 }
 
+# Give each net that shares its name with an instance a name of its own
+# The clock tree script of run 04 named each SRAM clock branch buffer and its output net alike,
+# which a Verilog netlist cannot hold (Yosys: a cell with the name of a signal).
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename "${name}_net"
+    incr renamed
+  }
+}
+puts "pdn_eco: $renamed nets renamed apart from instances of the same name"
+
 write_db [setting PDN_ECO_OUT]
 puts "pdn_eco: wrote [setting PDN_ECO_OUT]"
