@@ -39,7 +39,7 @@ signoff: final
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/correlator || status=1; \
 	for check in $(SIGNOFF_OWN); do \
-	  $(MAKE) --no-print-directory BACKEND_AFTER= $$check || { echo "signoff: FAIL own check $$check"; status=1; }; \
+	  $(MAKE) -k --no-print-directory BACKEND_AFTER= $$check || { echo "signoff: FAIL own check $$check"; status=1; }; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL, see above"; fi; \
 	exit $$status

@@ -19,6 +19,13 @@ does for any hard macro. The limits are 350 ps at the slow corner and 200 ps
 at the fast corner. The measured figures are given in the README for the run
 that made them.
 
+``make views`` writes the hand-off views from the routed database and its
+extracted parasitics: the abstract (``correlator.lef``, nothing above M7) and
+a timing model for each corner (``correlator_slow.lib``,
+``correlator_fast.lib``), each corner in a session of its own, in
+functional mode with ``scan_en`` at 0 and ideal drive on the inputs, so that
+the chip's own drivers come on top.
+
 .. list-table::
    :header-rows: 1
 

@@ -49,3 +49,13 @@ standard-cell area without the 20 SRAMs (5,618 um2).
      - 0 router markers
      - 4,658 um2
      - ``03-clock-tree-and-routing.rst``
+   * - 04
+     - RTL e4f3ecf, flow 0187dd5
+     - routed, supply-via ECO, GDS; ``make signoff``
+     - +26.2 ps (sign-off, SS)
+     - 0
+     - +13.0 ps (sign-off, FF)
+     - 0
+     - 118 V1.S.3 markers (sign-off drc); 0 router markers
+     - 4,502 um2
+     - ``04-first-full-pass.rst``

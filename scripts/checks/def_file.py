@@ -114,6 +114,11 @@ def wiring(items, start, special):
                     index += 2 if items[index + 1] == "TAPER" else 3
                 elif word == "MASK":
                     index += 2
+                elif word == "TAPER" and not points:
+                    # a regular net's wire that leaves its non-default rule: NEW M2 TAPER ( ... )
+                    index += 1
+                elif word in ("TAPERRULE", "STYLE") and not points:
+                    index += 2
                 elif word == "(":
                     previous, index = point(items, index, previous)
                     points.append(previous)

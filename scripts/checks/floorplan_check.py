@@ -348,19 +348,23 @@ def via_layers(box):
 
 
 def wire_layers(wire):
+    """Routing and via layers of a net's wire, by its decoder"""
     layers = set()
-    decoder = odb.dbWireShapeItr()
+    decoder = odb.dbWireDecoder()
     decoder.begin(wire)
     while True:
-        shape = odb.dbShape()
-        if not decoder.next(shape):
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
             break
-        if shape.isVia():
-            via = shape.getTechVia() or shape.getVia()
-            if via:
-                layers.add(via.getTopLayer().getName())
-        else:
-            layers.add(shape.getTechLayer().getName())
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.VWIRE, odb.dbWireDecoder.RECT):
+            layers.add(decoder.getLayer().getName())
+        elif opcode == odb.dbWireDecoder.TECH_VIA:
+            via = decoder.getTechVia()
+            layers.update((via.getTopLayer().getName(), via.getBottomLayer().getName()))
+        elif opcode == odb.dbWireDecoder.VIA:
+            via = decoder.getVia()
+            layers.update((via.getTopLayer().getName(), via.getBottomLayer().getName()))
     return layers
 
 
