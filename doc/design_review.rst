@@ -91,14 +91,21 @@ their plusargs (see the README for the list).
        Liberty's power. With the kit's Liberty each SRAM would count 7.0 mW.
      - A run-time Liberty copy with no internal power and zero leakage is the
        SRAM's view in the flow and in the sign-off configuration.
-     - Sign-off ``power``: each SRAM at 1.500 mW in its instance report.
+     - Sign-off ``power`` and ``ir`` of run 04: the report's macro power is
+       30.4 mW for the 20 SRAMs, and the drop analysis takes each SRAM at
+       1.513 to 1.528 mW (1.5 mW added to the copy's pin switching power).
+       The instance report itself (``power/instances.tsv``) lists each SRAM
+       with the copy's power only, 15 to 26 uW, so it does not show the
+       1.500 mW that the review asked to see there.
    * - R9
      - high
      - At 70 mW with M7 pairs every 10 um, the lane centre drops about 23 mV
        against the 21 mV allowed.
      - M7 pairs about every 5 um within the 25% share, two cuts at every via
        level, M6 straps over the logic band.
-     - Sign-off ``ir``; the strap share check on the final DEF.
+     - Sign-off ``ir``; the strap share check on the final DEF. Run 04:
+       2.50% (17.5 mV) at the worst point against 3%; straps 14.40% of M6
+       and 24.44% of M7.
    * - R10
      - low
      - The stage budget used a fast-corner clock-to-output and left out the
