@@ -102,7 +102,12 @@ final: eco
 VIEWS_BUILD := $(abspath $(BUILD))/views
 VIEWS_LIB_DIR := $(PLATFORM_BUILD)/asap7/lib/NLDM
 VIEWS_MACRO_LIB := $(PLATFORM_BUILD)/macros/fakeregfile_128x64.lib
-views_libs = $(filter-out %SRAM%,$(wildcard $(VIEWS_LIB_DIR)/*_$(1)_*.lib*)) $(VIEWS_MACRO_LIB)
+# The 15 standard-cell files of a corner that the clock tree check reads too: three flavours of
+# five groups, without the SRAM flavour and the kit's later RVT FF file
+VIEWS_LIB_NAMES := AO_VT_P_nldm_211120.lib.gz INVBUF_VT_P_nldm_220122.lib.gz OA_VT_P_nldm_211120.lib.gz \
+  SIMPLE_VT_P_nldm_211120.lib.gz SEQ_VT_P_nldm_220123.lib
+views_libs = $(foreach vt,LVT RVT SLVT,$(foreach name,$(VIEWS_LIB_NAMES),\
+  $(VIEWS_LIB_DIR)/asap7sc7p5t_$(subst _P_,_$(1)_,$(subst VT,$(vt),$(name))))) $(VIEWS_MACRO_LIB)
 define views_corner
 	VIEWS_CORNER=$(1) VIEWS_OUT=$(VIEWS_BUILD) VIEWS_DB=$(FINAL_BUILD)/correlator.odb \
 	  VIEWS_SPEF=$(FINAL_BUILD)/correlator.spef VIEWS_SDC=$(FLOW_PROJECT)/constraints/func.sdc \

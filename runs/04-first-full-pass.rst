@@ -137,3 +137,14 @@ Picture
 
 ``doc/layout_routed.png`` is the routed layout of this run
 (``flow/final_picture.tcl``).
+
+Hand-off views
+--------------
+
+``make views`` on the final views of this run wrote the abstract and the two
+timing models (``build/views``), each corner in its own session, from the
+same 15 standard-cell files a corner that the flow and the clock tree check
+read. A first try had also read the kit's SRAM-flavour files and a later RVT
+FF file, whose cells would have overridden the flow's; that was fixed before
+the views above were written. The models give ``postcard0_valid`` a hold of
+109 to 131 ps at FF against ``clk``.
