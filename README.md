@@ -33,10 +33,10 @@ stand in `signoff/pending`.
 **RTL freeze** is declared at commit e4f3ecf. From here on, an RTL change
 needs a reason from a report, a review or a failing test.
 
-The figures below come from run 04: RTL of commit e4f3ecf, flow scripts of
-commit 0187dd5, sign-off configuration of commit 0187dd5 (the own checks'
-figures from their fixed scripts of the next commit, on the same final
-views), unless a row names another run.
+The figures below come from run 04: RTL of commit e4f3ecf, flow scripts and
+sign-off configuration of commit 0187dd5, and the own checks' scripts as
+fixed at commit aea73b6, run on the same final views, unless a row names
+another source.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
