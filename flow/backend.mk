@@ -12,14 +12,19 @@ BACKEND_THREADS := 7
 
 # Clock tree
 # SRAM clock pins join the register tree after it is built, clock wires are estimated on M5, and
-# the func SDC is read again after the tree under a name of the back end's own.
+# the func SDC is read again after the tree under a name of the back end's own. SLVT buffers
+# and a repeater every 40 um keep the insertion delay within the integration limits; BUFx8
+# drove the tree's widest nets too slowly. The chains are reordered by leaf after the tree.
 BACKEND_SETTINGS := \
   FLOW_VARIANT=$(BACKEND_VARIANT) \
   NUM_CORES=$(BACKEND_THREADS) \
   BACKEND_SDC=$(FLOW_PROJECT)/constraints/func.sdc \
   PRE_CTS_TCL=$(FLOW_PROJECT)/flow/cts_pre.tcl \
   POST_CTS_TCL=$(FLOW_PROJECT)/flow/cts_post.tcl \
-  CTS_BUF_LIST="BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L" \
+  CTS_BUF_LIST=BUFx12_ASAP7_75t_SL \
+  CTS_BUF_DISTANCE=40 \
+  SCAN_CHAINS=$(SCAN_BUILD)/chains.txt \
+  SCAN_CHAINS_CTS=$(SCAN_BUILD)/chains_cts.txt \
   SKIP_CTS_REPAIR_TIMING=1
 
 # Routing
@@ -43,7 +48,7 @@ BACKEND_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Mak
 
 SCAN_INPUTS := $(FLOW_STAMPS)/place.sha256 $(FLOW_PROJECT)/flow/scan_stitch.tcl
 CTS_INPUTS := $(FLOW_STAMPS)/scan.sha256 $(FLOW_PROJECT)/constraints/func.sdc \
-  $(addprefix $(FLOW_PROJECT)/flow/,cts_pre.tcl cts_post.tcl cts_wire_rc.tcl) $(BACKEND_SETTINGS_FILE)
+  $(addprefix $(FLOW_PROJECT)/flow/,cts_pre.tcl cts_post.tcl cts_wire_rc.tcl scan_restitch.tcl) $(BACKEND_SETTINGS_FILE)
 ROUTE_INPUTS := $(FLOW_STAMPS)/cts.sha256 $(FLOW_PROJECT)/flow/route_post_global.tcl
 ECO_INPUTS := $(FLOW_STAMPS)/route.sha256 $(FLOW_PROJECT)/flow/pdn_eco.tcl
 FINAL_INPUTS := $(FLOW_STAMPS)/eco.sha256 $(addprefix $(FLOW_PROJECT)/flow/,final_pre_report.tcl final_picture.tcl)
@@ -126,14 +131,14 @@ views: final
 SCAN_SHIFT := python3 $(FLOW_PROJECT)/scripts/checks/scan_shift.py \
   --lib-dir $(PLATFORM_BUILD)/asap7/lib/NLDM --kit-verilog $(FLOW_HOME)/platforms/asap7/verilog/stdcell \
   --model $(FLOW_PROJECT)/tb/cells/ICGx1_ASAP7_75t_L.v --model $(FLOW_PROJECT)/tb/macros/fakeregfile_128x64.v \
-  --testbench $(FLOW_PROJECT)/scripts/checks/scan_shift_tb.sv --chains $(SCAN_BUILD)/chains.txt
+  --testbench $(FLOW_PROJECT)/scripts/checks/scan_shift_tb.sv
 
 scan-shift: scan
-	$(SCAN_SHIFT) --netlist $(SCAN_BUILD)/correlator_scan.v --out $(SCAN_BUILD)/shift
+	$(SCAN_SHIFT) --chains $(SCAN_BUILD)/chains.txt --netlist $(SCAN_BUILD)/correlator_scan.v --out $(SCAN_BUILD)/shift
 
-# The same on the final, routed netlist
+# The same on the final, routed netlist, in the chain order of the clock tree stage
 scan-shift-final: final
-	$(SCAN_SHIFT) --netlist $(FINAL_BUILD)/correlator.v --out $(SCAN_BUILD)/shift_final
+	$(SCAN_SHIFT) --chains $(SCAN_BUILD)/chains_cts.txt --netlist $(FINAL_BUILD)/correlator.v --out $(SCAN_BUILD)/shift_final
 
 # The floorplan rules and utilization on the final layout
 floorplan-check-final: final
@@ -149,7 +154,7 @@ scan-shift-test: scan
 	  openroad -no_init -exit -threads $(BACKEND_THREADS) $(FLOW_PROJECT)/tests/cases/scan/break_chains.tcl \
 	  > $(SCAN_BUILD)/broken/break_chains.log 2>&1 || { tail -20 $(SCAN_BUILD)/broken/break_chains.log; exit 1; }
 	@grep '^break_chains:' $(SCAN_BUILD)/broken/break_chains.log
-	@if $(SCAN_SHIFT) --netlist $(SCAN_BUILD)/broken/correlator_broken.v --out $(SCAN_BUILD)/broken \
+	@if $(SCAN_SHIFT) --chains $(SCAN_BUILD)/chains.txt --netlist $(SCAN_BUILD)/broken/correlator_broken.v --out $(SCAN_BUILD)/broken \
 	  > $(SCAN_BUILD)/broken/scan_shift.log 2>&1; then \
 	  echo "scan-shift-test: the broken chains passed"; exit 1; \
 	fi

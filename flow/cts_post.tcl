@@ -67,14 +67,14 @@ proc root_port {net} {
   utl::error FLW 963 "cts_post: no clock port above a net of [llength [$net getITerms]] pins"
 }
 
-# Drive each SRAM from a buffer of its own beside its clock pins, fed by a branch one level up
-# Each SRAM clock pin loads its driver with 25 fF at the end of a long wire from the logic. Run
-# 03 hung a buffer at the pins on the net that feeds the nearest leaf buffer: the buffer stage
-# and its input wire then clocked the SRAMs 30 to 80 ps after the flip-flops. Here that buffer
-# hangs on a branch buffer that sits beside the leaf buffer's own driver and takes that driver's
-# input, so the two buffers to an SRAM stand in for two levels of the register tree. A buffer
-# beside the leaf buffer driving the long wire and the pins came later still.
-set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+# Drive each SRAM from a buffer beside its clock pins, fed by a branch of its own
+# The two clock pins of an SRAM load their driver with 50 fF at the end of a long wire from the
+# logic. Run 04 shared one branch buffer among the SRAMs near a tree driver, and that branch
+# drove long wires to every buffer, which clocked the SRAMs up to 30 ps after the flip-flops.
+# Here each SRAM gets a branch of its own beside a tree driver above its nearest leaf buffer, on
+# that driver's input, so the branch drives one wire to the SRAM's own buffer at the pins.
+set branch_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set sram_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set sram_pins [dict create]
 foreach item $::sram_clock_pins {
   lassign $item inst_name pin net_name
@@ -92,7 +92,7 @@ dict for {inst_name pins} $sram_pins {
   set first [$inst findITerm [lindex $pins 0 0]]
   lassign [centre [$first getBBox]] x y
 
-  # Find the nearest leaf buffer and the net that feeds it
+  # Find the nearest leaf buffer and the driver above it
   set best NULL
   set best_distance 0
   foreach leaf [lindex $tree_of($net_name) 1] {
@@ -109,34 +109,29 @@ dict for {inst_name pins} $sram_pins {
   if {$best eq "NULL"} {
     utl::error FLW 961 "cts_post: no leaf of $net_name near $inst_name"
   }
-  set feed [[$best findITerm A] getNet]
-
-  # One branch buffer for each driver of a feed net, beside that driver
-  set feed_driver [driver_of $feed]
+  set feed_driver [driver_of [[$best findITerm A] getNet]]
   if {$feed_driver eq "NULL" || ![is_clock_buffer $feed_driver]} {
     utl::error FLW 964 "cts_post: the feed of $inst_name has no clock buffer above it"
   }
-  set driver_name [$feed_driver getName]
-  if {![info exists branch_of($driver_name)]} {
-    set branch [odb::dbInst_create $block $clock_buffer "sram_clock_branch_$branches"]
-    set branch_net [odb::dbNet_create $block "sram_clock_branch_$branches"]
-    $branch_net setSigType CLOCK
-    [$branch findITerm A] connect [[$feed_driver findITerm A] getNet]
-    [$branch findITerm Y] connect $branch_net
-    set driver_box [$feed_driver getBBox]
-    $branch setLocation [$driver_box xMax] [$driver_box yMin]
-    $branch setPlacementStatus PLACED
-    set branch_of($driver_name) $branch_net
-    incr branches
-  }
+
+  # Put the branch beside that driver, on its input
+  set branch [odb::dbInst_create $block $branch_master "sram_clock_branch_$branches"]
+  set branch_net [odb::dbNet_create $block "sram_clock_feed_$branches"]
+  $branch_net setSigType CLOCK
+  [$branch findITerm A] connect [[$feed_driver findITerm A] getNet]
+  [$branch findITerm Y] connect $branch_net
+  set driver_box [$feed_driver getBBox]
+  $branch setLocation [$driver_box xMax] [$driver_box yMin]
+  $branch setPlacementStatus PLACED
+  incr branches
 
   # Place the buffer outside the macro, level with its clock pins
   set box [$inst getBBox]
   set buffer_name "sram_clock_buffer_$joined"
-  set buffer [odb::dbInst_create $block $clock_buffer $buffer_name]
+  set buffer [odb::dbInst_create $block $sram_master $buffer_name]
   set net [odb::dbNet_create $block "sram_clock_$joined"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $branch_of($driver_name)
+  [$buffer findITerm A] connect $branch_net
   [$buffer findITerm Y] connect $net
   if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
     set buffer_x [expr {[$box xMin] - [[$buffer getMaster] getWidth] - 1000}]
@@ -156,6 +151,9 @@ dict for {inst_name pins} $sram_pins {
 puts "cts_post: $branches SRAM clock branches"
 puts "cts_post: $joined SRAM clock buffers hung on the register tree"
 detailed_placement
+
+# Order the scan chains by leaf
+source [file join [file dirname [info script]] scan_restitch.tcl]
 
 # Give the trunk of each tree double spacing
 # At double width as well, the router left about 300 Rect Only markers on the trunk's M4 and M5

@@ -2,11 +2,13 @@
 
 source [file join [file dirname [info script]] cts_wire_rc.tcl]
 
+set block [ord::get_db_block]
+
 # Hold the SRAM clock pins off the tree
 # The tree builder puts macros on a tree of their own, clocked well ahead of the flip-flops.
 # The pins join the leaves of the register tree once it is built.
 set ::sram_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin {rclk wclk} {
     set iterm [$inst findITerm $pin]

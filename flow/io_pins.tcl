@@ -41,9 +41,16 @@ set export_span [format "%.3f-%.3f" [expr {0.2 * $width}] [expr {0.8 * $width}]]
 set_io_pin_constraint -region bottom:$export_span -pin_names [port_names {export_t*}]
 puts "io_pins: export on the south edge, x $export_span um"
 
-# Clocks, resets, register port and scan on the west edge
-set_io_pin_constraint -region left:* -pin_names [port_names {clk rst_n reg_* scan_*}]
-puts "io_pins: clocks, resets, register port and scan on the west edge"
+# Core clock at the middle of the west edge
+# The tree starts at the middle of the block, so its trunk from the pin is shortest there.
+set height [expr {([$die yMax] - [$die yMin]) / double($dbu)}]
+set clock_span [format "%.3f-%.3f" [expr {0.45 * $height}] [expr {0.55 * $height}]]
+set_io_pin_constraint -region left:$clock_span -pin_names [port_names clk]
+puts "io_pins: clk on the west edge, y $clock_span um"
+
+# Resets, register port and scan on the west edge
+set_io_pin_constraint -region left:* -pin_names [port_names {rst_n reg_* scan_*}]
+puts "io_pins: resets, register port and scan on the west edge"
 
 # Keep signal pins off the supply pins
 # The M7 strap ends at the north and south edges are the supply pins. place_pins does not see

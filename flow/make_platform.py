@@ -68,6 +68,16 @@ def cut_tech_lef(text):
     return result, dropped
 
 
+def space_v1(text):
+    block = re.search(r"(?ms)^LAYER V1\n.*?^END V1\n", text)
+    if not block:
+        fail("no LAYER V1 in the technology LEF")
+    spaced, count = re.subn(r"(?m)^\s*SPACING 0\.018 ;.*$", " SPACING 0.030 ;", block.group(0))
+    if count != 1:
+        fail(f"LAYER V1 has {count} SPACING 0.018 lines, expected one")
+    return text[:block.start()] + spaced + text[block.end():]
+
+
 def cut_lines(text, pattern):
     kept = [line for line in text.splitlines(keepends=True) if not re.search(pattern, line)]
     return "".join(kept), len(text.splitlines()) - len(kept)
@@ -143,8 +153,16 @@ def main():
     # Cut the technology LEF
     tech = os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")
     text, dropped = cut_tech_lef(read(tech))
-    write(tech, text)
     log(f"technology LEF: removed {len(dropped)} blocks: {', '.join(dropped)}")
+
+    # Give the router the corner spacing of V1
+    # The kit's deck wants 30 nm corner to corner between V1 cuts whose M2 has no 5 nm end-cap
+    # (V1.S.3), and the LEF states only 18 nm. A cut's M2 never extends past its top and bottom
+    # edges, so two cuts on neighbouring M2 tracks always meet the 30 nm rule. Cut spacing in LEF
+    # is measured corner to corner, which is the rule itself.
+    text = space_v1(text)
+    write(tech, text)
+    log("technology LEF: V1 spacing 0.030 um")
 
     # Check the cell and macro LEFs
     for name in sorted(os.listdir(os.path.join(platform, "lef"))):

@@ -92,47 +92,6 @@ foreach net_name {VDD VSS} {
   }
   puts "pdn_finish: $net_name $copied vias copied under [llength $m6] M6 straps"
 
-  # Triple the V5 cut of every rail stack
-  # V5 has a single cut in a rail's stack, because the kit's rule fixes M5 at 0.024 um. A cut
-  # two M5 tracks either side lands on the split V4 cuts and the M6 pad, which stay in place.
-  set landings [dict create]
-  foreach wire [$net getSWires] {
-    foreach box [$wire getWires] {
-      if {[$box isVia] && [[[via_of $box] getBottomLayer] getName] eq "M4"} {
-        dict set landings [join [$box getViaXY] ,] 1
-      }
-    }
-  }
-  set doubled 0
-  set alone 0
-  foreach wire [$net getSWires] {
-    foreach box [$wire getWires] {
-      if {![$box isVia] || [[[via_of $box] getBottomLayer] getName] ne "M5"} continue
-      set via [via_of $box]
-      set cuts 0
-      foreach shape [$via getBoxes] {
-        if {[[$shape getTechLayer] getType] eq "CUT"} {
-          incr cuts
-        }
-      }
-      lassign [$box getViaXY] x y
-      if {$cuts > 1 || [inside_macro $x $y]} continue
-      set added 0
-      foreach offset {-96 96} {
-        if {[dict exists $landings [expr {$x + $offset}],$y]} {
-          odb::dbSBox_create $wire $via [expr {$x + $offset}] $y STRIPE
-          incr added
-        }
-      }
-      if {$added} {
-        incr doubled
-      } else {
-        incr alone
-      }
-    }
-  }
-  puts "pdn_finish: $net_name $doubled single V5 cuts given more, $alone without a V4 beside them"
-
   # Keep only the strap ends as supply pins
   # pdngen pins the whole length of each M7 strap. The ends in the margins at the north and
   # south edges are the feed points.
@@ -161,3 +120,137 @@ foreach net_name {VDD VSS} {
   puts "pdn_finish: $net_name $pins pins at the M7 strap ends"
 }
 
+# Put the V5 cuts of each rail stack on its V4 landings
+# pdngen puts the single V5 cut of a rail stack at the middle of the stack. With the V4 cuts
+# split on every other M5 track, the middle need not be on a V4 landing: the V5 then stands on
+# an M5 island, and where the stack is narrow it gets no V5 at all (rails between two SRAMs
+# were cut off the grid in run 04). Its generated via also encloses the cut by 11 nm on M5,
+# which bends the 24 nm M5 pad (M5.AUX.3). Each V5 cut outside the SRAMs is replaced by the
+# kit's VIA56 on every V4 landing under an M6 shape of the same net.
+set via56 [$tech findVia VIA56]
+if {$via56 eq "NULL"} {
+  utl::error FLW 945 "pdn_finish: the technology has no VIA56"
+}
+
+# Take landings whose VIA56 stays inside the M6 shape, 23 nm either side of the cut's centre
+set margin 23
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set swire [lindex [$net getSWires] 0]
+
+  # V4 landings and V5 cuts outside the SRAMs
+  set landings [dict create]
+  set v5 {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia]} continue
+      lassign [$box getViaXY] x y
+      if {[inside_macro $x $y]} continue
+      set bottom [[[via_of $box] getBottomLayer] getName]
+      if {$bottom eq "M4"} {
+        dict set landings $y $x 1
+      } elseif {$bottom eq "M5"} {
+        lappend v5 $box
+      }
+    }
+  }
+
+  # Landings under an M6 shape of the net
+  set wanted [dict create]
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} continue
+      foreach y [dict keys $landings] {
+        if {$y - 16 < [$box yMin] || $y + 16 > [$box yMax]} continue
+        foreach x [dict keys [dict get $landings $y]] {
+          if {$x - $margin >= [$box xMin] && $x + $margin <= [$box xMax]} {
+            dict set wanted $x,$y 1
+          }
+        }
+      }
+    }
+  }
+
+  # Replace the generated cuts, and put one on every wanted landing
+  set removed 0
+  set replaced 0
+  foreach box $v5 {
+    lassign [$box getViaXY] x y
+    if {[dict exists $wanted $x,$y]} {
+      incr replaced
+    } else {
+      incr removed
+    }
+    odb::dbSBox_destroy $box
+  }
+  set placed 0
+  foreach place [dict keys $wanted] {
+    lassign [split $place ,] x y
+    odb::dbSBox_create $swire $via56 $x $y STRIPE
+    incr placed
+  }
+  set stacks 0
+  foreach y [dict keys $landings] {
+    incr stacks [dict size [dict get $landings $y]]
+  }
+  puts "pdn_finish: $net_name $placed VIA56 cuts on $stacks V4 landings; of the [llength $v5] generated V5 cuts, $replaced stood on a landing and $removed did not"
+}
+
+# Join the M4 of each rail stack into one bar
+# The stacks that pdn_finish.tcl copies under the M6 straps carry no M4 wire of their own, and
+# their V3 cuts (every other M3 track, 72 nm) and V4 cuts (every other M5 track, 96 nm) leave
+# M4 pieces shorter than 44 nm with gaps under 40 nm between them (M4.W.5, M4.S.2). The bar
+# spans the pieces of one stack, so it ends where they end and fills only gaps that no other
+# wire can use.
+proc m4_extent {box} {
+  lassign [$box getViaXY] x y
+  foreach shape [[via_of $box] getBoxes] {
+    if {[[$shape getTechLayer] getName] eq "M4"} {
+      return [list [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}]]
+    }
+  }
+  return {}
+}
+set m4 [[ord::get_db_tech] findLayer M4]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set swire [lindex [$net getSWires] 0]
+  set pieces [dict create]
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia]} continue
+      set via [via_of $box]
+      set bottom [[$via getBottomLayer] getName]
+      set top [[$via getTopLayer] getName]
+      if {$bottom ne "M4" && $top ne "M4"} continue
+      lassign [$box getViaXY] x y
+      if {[inside_macro $x $y]} continue
+      set extent [m4_extent $box]
+      if {$extent ne ""} {
+        dict lappend pieces $y $extent
+      }
+    }
+  }
+  set bars 0
+  foreach y [dict keys $pieces] {
+    set sorted [lsort -integer -index 0 [dict get $pieces $y]]
+    set run {}
+    foreach piece [concat $sorted [list {}]] {
+      if {$run ne "" && ($piece eq "" || [lindex $piece 0] > [lindex $run 2] + 40)} {
+        lassign $run x0 y0 x1 y1
+        odb::dbSBox_create $swire $m4 $x0 $y0 $x1 $y1 STRIPE
+        incr bars
+        set run {}
+      }
+      if {$piece eq ""} break
+      if {$run eq ""} {
+        set run $piece
+      } else {
+        lset run 2 [expr {max([lindex $run 2], [lindex $piece 2])}]
+        lset run 1 [expr {min([lindex $run 1], [lindex $piece 1])}]
+        lset run 3 [expr {max([lindex $run 3], [lindex $piece 3])}]
+      }
+    }
+  }
+  puts "pdn_finish: $net_name $bars M4 bars over the rail stacks"
+}

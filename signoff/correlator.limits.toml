@@ -77,3 +77,8 @@ max = 0
 [[goal]]
 figure = "bench_records_dropped"
 max = 0
+
+# outline fixed at RTL freeze: 278.64 x 69.66 um, from 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 19411

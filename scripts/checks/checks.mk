@@ -107,3 +107,99 @@ checks-selftest:
 	  $(CHECKS_SCRIPTS)/xstate.sh --root $(CHECKS_PROJECT) --rtl-root $(CHECKS_BUILD)/selftest/rtl_copy \
 	  --out $(CHECKS_BUILD)/selftest/xstate)
 	@echo "checks-selftest: every check fails on its bad input"
+
+# Timing exceptions: the endpoints that each one covers in each mode, on the final layout at SS
+EXCEPTIONS_BUILD ?= $(CHECKS_PROJECT)/build/exceptions
+
+.PHONY: exception-endpoints exception-endpoints-test
+
+exception-endpoints:
+	@mkdir -p $(EXCEPTIONS_BUILD)
+	@status=0; \
+	for entry in $(CHECKS_MODES); do \
+	  mode=$${entry%%=*}; sdc=$$(echo "$${entry#*=}" | tr ',' ' '); log=$(EXCEPTIONS_BUILD)/$$mode.log; \
+	  echo "exception_endpoints: $$mode, log $$log"; \
+	  EXCEPTION_MODE=$$mode EXCEPTION_SDC="$$sdc" EXCEPTION_DB=$(CHECKS_ODB) EXCEPTION_LIB_DIR=$(CHECKS_LIB_DIR) \
+	    EXCEPTION_MACRO_LIB=$(CHECKS_MACRO_LIB) EXCEPTION_SPEF="$(CHECKS_SPEF_SLOW)" \
+	    openroad -no_init -exit -threads 4 $(CHECKS_SCRIPTS)/exception_endpoints.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^exception_endpoints: [a-z]+: (\[[0-9]+\] ([a-z].*sdc:[0-9]+:|[0-9]+ endpoints?:)|.*exception commands|.*cover|pass|FAIL)|^exception_endpoints: FAIL' $$log; \
+	  grep -q "^exception_endpoints: $$mode: pass" $$log || { echo "exception_endpoints: $$mode failed"; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "exception_endpoints: FAIL"; exit 1; fi; \
+	echo "exception_endpoints: pass"
+
+# The check on an SDC whose exception names a port that does not exist: it must fail
+exception-endpoints-test:
+	@mkdir -p $(CHECKS_BUILD)/selftest
+	$(call checks_expect_fail,exception_endpoints,FAIL .*rst_nn.* resolves to no object,\
+	  EXCEPTION_MODE=bad EXCEPTION_SDC=$(CHECKS_CASES)/exception_bad_port.sdc EXCEPTION_DB=$(CHECKS_ODB) \
+	  EXCEPTION_LIB_DIR=$(CHECKS_LIB_DIR) EXCEPTION_MACRO_LIB=$(CHECKS_MACRO_LIB) EXCEPTION_SPEF="$(CHECKS_SPEF_SLOW)" \
+	  openroad -no_init -exit -threads 4 $(CHECKS_SCRIPTS)/exception_endpoints.tcl)
+
+# Worst path of each timing group: setup at the slow corner, hold at the fast one, in every mode
+CHECKS_TIMING ?= $(CHECKS_PROJECT)/build/timing
+checks_timing_run = TIMING_DB=$(CHECKS_ODB) TIMING_LIB_DIR=$(CHECKS_LIB_DIR) TIMING_MACRO_LIB=$(CHECKS_MACRO_LIB) \
+  openroad -no_init -exit -threads 4 $(CHECKS_SCRIPTS)/timing_groups.tcl
+
+.PHONY: timing-groups timing-groups-test
+
+timing-groups:
+	@mkdir -p $(CHECKS_TIMING)
+	@status=0; \
+	for entry in $(CHECKS_MODES); do \
+	  mode=$${entry%%=*}; sdc=$$(echo "$${entry#*=}" | tr ',' ' '); \
+	  for corner in slow fast; do \
+	    if [ $$corner = slow ]; then spef="$(CHECKS_SPEF_SLOW)"; else spef="$(CHECKS_SPEF_FAST)"; fi; \
+	    stem=$(CHECKS_TIMING)/$$mode.$$corner; \
+	    if [ -z "$$spef" ]; then \
+	      echo "timing_groups: FAIL no SPEF for the $$corner corner"; status=1; continue; \
+	    fi; \
+	    TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_SDC="$$sdc" TIMING_SPEF="$$spef" \
+	      TIMING_REPORT=$$stem.paths.log $(checks_timing_run) > $$stem.log 2>&1; \
+	    result=$$?; \
+	    grep '^timing_groups:' $$stem.log; \
+	    if [ $$result -ne 0 ] || ! grep -Eq '^timing_groups: \S+ (setup|hold): [0-9]+ groups$$' $$stem.log; then \
+	      grep -m 5 -E '^\[ERROR|^Error' $$stem.log; \
+	      echo "timing_groups: $$mode/$$corner failed, see $$stem.log"; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "timing_groups: FAIL"; exit 1; fi; \
+	echo "timing_groups: every group has its worst path; logs in $(CHECKS_TIMING)"
+
+# The timing groups on bad inputs: a pattern that matches nothing, a group without a path, a missing SPEF
+timing-groups-test:
+	@mkdir -p $(CHECKS_BUILD)/selftest
+	$(call checks_expect_fail,timing_groups_no_match,FAIL pattern .* matches no cells,\
+	  TIMING_MODE=func TIMING_CORNER=slow TIMING_SPEF="$(CHECKS_SPEF_SLOW)" \
+	  TIMING_GROUPS=$(CHECKS_CASES)/timing_groups_no_match.txt \
+	  TIMING_REPORT=$(CHECKS_BUILD)/selftest/timing_groups_no_match.paths.log $(checks_timing_run))
+	$(call checks_expect_fail,timing_groups_no_path,FAIL \S+ hold postcard_to_register_port finds no path,\
+	  TIMING_MODE=func TIMING_CORNER=fast TIMING_SPEF="$(CHECKS_SPEF_FAST)" \
+	  TIMING_GROUPS=$(CHECKS_CASES)/timing_groups_no_path.txt \
+	  TIMING_REPORT=$(CHECKS_BUILD)/selftest/timing_groups_no_path.paths.log $(checks_timing_run))
+	$(call checks_expect_fail,timing_groups_no_spef,FAIL can.t read \S+/missing.spef,\
+	  TIMING_MODE=func TIMING_CORNER=slow TIMING_SPEF=$(CHECKS_BUILD)/selftest/missing.spef \
+	  TIMING_REPORT=$(CHECKS_BUILD)/selftest/timing_groups_no_spef.paths.log $(checks_timing_run))
+	@echo "timing-groups-test: the timing groups fail on each bad input"
+
+# Hold buffers by the endpoint that they delay, and the clock leaves of the scan links they sit on, at FF
+CHECKS_HOLD_SDC ?= $(subst $(checks_comma), ,$(patsubst func=%,%,$(filter func=%,$(CHECKS_MODES))))
+CHECKS_SCAN_CHAINS ?= $(CHECKS_PROJECT)/build/scan/chains_cts.txt
+
+.PHONY: hold-buffers
+
+hold-buffers:
+	@mkdir -p $(CHECKS_TIMING)
+	@if [ -z "$(strip $(CHECKS_SPEF_FAST))" ] || [ -z "$(strip $(CHECKS_HOLD_SDC))" ]; then \
+	  echo "hold_buffers: FAIL the check needs the fast SPEF and the func mode's SDC"; exit 1; \
+	fi; \
+	log=$(CHECKS_TIMING)/hold_buffers.log; \
+	HOLD_DB=$(CHECKS_ODB) HOLD_LIB_DIR=$(CHECKS_LIB_DIR) HOLD_MACRO_LIB=$(CHECKS_MACRO_LIB) \
+	  HOLD_SPEF="$(CHECKS_SPEF_FAST)" HOLD_SDC="$(CHECKS_HOLD_SDC)" HOLD_CHAINS=$(CHECKS_SCAN_CHAINS) \
+	  HOLD_OUT=$(CHECKS_TIMING) openroad -no_init -exit -threads 4 $(CHECKS_SCRIPTS)/hold_buffers.tcl > $$log 2>&1; \
+	status=$$?; \
+	grep '^hold_buffers:' $$log; \
+	if [ $$status -ne 0 ] || ! grep -q '^hold_buffers: wrote ' $$log; then \
+	  grep -m 5 -E '^\[ERROR|^Error' $$log; echo "hold_buffers: FAIL, see $$log"; exit 1; \
+	fi
