@@ -91,4 +91,16 @@ floorplan-check-test: platform
 	@for rule in utilization outline sram_north sram_orientation keepout_channels pins routing_layers; do \
 	  grep -q "FAIL $$rule:" $(FLOW_BUILD)/checks/floorplan_bad.log || { echo "floorplan-check-test: $$rule was not caught"; exit 1; }; \
 	done
+	@if openroad -python -exit -threads 8 $(FLOW_PROJECT)/scripts/checks/floorplan_check.py \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  --lef $(PLATFORM_BUILD)/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  --lef $(PLATFORM_BUILD)/asap7/lef/fakeregfile_128x64.lef \
+	  --placed $(FLOW_PROJECT)/tests/cases/floorplan/stack_bad.def \
+	  --settings $(FLOW_PROJECT)/tests/cases/floorplan/stack_bad.mk > $(FLOW_BUILD)/checks/floorplan_stack_bad.log 2>&1; then \
+	  echo "floorplan-check-test: the floorplan with layers and shapes above M7 passed"; exit 1; \
+	fi
+	@grep "floorplan_check: FAIL stack:" $(FLOW_BUILD)/checks/floorplan_stack_bad.log || \
+	  { echo "floorplan-check-test: stack was not caught"; exit 1; }
+	@grep -q "floorplan_check: [0-9]* misses (stack)$$" $(FLOW_BUILD)/checks/floorplan_stack_bad.log || \
+	  { echo "floorplan-check-test: stack_bad.def failed a rule other than stack"; exit 1; }
 	@echo "floorplan-check-test: the bad floorplan was rejected for each planted fault"
