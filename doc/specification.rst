@@ -315,6 +315,126 @@ therefore deliver ``clk`` to the block's pin early by the block's insertion
 delay, as the block's timing model states. The integration notes give that
 delay for each corner and its limit.
 
+Timing exceptions
+-----------------
+
+Both modes carry the same six path exceptions, written alike in each mode's
+constraints: a bound and a hold false path each way between ``clk`` and
+``reg_clk``, and a bound and a hold false path from the two reset pins. The
+``shift`` mode adds one case analysis, ``scan_en`` held at 1. The sign-off
+counts each of these lines once in each mode that reads it, six in ``func``
+and seven in ``shift``, 13 in all with the case analysis. The constraints have
+no multicycle path and no false path between points on one clock, so no
+exception rests on a proof of its own: each one is a clock-domain crossing or
+a reset pin, and rests on its synchronizer.
+
+An endpoint is a register data pin (D, SE or SI), a clock-gate enable or an
+output port at which a matching path ends; no exception here ends at an
+output port or an SRAM pin. The counts come from ``exception_endpoints.tcl``
+(``make exception-endpoints``) on the run 04 final layout at SS, with its
+extracted parasitics and the kit's Liberty. Each path exception is counted
+with ``find_timing_paths`` on its own ``-from`` and ``-to``, on the side that
+it sets, with the mode's clocks, port delays and case analysis in force and no
+path exception applied; fanout tracing from the same start points finds the
+same endpoints. The case analysis is counted as the register and clock-gate
+inputs that ``scan_en`` reaches. An endpoint under two exceptions counts for
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 35 35
+
+   * - Constraint
+     - Modes
+     - Endpoints
+     - Reason and cover
+   * - ``set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk]
+       -to [get_clocks clk]``
+     - ``func``, ``shift``
+     - ``func`` 394: the D pins of the 320 counter bits, which a write
+       clears, and of the writable configuration (``flush_time`` 16,
+       ``batch_beats`` 8, ``threshold`` 8, ``epoch_shift`` 5,
+       ``lane_enable`` 2), the 32 read-hold bits, the enable of the read-hold
+       clock gate, the first stage of ``u_request_sync`` and, from
+       ``reg_rst_n``, the first stage of ``u_reg_reset_core``. ``shift`` 362:
+       the same without the 32 read-hold bits (see below).
+     - The request crosses through the two-stage ``u_request_sync``. The
+       address, write data and write flag are held by the handshake and used
+       only while the synchronized request is high, so they cross as
+       qualified data (Register port). One core period lets them settle
+       before the synchronized request. The register port model (Protocol
+       models) lets each synchronizer resolve either way and checks that no
+       access uses a changing command.
+   * - ``set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks
+       clk]``
+     - ``func``, ``shift``
+     - As the row above: ``func`` 394, ``shift`` 362.
+     - Hold has no meaning between asynchronous clocks. Covered by the same
+       synchronizer and qualification as the row above.
+   * - ``set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk]
+       -to [get_clocks reg_clk]``
+     - ``func``, ``shift``
+     - ``func`` 97: the D pins of the 32 ``reg_rdata`` bits and of the first
+       stage of ``u_ack_sync``, and 64 scan enables that ``scan_en``, timed on
+       ``clk`` in this mode, reaches in the ``reg_clk`` domain: the SE pins of
+       its 63 flip-flops and the test enable of the read-data clock gate.
+       ``shift`` 1: the first stage of ``u_ack_sync``; ``scan_en`` is a
+       constant here, and the ``reg_rdata`` bits are left out (see below).
+     - The acknowledge crosses through the two-stage ``u_ack_sync``. The
+       read-hold register holds the data from the access to the next one,
+       and ``reg_rdata`` loads it through a clock gate that the synchronized
+       acknowledge enables (Register port). ``scan_en`` is a test control,
+       held at 0 in functional operation (interface, Ports), and the bound
+       keeps its wire to the ``reg_clk`` registers within a core period. The
+       register port model checks that read data comes from the current
+       transfer and was stable when captured; the bench fails a transfer
+       whose ``reg_rdata`` changes while ``reg_ack`` is high.
+   * - ``set_false_path -hold -from [get_clocks clk] -to [get_clocks
+       reg_clk]``
+     - ``func``, ``shift``
+     - As the row above: ``func`` 97, ``shift`` 1.
+     - Hold has no meaning between asynchronous clocks. Covered by the same
+       synchronizer and qualification as the row above.
+   * - ``set_max_delay 500 -ignore_clock_latency -from [get_ports {rst_n
+       reg_rst_n}]``
+     - ``func``, ``shift``
+     - 3 in each mode: the D pins of the first stages of ``u_core_reset``
+       (from ``rst_n``) and of ``u_reg_reset`` and ``u_reg_reset_core``
+       (from ``reg_rst_n``).
+     - Both resets are asynchronous at the pins and reach only the first
+       stage of their two-flip-flop ``reset_sync`` (Clocks and resets;
+       interface, Resets). The zero input delay only anchors the path, and
+       the bound keeps the wire short wherever the synchronizer is placed.
+       The register port model asserts and releases each reset at any time
+       and checks that no reset pulse is missed; the bench's reset test
+       takes both outcomes of the ``rst_n`` synchronizer.
+   * - ``set_false_path -hold -from [get_ports {rst_n reg_rst_n}]``
+     - ``func``, ``shift``
+     - As the row above: 3 in each mode.
+     - The pins have no clock, so there is no hold to meet. Covered by the
+       same reset synchronizers.
+   * - ``set_case_analysis 1 [get_ports scan_en]``
+     - ``shift``
+     - 4,250: the scan enable of each of the 4,234 flip-flops and the test
+       enable of the 16 clock gates. It is not a path exception and adds no
+       excepted endpoint.
+     - The ``shift`` mode holds ``scan_en`` at 1, so every register shifts
+       (Test). The scan shift simulation on the final netlist shifts every
+       chain with ``scan_en`` at 1.
+
+The six path exceptions cover 988 endpoints in ``func`` and 732 in
+``shift``, 1,720 in all. The sign-off exceptions check counted 1,848 excepted
+endpoints on the same layout. The two counts differ by 128, all in ``shift``
+and all behind the register port's two clock gates: the 32 read-hold bits
+under each ``reg_clk`` to ``clk`` exception and the 32 ``reg_rdata`` bits
+under each ``clk`` to ``reg_clk`` exception. OpenSTA passes no rising clock
+edge through ``ICGx1_ASAP7_75t_L`` while its test enable is held at 1, so in
+``shift`` the registers behind the gates drop out of this count, while the
+sign-off times them. With the gate's clock arc read without its enable
+condition, the same script counts 394 and 33 in ``shift`` for these
+exceptions, and 1,848 in all. In ``func`` the two counts agree exception by
+exception.
+
 Protocol models
 ---------------
 
