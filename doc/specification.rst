@@ -238,15 +238,17 @@ Clocks and resets
      - 10 ns, asynchronous to ``clk``
      - register port front end
 
-``clk`` enters on the west edge and is carried on a buffered trunk to the
-middle of the block, where a balanced tree starts, so that both lanes see the
-same insertion delay. The SRAM clock pins hang on the register tree, not on a
-tree of their own: each SRAM has a buffer beside its clock pins, fed by a
-branch buffer that stands beside the driver of the nearest leaf buffer and
-takes that driver's input, so that the two buffers to an SRAM stand in for
-two levels of the tree. An SRAM clock pin loads its driver with 25 fF, and
-a single buffer one level above the leaves clocked the SRAMs 30 to 80 ps
-after the flip-flops (run 03). ``reg_clk`` has a small tree in the west strip.
+``clk`` enters at the middle of the west edge and is carried on a buffered
+trunk to the middle of the block, where a balanced tree starts, so that both
+lanes see the same insertion delay. The tree is built of SLVT ``BUFx12``
+buffers with a repeater at least every 40 um. The SRAM clock pins hang on the
+register tree, not on a tree of their own: each SRAM has a ``BUFx16f`` beside
+its clock pins, fed by a branch buffer of its own that stands beside the
+driver of the nearest leaf buffer and takes that driver's input, so that the
+two buffers to an SRAM stand in for two levels of the tree. The two clock pins
+of an SRAM load their driver with 50 fF. After the tree is built, each scan
+chain is reordered so that the flip-flops of one leaf buffer follow each
+other. ``reg_clk`` has a small tree in the west strip.
 
 Clock gates are instantiated in the RTL through ``clock_gate`` (an
 ``ICGx1_ASAP7_75t_L`` with its test enable on ``scan_en``): one for each lane

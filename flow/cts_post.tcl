@@ -71,10 +71,10 @@ proc root_port {net} {
 # The two clock pins of an SRAM load their driver with 50 fF at the end of a long wire from the
 # logic. Run 04 shared one branch buffer among the SRAMs near a tree driver, and that branch
 # drove long wires to every buffer, which clocked the SRAMs up to 30 ps after the flip-flops.
-# Here each SRAM gets a branch of its own beside a tree driver above its nearest leaf buffer, on
-# that driver's input, so the branch drives one wire to the SRAM's own buffer at the pins.
+# Here each SRAM gets a buffer at its pins and a branch of its own on the input of the driver
+# above its nearest leaf buffer, so the two stand in for that driver and the leaf.
 set branch_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
-set sram_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set sram_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 set sram_pins [dict create]
 foreach item $::sram_clock_pins {
   lassign $item inst_name pin net_name
@@ -114,32 +114,34 @@ dict for {inst_name pins} $sram_pins {
     utl::error FLW 964 "cts_post: the feed of $inst_name has no clock buffer above it"
   }
 
-  # Put the branch beside that driver, on its input
-  set branch [odb::dbInst_create $block $branch_master "sram_clock_branch_$branches"]
-  set branch_net [odb::dbNet_create $block "sram_clock_feed_$branches"]
-  $branch_net setSigType CLOCK
-  [$branch findITerm A] connect [[$feed_driver findITerm A] getNet]
-  [$branch findITerm Y] connect $branch_net
-  set driver_box [$feed_driver getBBox]
-  $branch setLocation [$driver_box xMax] [$driver_box yMin]
-  $branch setPlacementStatus PLACED
-  incr branches
-
   # Place the buffer outside the macro, level with its clock pins
   set box [$inst getBBox]
   set buffer_name "sram_clock_buffer_$joined"
   set buffer [odb::dbInst_create $block $sram_master $buffer_name]
   set net [odb::dbNet_create $block "sram_clock_$joined"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $branch_net
   [$buffer findITerm Y] connect $net
   if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
     set buffer_x [expr {[$box xMin] - [[$buffer getMaster] getWidth] - 1000}]
   } else {
     set buffer_x [expr {[$box xMax] + 1000}]
   }
-  $buffer setLocation $buffer_x [expr {$y - 2000}]
+  set buffer_y [expr {$y - 2000}]
+  $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
+
+  # Put the branch on that driver's input, halfway to the buffer
+  # The wire from the tree to an SRAM runs 50 to 100 um, so the branch splits it in two.
+  set branch [odb::dbInst_create $block $branch_master "sram_clock_branch_$branches"]
+  set branch_net [odb::dbNet_create $block "sram_clock_feed_$branches"]
+  $branch_net setSigType CLOCK
+  [$branch findITerm A] connect [[$feed_driver findITerm A] getNet]
+  [$branch findITerm Y] connect $branch_net
+  [$buffer findITerm A] connect $branch_net
+  lassign [centre [$feed_driver getBBox]] driver_x driver_y
+  $branch setLocation [expr {($driver_x + $buffer_x) / 2}] [expr {($driver_y + $buffer_y) / 2}]
+  $branch setPlacementStatus PLACED
+  incr branches
   set pin_names {}
   foreach item $pins {
     [$inst findITerm [lindex $item 0]] connect $net
@@ -150,6 +152,72 @@ dict for {inst_name pins} $sram_pins {
 }
 puts "cts_post: $branches SRAM clock branches"
 puts "cts_post: $joined SRAM clock buffers hung on the register tree"
+detailed_placement
+
+# Shorten the delay chain ahead of the free tree
+# The tree builder balances the registers on the free clock against those behind the clock
+# gates with a chain of delay buffers ahead of the free tree. The SRAM branches then load the
+# free tree's upper nets, so its latest registers came 24 ps after the latest gated ones at the
+# fast corner, where the insertion limit binds,
+# and set the block's insertion delay. Delay buffers leave the chain, last first, while the
+# free tree's latest sink stays behind the gated tree's latest by more than half a buffer's
+# delay. The fast corner's arrivals are the early ones, the smaller of the two corners.
+set ::clock_tree_built 1
+source $::env(BACKEND_SDC)
+set_propagated_clock [all_clocks]
+proc latest_arrivals {block} {
+  estimate_parasitics -placement
+  lassign [clock_tree_nets [[$block findBTerm clk] getNet]] trunk leaves
+  set free [dict create]
+  foreach net $leaves {
+    dict set free [$net getName] 1
+  }
+  set free_latest 0.0
+  set gated_latest 0.0
+  foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "direction == input"] {
+    if {![get_property $pin is_register_clock]} continue
+    set arrival [get_property $pin arrival_min_rise]
+    if {[dict exists $free [get_full_name [get_nets -of_objects $pin]]]} {
+      set free_latest [expr {max($free_latest, $arrival)}]
+    } else {
+      set gated_latest [expr {max($gated_latest, $arrival)}]
+    }
+  }
+  return [list $free_latest $gated_latest [lindex $leaves 0]]
+}
+set removed_delays 0
+while 1 {
+  lassign [latest_arrivals $block] free_latest gated_latest leaf
+  puts [format "cts_post: latest free sink %.1f ps, latest gated sink %.1f ps" $free_latest $gated_latest]
+
+  # Find the delay buffer of the free tree nearest its leaves
+  set last NULL
+  set net $leaf
+  while {[set driver [driver_of $net]] ne "NULL" && [is_clock_buffer $driver]} {
+    if {[string match delaybuf_* [$driver getName]]} {
+      set last $driver
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$last eq "NULL"} break
+  set delay [expr {[get_property [get_pins [$last getName]/Y] arrival_min_rise] - \
+    [get_property [get_pins [$last getName]/A] arrival_min_rise]}]
+  if {$free_latest - $gated_latest < $delay / 2} break
+
+  # Join its output net to its input net
+  set input [[$last findITerm A] getNet]
+  set output [[$last findITerm Y] getNet]
+  puts [format "cts_post: %s (%.1f ps) removed from the free tree's delay chain" [$last getName] $delay]
+  odb::dbInst_destroy $last
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+  incr removed_delays
+}
+puts "cts_post: $removed_delays delay buffers removed ahead of the free tree"
 detailed_placement
 
 # Order the scan chains by leaf
