@@ -242,13 +242,18 @@ Clocks and resets
 trunk to the middle of the block, where a balanced tree starts, so that both
 lanes see the same insertion delay. The tree is built of SLVT ``BUFx12``
 buffers with a repeater at least every 40 um. The SRAM clock pins hang on the
-register tree, not on a tree of their own: each SRAM has a ``BUFx16f`` beside
-its clock pins, fed by a branch buffer of its own that stands beside the
-driver of the nearest leaf buffer and takes that driver's input, so that the
-two buffers to an SRAM stand in for two levels of the tree. The two clock pins
-of an SRAM load their driver with 50 fF. After the tree is built, each scan
-chain is reordered so that the flip-flops of one leaf buffer follow each
-other. ``reg_clk`` has a small tree in the west strip.
+register tree, not on a tree of their own: each SRAM has a ``BUFx24`` beside
+its clock pins, fed by a branch buffer of its own halfway to the driver above
+the SRAM's nearest leaf buffer, on that driver's input, so that the two
+buffers to an SRAM stand in for that driver and the leaf. The two clock pins
+of an SRAM load their driver with 50 fF. The tree builder balances the free
+registers against the gated ones with a chain of delay buffers ahead of the
+free tree. Because the SRAM branches load the free tree's upper nets, the
+tree script then takes buffers out of that chain while the free tree's latest
+register at the fast corner stays behind the gated tree's latest by more than
+half a buffer's delay. After the tree is built, each scan chain is reordered
+so that the flip-flops of one leaf buffer follow each other. ``reg_clk`` has
+a small tree in the west strip.
 
 Clock gates are instantiated in the RTL through ``clock_gate`` (an
 ``ICGx1_ASAP7_75t_L`` with its test enable on ``scan_en``): one for each lane
