@@ -218,8 +218,15 @@ their plusargs (see the README for the list).
        leaves, and its long input wire and the two 25 fF clock pins added a
        stage.
      - Each SRAM buffer hangs on a branch buffer that stands beside the leaf
-       buffer's driver and takes that driver's input.
-     - The project's clock tree check on the run 04 layout.
+       buffer's driver and takes that driver's input. On the run 04 layout
+       the maximum was still 354.7 ps slow and 225.7 ps fast, at the SRAMs
+       (the branches were shared and drove long wires) and at the free
+       tree's far leaves. Run 05 builds the tree of SLVT ``BUFx12`` with a
+       repeater every 40 um from ``clk`` at the middle of the west edge, gives
+       each SRAM a branch of its own halfway to a ``BUFx24`` at its pins, and
+       takes delay buffers out of the free tree's balancing chain while its
+       latest register at FF stays behind the gated tree's.
+     - The project's clock tree check on the run 04 and run 05 layouts.
    * - L5
      - high
      - Found by the flow's drop analysis on the routed run 04 layout
@@ -236,7 +243,24 @@ their plusargs (see the README for the list).
        one bar. No new metal reaches beyond a stack's supply shapes. On the
        same 25 x 27 um window, 1,944 M5.AUX.3, 1,380 M4.S.2, 831
        V4.M5.AUX.2 and 160 M4.W.5 markers fell to none, and the drop
-       analysis finds both nets in one piece. The grid script itself still
-       builds such stacks; a V3 and V4 pitch of 144 nm in it is the fix for
-       the next floorplan.
-     - Sign-off drc, grid and ir on the run 04 layout.
+       analysis finds both nets in one piece. From run 05 the grid step
+       itself (``flow/pdn_finish.tcl``, at the floorplan) places the VIA56
+       cuts and the M4 bars, so the router sees the final supply shapes, and
+       the ``eco`` stage only checks the stacks: it fails on the unpatched
+       run 04 database (56,273 faults) and finds none on run 05.
+     - Sign-off drc, grid and ir on the run 04 and run 05 layouts; the
+       ``eco`` stage's check.
+   * - L6
+     - high
+     - Found by sign-off drc on the run 04 GDS: 118 V1.S.3 markers in 40 of
+       the 196 windows, on the router's own signal V1 cuts, which stood
+       about 26 to 30 nm apart corner to corner where the deck wants 30 nm
+       between cuts without a 5 nm M2 end-cap. The technology LEF gave V1
+       only 18 nm.
+     - The platform script gives V1 a cut spacing of 30 nm in the technology
+       LEF that the router reads. A V1 cut's M2 never extends past its top
+       and bottom edges, which face the cuts on the next M2 track, so the
+       rule applies to every cut on a neighbouring track, and LEF cut
+       spacing is measured corner to corner. Pin access on the run 04
+       layout with the new spacing found an access point for every pin.
+     - Sign-off drc on the run 05 GDS, with windows drawn by several seeds.

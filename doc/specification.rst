@@ -606,3 +606,29 @@ and quarters the rail term, which gives about 9 + 1 + 1 = 11 mV at that
 power. The design is about half the planned size, so the logic term shrinks
 with it. The figure that counts is the sign-off ``ir`` result on the routed
 layout, with each SRAM at 1.5 mW.
+
+Supply stacks
+~~~~~~~~~~~~~
+
+The V2 to V5 cuts of a rail stack stand on every other M3 and M5 track, so
+that the M3 pads and the V4 cuts keep the deck's spacing. The V5 cut that
+pdngen puts at the middle of a stack need not stand on a V4 landing, so the
+grid step replaces the generated V5 cuts outside the SRAMs with the kit's
+``VIA56`` on every V4 landing under an M6 shape of the same net, and joins
+the M4 pieces of each stack into one bar. The router therefore sees the
+final supply shapes, and the ``eco`` stage checks on the routed database that
+every stack is still complete.
+
+Routing rules
+-------------
+
+Signals route on M2 to M7. The technology LEF that the router reads is the
+kit's, cut at M7, with one change: V1 has a cut spacing of 30 nm instead of
+18 nm. The kit's deck wants 30 nm corner to corner between two V1 cuts whose
+M2 has no 5 nm end-cap (V1.S.3). A V1 cut is as wide as its M2, so its M2 never
+extends past the cut's top and bottom edges, and those are the edges that
+face a cut on the neighbouring M2 track. The rule therefore applies to every
+pair of cuts on neighbouring tracks, whatever their wires, and a cut spacing
+in LEF is measured corner to corner, which is the rule itself. Via
+definitions with a wider M2 end-cap would not help, because the end-cap lies
+on the cut's other two edges.

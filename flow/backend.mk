@@ -50,7 +50,7 @@ SCAN_INPUTS := $(FLOW_STAMPS)/place.sha256 $(FLOW_PROJECT)/flow/scan_stitch.tcl
 CTS_INPUTS := $(FLOW_STAMPS)/scan.sha256 $(FLOW_PROJECT)/constraints/func.sdc \
   $(addprefix $(FLOW_PROJECT)/flow/,cts_pre.tcl cts_post.tcl cts_wire_rc.tcl scan_restitch.tcl) $(BACKEND_SETTINGS_FILE)
 ROUTE_INPUTS := $(FLOW_STAMPS)/cts.sha256 $(FLOW_PROJECT)/flow/route_post_global.tcl
-ECO_INPUTS := $(FLOW_STAMPS)/route.sha256 $(FLOW_PROJECT)/flow/pdn_eco.tcl
+ECO_INPUTS := $(FLOW_STAMPS)/route.sha256 $(FLOW_PROJECT)/flow/pdn_eco.tcl $(FLOW_PROJECT)/flow/eco_fix.py
 FINAL_INPUTS := $(FLOW_STAMPS)/eco.sha256 $(addprefix $(FLOW_PROJECT)/flow/,final_pre_report.tcl final_picture.tcl)
 
 .PHONY: scan cts route eco final views scan-shift scan-shift-final floorplan-check-final scan-shift-test clock-tree-report
@@ -87,14 +87,19 @@ FINAL_RUN := $(BACKEND_ORFS) do-finish && $(BACKEND_ORFS) do-gds && mkdir -p $(F
     QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(BACKEND_THREADS) $(FLOW_PROJECT)/flow/final_picture.tcl && \
   cp $(BACKEND_RESULTS)/6_final.gds $(FINAL_BUILD)/correlator.gds
 
-# Supply-via ECO on the routed database (flow/pdn_eco.tcl): the routed database is kept as
-# 5_route_unpatched.odb, and the patched one takes its name for the final stage.
+# ECO stage on the routed database: flow/pdn_eco.tcl checks the supply stacks and names, and
+# flow/eco_fix.py makes the last fixes. The routed database is kept as 5_route_unpatched.odb,
+# and the fixed one takes its name for the final stage.
 ECO_LOG := $(BACKEND_LOGS)/5_4_pdn_eco.log
+ECO_FIX_LOG := $(BACKEND_LOGS)/5_5_eco_fix.log
 ECO_RUN := { [ -f $(BACKEND_RESULTS)/5_route_unpatched.odb ] || \
   cp $(BACKEND_RESULTS)/5_route.odb $(BACKEND_RESULTS)/5_route_unpatched.odb; } && \
-  PDN_ECO_IN=$(BACKEND_RESULTS)/5_route_unpatched.odb PDN_ECO_OUT=$(BACKEND_RESULTS)/5_route.odb \
+  PDN_ECO_IN=$(BACKEND_RESULTS)/5_route_unpatched.odb PDN_ECO_OUT=$(BACKEND_RESULTS)/5_route_checked.odb \
   openroad -no_init -exit -threads $(BACKEND_THREADS) $(FLOW_PROJECT)/flow/pdn_eco.tcl > $(ECO_LOG) 2>&1 && \
-  grep -E '^pdn_eco:' $(ECO_LOG) || { tail -20 $(ECO_LOG); false; }
+  grep -E '^pdn_eco:' $(ECO_LOG) && \
+  ECO_FIX_IN=$(BACKEND_RESULTS)/5_route_checked.odb ECO_FIX_OUT=$(BACKEND_RESULTS)/5_route.odb \
+  openroad -python -exit -threads 1 $(FLOW_PROJECT)/flow/eco_fix.py > $(ECO_FIX_LOG) 2>&1 && \
+  grep -E '^eco_fix: [^V]' $(ECO_FIX_LOG) || { tail -20 $(ECO_LOG) $(ECO_FIX_LOG); false; }
 
 eco: route
 	$(call flow_stage,eco,$(ECO_INPUTS),$(BACKEND_RESULTS)/5_route_unpatched.odb,$(ECO_RUN))
