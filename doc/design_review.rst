@@ -225,7 +225,8 @@ their plusargs (see the README for the list).
        repeater every 40 um from ``clk`` at the middle of the west edge, gives
        each SRAM a branch of its own halfway to a ``BUFx24`` at its pins, and
        takes delay buffers out of the free tree's balancing chain while its
-       latest register at FF stays behind the gated tree's.
+       latest register at FF stays behind the gated tree's. The maximum is
+       then 299.7 ps slow and 197.2 ps fast, at the gated leaves.
      - The project's clock tree check on the run 04 and run 05 layouts.
    * - L5
      - high
@@ -264,3 +265,15 @@ their plusargs (see the README for the list).
        spacing is measured corner to corner. Pin access on the run 04
        layout with the new spacing found an access point for every pin.
      - Sign-off drc on the run 05 GDS, with windows drawn by several seeds.
+       The 8 markers left in its first sign-off lay between rail V1 arrays
+       and V1 cuts inside scan flip-flop pins, which pdngen does not see; the
+       ``eco`` stage takes the end cut off each such array (44 on the die).
+   * - L7
+     - medium
+     - Found by sign-off electrical on the run 05 layout: one 107-pin net in
+       the batch buffer, driven by a placement repair buffer, read 331 ps of
+       slew at FF against 320 ps. Placement had estimated it under the limit
+       with the 30% margin of row L3.
+     - Open. The driver takes SLVT in the ``eco`` stage (3 ps). Nets of 100
+       or more loads should be split before detailed routing.
+     - Sign-off electrical, pending.

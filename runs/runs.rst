@@ -59,3 +59,13 @@ standard-cell area without the 20 SRAMs (5,618 um2).
      - 118 V1.S.3 markers (sign-off drc); 0 router markers
      - 4,502 um2
      - ``04-first-full-pass.rst``
+   * - 05
+     - RTL e4f3ecf, flow 3cfb445, sign-off d274db7
+     - routed, ECO stage, GDS; ``make signoff``
+     - +36.9 ps (sign-off, SS)
+     - 0
+     - +8.1 ps (sign-off, FF)
+     - 0
+     - 0 judged markers in the 40 windows of the run and in the seeds of its record; 0 router markers
+     - 4,321 um2
+     - ``05-closure.rst``

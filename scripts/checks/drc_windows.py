@@ -13,8 +13,9 @@ import xml.etree.ElementTree as ElementTree
 WINDOW_UM = 10.0
 # Via layers of the kit: small shapes, many in every window
 VIA_LAYERS = {18, 21, 25, 35, 45, 55, 65}
-# A window is placed when most of its vias lie in one grid square
-MAJORITY = 0.5
+# A window is placed in the grid square that holds at least 40% of its vias; a window cut
+# near a square's corner can spread its vias over four squares
+MAJORITY = 0.4
 # The reach of a window's shapes beyond its square may differ from side to side by this much
 SYMMETRY_UM = 0.3
 
