@@ -13,58 +13,60 @@ SRAM macros.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture (`flow/final_picture.tcl`) shows the routed layout of run 04: the
+The picture (`flow/final_picture.tcl`) shows the routed layout of run 05: the
 20 SRAMs along the north edge and the logic band below them. The placed
 design of run 02, coloured by unit, is in `doc/layout.png` (`make picture`).
 
 ## Status
 
-The design is **not signed off**. A full `make signoff` run has been made
-(run 04, `runs/04-first-full-pass.rst`): the sign-off command gave
-**SIGNOFF FAIL** with 27 checks passed and one failed, drc (118 markers of
-one rule, V1.S.3, on signal vias). Every other check passed in both modes at
-the slow, typical and fast corners: timing, clocks, electrical, crossings,
-equivalence with the synthesized netlist and with the RTL, gate-level
-simulation, LVS (metal traced to the cells' pins; the kit has no LVS deck),
-routing, power and IR drop. Of the project's own checks, the clock insertion
-delay is over its limits at its maximum (the SRAM clock pins). The open items
-stand in `signoff/pending`.
+The design is **not signed off**. The last full `make signoff` (run 05,
+`runs/05-closure.rst`) gave **SIGNOFF OPEN**: 27 checks passed, and one,
+electrical, is open in `signoff/pending`. Its 25 misses are the loads of one
+107-pin net in the batch buffer, whose routed slew at the fast corner is
+331 ps against a limit of 320 ps. Every other check passed in both modes at
+the slow, typical and fast corners: timing, clocks, crossings, equivalence
+with the synthesized netlist and with the RTL, gate-level simulation, drc on
+the 40 windows that the run drew, LVS (metal traced to the cells' pins; the
+kit has no LVS deck), routing, power and IR drop. Every own check passed on
+the final layout, and failed on its bad input.
 
 **RTL freeze** is declared at commit e4f3ecf. From here on, an RTL change
-needs a reason from a report, a review or a failing test.
+needs a reason from a report, a review or a failing test. The outline,
+278.64 x 69.66 um, is fixed.
 
-The figures below come from run 04: RTL of commit e4f3ecf, flow scripts and
-sign-off configuration of commit 0187dd5, and the own checks' scripts as
-fixed at commit aea73b6, run on the same final views, unless a row names
-another source.
+The figures below come from run 05: RTL of commit e4f3ecf, flow scripts of
+commit 3cfb445, sign-off configuration and pending list of commit d274db7,
+unless a row names another source.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 ns | setup WNS +26.2 ps SS, +154.6 TT, +223.7 FF (func); +139.3 ps SS (shift) | run 04, sign-off |
-| Hold, 8 ps uncertainty | 0 ps | +13.0 ps FF, +20.4 TT, +30.0 SS, both modes | run 04, sign-off |
-| Throughput | 2 postcards per cycle | 2.0 | run 04, sign-off bench `test=workload` |
-| Postcards lost | 0 | 0 | run 04, sign-off bench |
-| Records dropped with the export ready | 0 | 0 | run 04, sign-off bench |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 ns | setup WNS +36.9 ps SS, +167.3 TT, +237.9 FF (func); +179.9 ps SS (shift) | run 05, sign-off |
+| Hold, 8 ps uncertainty | 0 ps | +8.1 ps FF, +25.0 TT, +36.1 SS, both modes | run 05, sign-off |
+| Throughput | 2 postcards per cycle | 2.0 | run 05, sign-off bench `test=workload` |
+| Postcards lost | 0 | 0 | run 05, sign-off bench |
+| Records dropped with the export ready | 0 | 0 | run 05, sign-off bench |
 | Postcard to table write | at most 8 cycles | 6 (by design) | interface document |
-| Coverage | 90% of lines and branches | 100% lines, 99.4% branches | run 04, sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90.0% | run 04, sign-off mutants |
-| Static IR drop, SRAMs at 1.5 mW | at most 3% | 2.50% (17.5 mV) | run 04, sign-off ir |
-| Power on the workload | none | 47.9 mW (SRAMs 30.4, clock 4.5) | run 04, sign-off power |
-| Starting utilization | 50% | 49.7% at the floorplan; 54.8% routed | run 04, own floorplan check; sign-off |
-| Outline | 4:1 | 278.64 x 69.66 um | run 04 |
-| DRC | none | 118 markers of V1.S.3 in the 40 windows read | run 04, sign-off drc (open) |
-| SLVT share of cells | at most 35% | 10.79% | run 04, own check `vt_share` |
-| Routing layers | M1 to M7 | nothing above M7 in GDS and DEF | run 04, own check `top_layer` |
-| M6 strap share | at most 20% of tracks | 14.40% | run 04, own check `strap_share` |
-| M7 strap share | at most 25% of tracks | 24.44% | run 04, own check `strap_share` |
-| Clock insertion delay (integration notes) | 350 ps slow, 200 ps fast | max 354.7 / mean 295.0 ps slow, max 225.7 / mean 181.3 ps fast (max at the SRAM clock pins) | run 04, own check `clock_tree` (open) |
-| Clock skew | none | 46.8 ps (sign-off), port skew 29.5 ps | run 04, sign-off clocks |
-| Size | 48,000 cells planned | 25,337 at synthesis (plan corrected) | run 04 |
+| Coverage | 90% of lines and branches | 100% lines, 99.4% branches | run 05, sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90.0% | run 05, sign-off mutants |
+| Static IR drop, SRAMs at 1.5 mW | at most 3% | 2.77% (19.4 mV) | run 05, sign-off ir |
+| Power on the workload | none | 48.6 mW (SRAMs 30.4, clock 5.4) | run 05, sign-off power |
+| Slew, capacitance | Liberty limits | 25 pins over the FF slew limit, 331 ps against 320 | run 05, sign-off electrical (open) |
+| Starting utilization | 50% | 49.7% at the floorplan; 53.8% routed | run 05, own floorplan check; sign-off |
+| Outline | 4:1, at most 19,411 um2 | 278.64 x 69.66 um, 19,410 um2 | run 05, sign-off goals |
+| DRC | none | 0 markers of judged rules in the 40 windows of the run, and in seeds the 22 seeds 2 to 15, 18, 20, 21, 23, 34, 35, 42 and 50 (156 of 196 windows read) | run 05, sign-off drc |
+| SLVT share of cells | at most 35% | 13.17% | run 05, own check `vt_share` |
+| Routing layers | M1 to M7 | nothing above M7 in GDS and DEF | run 05, own check `top_layer` |
+| M6 strap share | at most 20% of tracks | 14.40% | run 05, own check `strap_share` |
+| M7 strap share | at most 25% of tracks | 24.44% | run 05, own check `strap_share` |
+| Clock insertion delay (integration notes) | 350 ps slow, 200 ps fast | max 299.7 / mean 256.2 ps slow, max 197.2 / mean 168.9 ps fast | run 05, own check `clock_tree` |
+| Clock skew | none | 64.9 ps (sign-off), port skew 42.2 ps, clock pin slew 38.2 ps | run 05, sign-off clocks |
+| Size | 48,000 cells planned | 25,337 at synthesis (plan corrected) | run 05 |
 
 ### Closed
 
 - Specification, interface, integration notes and design review (`doc/`),
-  with the review findings of the first full pass (rows L1 to L5).
+  with the findings of the full passes (rows L1 to L6) and a table of the
+  13 timing exceptions with the endpoints they cover.
 - Register port and lane pipeline models (`make model`).
 - RTL of every unit at full size, `WAYS` = 8; RTL freeze at e4f3ecf.
 - Testbench and reference model; coverage and mutants pass their bars, and
@@ -74,33 +76,35 @@ another source.
   bit 27 of a 32-bit counter (2^27 events).
 - Constraints for `func` and `shift`, crossings listed in the sign-off
   configuration.
-- Scan: eight chains stitched by location, the scan shift simulation on the
-  final netlist (`make scan-shift-final`) and its broken case.
-- Clock tree with the SRAMs on the register tree, trunk on a non-default
-  rule, the own clock tree report at both corners and in both modes.
-- Routing on M2 to M7, the supply-via ECO stage, final views and GDS;
-  hand-off views (`make views`: abstract and a timing model per corner).
+- Scan: eight chains stitched by location and reordered by clock-tree leaf
+  after the tree, the scan shift simulation on the final netlist
+  (`make scan-shift-final`) and its broken case.
+- Clock tree within the integration notes' insertion limits at both corners
+  and in both modes, with the SRAMs on the register tree.
+- Routing on M2 to M7 with the kit's V1 corner spacing given to the router;
+  supply stacks complete from the grid step, checked by the `eco` stage;
+  final views and GDS; hand-off views (`make views`).
+- Sign-off drc, ir and the clock insertion delay, open after run 04.
 - `make signoff`: the sign-off run and the own checks, each own check also on
-  its bad input.
+  its bad input, including the floorplan check's `stack` rule.
+- `runs/signoff.csv` holds run 05's figures (`SIGNOFF_RECORD=--record`).
 
 ### Open
 
-- Sign-off drc: 118 markers of V1.S.3 (corner-to-corner spacing of V1 pairs
-  on signal nets), which the router's technology LEF does not state.
-- Clock insertion delay over the integration notes' limits at its maximum,
-  the SRAM clock pins (354.7 ps slow, 225.7 ps fast).
-- The grid script still builds rail stacks that the ECO stage has to mend
-  (design review L5); the next floorplan should split V3 and V4 on a common
-  144 nm pitch and put each V5 on a V4 landing itself.
-- The clock tree script names the SRAM branch buffers and their nets alike;
-  the ECO stage renames the nets, and the tree script should name them apart
-  at its next run.
-- The drc deck ran on 40 of the die's 196 windows only, as the sign-off
-  command draws them; the other windows have not been read.
-- The sign-off `record` check compares nothing yet: run 04 wrote the first
-  `runs/signoff.csv`.
-- The `stack` rule of the floorplan check has no bad input of its own; the
-  `top_layer` check covers the same ground and fails on its bad inputs.
+- Sign-off electrical: 25 pins over the fast corner's slew limit, on one
+  107-pin net in the batch buffer (331 ps against 320 ps). The drivers of
+  nets with 100 or more loads take SLVT in the `eco` stage, which gained
+  3 ps. The fix is to split such nets before detailed routing, which needs
+  a new route; a split on the routed database made the router start over.
+- The drc deck has read 156 of the die's 196 windows over the run's
+  draw and the seeds above; the windows over the SRAM row are drawn rarely,
+  and 40 have never been read.
+- Margins are thin: clock insertion 197.2 ps at FF against 200 ps, and hold
+  +8.1 ps at FF.
+- Scan links between flip-flops on one leaf still carry hold buffers (6,018
+  in all, against 8,536 in run 04): the repair margin, not skew, sets them.
+- The `record` check has compared nothing yet: it compares a later clean run
+  with `runs/signoff.csv`.
 
 ## Using the repository
 
@@ -124,8 +128,9 @@ on the placed database and the floorplan check.
 | `make checks-selftest` | each own check on its bad input, where it must fail |
 | `make views` | the abstract and a timing model for each corner |
 | `make model` | the Murphi models (outside CI) |
-| `make scan cts route eco final` | the back end: scan, clock tree, routing, supply-via ECO, final views |
+| `make scan cts route eco final` | the back end: scan, clock tree, routing, ECO stage, final views |
 | `make scan-shift-final` | scan shift simulation on the final netlist |
+| `make timing-groups hold-buffers exception-endpoints` | worst path of each timing group, hold buffers by endpoint, endpoints of each exception, on the final layout |
 | `make signoff` | every stage to GDS, the full sign-off run and the own checks; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv` |
 
 ## Layout
