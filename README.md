@@ -53,7 +53,7 @@ unless a row names another source.
 | Slew, capacitance | Liberty limits | 25 pins over the FF slew limit, 331 ps against 320 | run 05, sign-off electrical (open) |
 | Starting utilization | 50% | 49.7% at the floorplan; 53.8% routed | run 05, own floorplan check; sign-off |
 | Outline | 4:1, at most 19,411 um2 | 278.64 x 69.66 um, 19,410 um2 | run 05, sign-off goals |
-| DRC | none | 0 markers of judged rules in the 40 windows of the run, and in seeds the 22 seeds 2 to 15, 18, 20, 21, 23, 34, 35, 42 and 50 (156 of 196 windows read) | run 05, sign-off drc |
+| DRC | none | 0 markers of judged rules in the 40 windows of the run and in the 22 seeds 2 to 15, 18, 20, 21, 23, 34, 35, 42 and 50 (156 of 196 windows read) | run 05, sign-off drc |
 | SLVT share of cells | at most 35% | 13.17% | run 05, own check `vt_share` |
 | Routing layers | M1 to M7 | nothing above M7 in GDS and DEF | run 05, own check `top_layer` |
 | M6 strap share | at most 20% of tracks | 14.40% | run 05, own check `strap_share` |
