@@ -33,6 +33,13 @@ BACKEND_SETTINGS += \
   MIN_ROUTING_LAYER=M2 \
   MAX_ROUTING_LAYER=M7
 
+# Settings of the routing stage alone, kept apart so that the clock tree stage does not follow them
+ROUTE_SETTINGS := \
+  PRE_GLOBAL_ROUTE_TCL=$(FLOW_PROJECT)/flow/route_pre_global.tcl
+ROUTE_SETTINGS_FILE := $(FLOW_STAMPS)/route.settings
+$(shell mkdir -p $(FLOW_STAMPS) && echo '$(ROUTE_SETTINGS)' | cmp -s - $(ROUTE_SETTINGS_FILE) || \
+  echo '$(ROUTE_SETTINGS)' > $(ROUTE_SETTINGS_FILE))
+
 # Final views
 BACKEND_SETTINGS += \
   PRE_FINAL_REPORT_TCL=$(FLOW_PROJECT)/flow/final_pre_report.tcl
@@ -49,7 +56,8 @@ BACKEND_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Mak
 SCAN_INPUTS := $(FLOW_STAMPS)/place.sha256 $(FLOW_PROJECT)/flow/scan_stitch.tcl
 CTS_INPUTS := $(FLOW_STAMPS)/scan.sha256 $(FLOW_PROJECT)/constraints/func.sdc \
   $(addprefix $(FLOW_PROJECT)/flow/,cts_pre.tcl cts_post.tcl cts_wire_rc.tcl scan_restitch.tcl) $(BACKEND_SETTINGS_FILE)
-ROUTE_INPUTS := $(FLOW_STAMPS)/cts.sha256 $(FLOW_PROJECT)/flow/route_post_global.tcl
+ROUTE_INPUTS := $(FLOW_STAMPS)/cts.sha256 $(ROUTE_SETTINGS_FILE) \
+  $(addprefix $(FLOW_PROJECT)/flow/,route_pre_global.tcl route_post_global.tcl)
 ECO_INPUTS := $(FLOW_STAMPS)/route.sha256 $(FLOW_PROJECT)/flow/pdn_eco.tcl $(FLOW_PROJECT)/flow/eco_fix.py
 FINAL_INPUTS := $(FLOW_STAMPS)/eco.sha256 $(addprefix $(FLOW_PROJECT)/flow/,final_pre_report.tcl final_picture.tcl)
 
@@ -74,7 +82,7 @@ cts: scan
 	$(call flow_stage,cts,$(CTS_INPUTS),$(BACKEND_RESULTS)/4_cts.odb,$(BACKEND_ORFS) clean_cts && $(BACKEND_ORFS) do-cts)
 
 route: cts
-	$(call flow_stage,route,$(ROUTE_INPUTS),$(BACKEND_RESULTS)/5_route.odb,$(BACKEND_ORFS) clean_route && $(BACKEND_ORFS) do-route)
+	$(call flow_stage,route,$(ROUTE_INPUTS),$(BACKEND_RESULTS)/5_route.odb,$(BACKEND_ORFS) clean_route && $(BACKEND_ORFS) $(ROUTE_SETTINGS) do-route)
 
 # Write the final views and a picture of the routed layout
 FINAL_RUN := $(BACKEND_ORFS) do-finish && $(BACKEND_ORFS) do-gds && mkdir -p $(FINAL_BUILD) && \
@@ -107,9 +115,11 @@ eco: route
 final: eco
 	$(call flow_stage,final,$(FINAL_INPUTS),$(FINAL_BUILD)/correlator.gds,$(FINAL_RUN))
 
-# Hand-off views: the abstract and a timing model for each corner, each corner in a session of
-# its own
-VIEWS_BUILD := $(abspath $(BUILD))/views
+# Hand-off views
+# Every view is written from the final files. Set VIEWS_AFTER empty to write them from the final
+# files at hand without remaking them, and FINAL_BUILD to take another run's.
+VIEWS_AFTER ?= final
+VIEWS_BUILD ?= $(abspath $(BUILD))/views
 VIEWS_LIB_DIR := $(PLATFORM_BUILD)/asap7/lib/NLDM
 VIEWS_MACRO_LIB := $(PLATFORM_BUILD)/macros/fakeregfile_128x64.lib
 # The 15 standard-cell files of a corner that the clock tree check reads too: three flavours of
@@ -118,19 +128,50 @@ VIEWS_LIB_NAMES := AO_VT_P_nldm_211120.lib.gz INVBUF_VT_P_nldm_220122.lib.gz OA_
   SIMPLE_VT_P_nldm_211120.lib.gz SEQ_VT_P_nldm_220123.lib
 views_libs = $(foreach vt,LVT RVT SLVT,$(foreach name,$(VIEWS_LIB_NAMES),\
   $(VIEWS_LIB_DIR)/asap7sc7p5t_$(subst _P_,_$(1)_,$(subst VT,$(vt),$(name))))) $(VIEWS_MACRO_LIB)
+
+# The timing models read the func SDC without its set_driving_cell line, because
+# write_timing_model would count the clock port's driving cell into every arc (23 ps on clk to
+# export_tvalid at the slow corner). The user of the model adds the drivers of the chip.
+VIEWS_FUNC_SDC ?= $(FLOW_PROJECT)/constraints/func.sdc
+VIEWS_SHIFT_SDC ?= $(FLOW_PROJECT)/constraints/shift.sdc
+VIEWS_MODEL_SDC := $(VIEWS_BUILD)/timing_model.sdc
+
+# Each corner is written in an OpenROAD session of its own, the abstract with the slow one
 define views_corner
 	VIEWS_CORNER=$(1) VIEWS_OUT=$(VIEWS_BUILD) VIEWS_DB=$(FINAL_BUILD)/correlator.odb \
-	  VIEWS_SPEF=$(FINAL_BUILD)/correlator.spef VIEWS_SDC=$(FLOW_PROJECT)/constraints/func.sdc \
+	  VIEWS_SPEF=$(FINAL_BUILD)/correlator.spef VIEWS_SDC=$(VIEWS_MODEL_SDC) \
 	  VIEWS_LIBS="$(call views_libs,$(2))" VIEWS_ABSTRACT=$(3) \
 	  openroad -no_init -exit -threads 4 $(FLOW_PROJECT)/flow/write_views.tcl > $(VIEWS_BUILD)/$(1).log 2>&1 || \
 	  { tail -20 $(VIEWS_BUILD)/$(1).log; exit 1; }
 	@grep '^write_views:' $(VIEWS_BUILD)/$(1).log
 endef
 
-views: final
+# The SDC of each mode, written out by OpenSTA on the routed block
+define views_sdc
+	VIEWS_DB=$(FINAL_BUILD)/correlator.odb VIEWS_SPEF=$(FINAL_BUILD)/correlator.spef \
+	  VIEWS_LIBS_SLOW="$(call views_libs,SS)" VIEWS_LIBS_FAST="$(call views_libs,FF)" \
+	  VIEWS_MODE_SDC=$(2) VIEWS_SDC_OUT=$(VIEWS_BUILD)/correlator_$(1).sdc \
+	  openroad -no_init -exit -threads 4 $(FLOW_PROJECT)/flow/write_sdc_view.tcl > $(VIEWS_BUILD)/sdc_$(1).log 2>&1 || \
+	  { tail -20 $(VIEWS_BUILD)/sdc_$(1).log; exit 1; }
+	@grep '^write_sdc_view:' $(VIEWS_BUILD)/sdc_$(1).log
+endef
+
+views: $(VIEWS_AFTER)
 	@mkdir -p $(VIEWS_BUILD)
+	@grep -q '^set_driving_cell ' $(VIEWS_FUNC_SDC) || \
+	  { echo "views: FAIL no set_driving_cell line in $(VIEWS_FUNC_SDC) to leave out"; exit 1; }
+	{ grep -v '^set_driving_cell ' $(VIEWS_FUNC_SDC) && \
+	  printf '%s\n' '' '# Timing model: built tree, functional mode' \
+	    'set_propagated_clock [all_clocks]' 'set_case_analysis 0 [get_ports scan_en]'; } > $(VIEWS_MODEL_SDC)
 	$(call views_corner,slow,SS,1)
 	$(call views_corner,fast,FF,0)
+	cp $(FINAL_BUILD)/correlator.gds $(FINAL_BUILD)/correlator.v $(VIEWS_BUILD)/
+# The kit has one set of extraction rules, so the one extraction serves both corners.
+	cp $(FINAL_BUILD)/correlator.spef $(VIEWS_BUILD)/correlator_slow.spef
+	cp $(FINAL_BUILD)/correlator.spef $(VIEWS_BUILD)/correlator_fast.spef
+	$(call views_sdc,func,$(VIEWS_FUNC_SDC))
+	$(call views_sdc,shift,$(VIEWS_SHIFT_SDC))
+	@echo "views: written to $(VIEWS_BUILD)"
 
 # Shift a pattern through every chain of the stitched netlist
 SCAN_SHIFT := python3 $(FLOW_PROJECT)/scripts/checks/scan_shift.py \
