@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/correlator.toml
 export TMPDIR ?= /tmp
 
-.PHONY: all ci bench early signoff picture
+.PHONY: all ci bench early signoff release picture pin-map
 
 all: place
 
@@ -13,6 +13,8 @@ all: place
 -include flow/backend.mk
 -include murphi/model.mk
 -include scripts/checks/checks.mk
+-include scripts/checks/abstract.mk
+-include scripts/checks/models.mk
 
 # bench, lock and design rules, coverage and mutants on the RTL
 bench:
@@ -34,8 +36,9 @@ ci: bench place early floorplan-check floorplan-check-test
 # checks on the same layout, and each own check on its bad input, where it must fail. Every part runs even when an earlier one fails, and the target fails
 # if any did. SIGNOFF_RECORD=--record adds the run's figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
-SIGNOFF_OWN := checks scan-shift-final floorplan-check-final checks-selftest scan-shift-test floorplan-check-test
-signoff: final
+SIGNOFF_OWN := checks scan-shift-final floorplan-check-final check-abstract check-models \
+  checks-selftest scan-shift-test floorplan-check-test check-abstract-test check-models-test
+signoff: final views
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/correlator || status=1; \
 	for check in $(SIGNOFF_OWN); do \
@@ -43,3 +46,11 @@ signoff: final
 	done; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL, see above"; fi; \
 	exit $$status
+
+# Release: the release bars on the full build, nothing may be open
+release: final views
+	$(SIGNOFF) run $(CONFIG) --release -j 8 --out $(BUILD)/signoff/release
+
+# Pin map of the integration notes, from the committed abstract
+pin-map:
+	python3 scripts/docs/pin_map.py views/correlator.lef --out doc/pin_map.rst
