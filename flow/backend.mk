@@ -129,21 +129,70 @@ VIEWS_LIB_NAMES := AO_VT_P_nldm_211120.lib.gz INVBUF_VT_P_nldm_220122.lib.gz OA_
 views_libs = $(foreach vt,LVT RVT SLVT,$(foreach name,$(VIEWS_LIB_NAMES),\
   $(VIEWS_LIB_DIR)/asap7sc7p5t_$(subst _P_,_$(1)_,$(subst VT,$(vt),$(name))))) $(VIEWS_MACRO_LIB)
 
-# The timing models read the func SDC without its set_driving_cell line, because
+# The timing models read the func SDC without its set_driving_cell and set_load lines, because
 # write_timing_model would count the clock port's driving cell into every arc (23 ps on clk to
-# export_tvalid at the slow corner). The user of the model adds the drivers of the chip.
+# export_tvalid at the slow corner) and the top would count the load twice. The user of the model
+# adds the drivers and loads of the chip.
 VIEWS_FUNC_SDC ?= $(FLOW_PROJECT)/constraints/func.sdc
 VIEWS_SHIFT_SDC ?= $(FLOW_PROJECT)/constraints/shift.sdc
 VIEWS_MODEL_SDC := $(VIEWS_BUILD)/timing_model.sdc
+VIEWS_CALIBRATION := $(VIEWS_BUILD)/calibration
+
+# Calibration of the timing models
+# write_timing_model leaves out the derates and keeps one clock-to-output arc per pin, taken from
+# the max arrivals. Each pin's setup, hold and clock-to-output tables are therefore shifted by the
+# pin's slack difference between the block and the model in the top of the model check, which
+# has the drivers, loads and budgets of the block. The late model takes the max differences and
+# the early model the min ones. The reset pins are bounded by set_max_delay from the pin, which
+# the top does not time, so their arcs are kept as written.
+VIEWS_TOP_SDC ?= $(FLOW_PROJECT)/scripts/checks/model_compare_top.sdc
+VIEWS_MODEL_KEEP := rst_n reg_rst_n
+
+# Largest shift and largest residual of any pin (ps)
+# A shift beyond 100 ps comes from a wrong layout or wrong constraints, not from the derates.
+VIEWS_SHIFT_LIMIT := 100
+VIEWS_RESIDUAL_LIMIT := 1
 
 # Each corner is written in an OpenROAD session of its own, the abstract with the slow one
 define views_corner
-	VIEWS_CORNER=$(1) VIEWS_OUT=$(VIEWS_BUILD) VIEWS_DB=$(FINAL_BUILD)/correlator.odb \
-	  VIEWS_SPEF=$(FINAL_BUILD)/correlator.spef VIEWS_SDC=$(VIEWS_MODEL_SDC) \
+	VIEWS_CORNER=$(1) VIEWS_OUT=$(VIEWS_BUILD) VIEWS_MODEL=$(VIEWS_CALIBRATION)/correlator_$(1)_raw.lib \
+	  VIEWS_DB=$(FINAL_BUILD)/correlator.odb VIEWS_SPEF=$(FINAL_BUILD)/correlator.spef VIEWS_SDC=$(VIEWS_MODEL_SDC) \
 	  VIEWS_LIBS="$(call views_libs,$(2))" VIEWS_ABSTRACT=$(3) \
 	  openroad -no_init -exit -threads 4 $(FLOW_PROJECT)/flow/write_views.tcl > $(VIEWS_BUILD)/$(1).log 2>&1 || \
 	  { tail -20 $(VIEWS_BUILD)/$(1).log; exit 1; }
 	@grep '^write_views:' $(VIEWS_BUILD)/$(1).log
+endef
+
+# Port slacks of the block, or of the model in the top
+# $(1) corner, $(2) process, $(3) side, $(4) log name, $(5) further settings
+define views_slacks
+	CALIBRATE_SIDE=$(3) CALIBRATE_CORNER=$(1) CALIBRATE_RESULTS=$(VIEWS_CALIBRATION)/$(4).$(1).txt $(5) \
+	  $(if $(filter block,$(3)),openroad -no_init,sta -no_init -no_splash) -exit -threads 4 \
+	  $(FLOW_PROJECT)/flow/calibrate_model.tcl > $(VIEWS_CALIBRATION)/$(4).$(1).log 2>&1 || \
+	  { tail -20 $(VIEWS_CALIBRATION)/$(4).$(1).log; exit 1; }
+	@grep '^calibrate_model:' $(VIEWS_CALIBRATION)/$(4).$(1).log
+endef
+
+# Settings of a top session on the model $(3), with $(4) for min paths if given
+views_top = CALIBRATE_BLOCK=$(VIEWS_CALIBRATION)/block.$(1).txt CALIBRATE_SDC=$(VIEWS_TOP_SDC) \
+  CALIBRATE_LIBS=$(VIEWS_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(2)_nldm_220122.lib.gz CALIBRATE_MODEL=$(3) \
+  CALIBRATE_MODEL_EARLY=$(4)
+
+# Calibrate the corner's model pair, then time the pair again
+define views_calibrate
+	$(call views_slacks,$(1),$(2),block,block,CALIBRATE_DB=$(FINAL_BUILD)/correlator.odb \
+	  CALIBRATE_SPEF=$(FINAL_BUILD)/correlator.spef CALIBRATE_LIBS="$(call views_libs,$(2))" \
+	  CALIBRATE_SDC=$(VIEWS_FUNC_SDC))
+	$(call views_slacks,$(1),$(2),top,top_raw,$(call views_top,$(1),$(2),$(VIEWS_CALIBRATION)/correlator_$(1)_raw.lib,))
+	python3 $(FLOW_PROJECT)/flow/calibrate_model.py shift --model $(VIEWS_CALIBRATION)/correlator_$(1)_raw.lib \
+	  --block $(VIEWS_CALIBRATION)/block.$(1).txt --top $(VIEWS_CALIBRATION)/top_raw.$(1).txt \
+	  --table $(VIEWS_CALIBRATION)/shift.$(1).csv --keep $(VIEWS_MODEL_KEEP) --limit $(VIEWS_SHIFT_LIMIT) \
+	  --late $(VIEWS_BUILD)/correlator_$(1).lib --late-name correlator_$(1) \
+	  --early $(VIEWS_BUILD)/correlator_$(1)_early.lib --early-name correlator_$(1)_early
+	$(call views_slacks,$(1),$(2),top,top,$(call views_top,$(1),$(2),$(VIEWS_BUILD)/correlator_$(1).lib,$(VIEWS_BUILD)/correlator_$(1)_early.lib))
+	python3 $(FLOW_PROJECT)/flow/calibrate_model.py residual --model $(VIEWS_BUILD)/correlator_$(1).lib \
+	  --block $(VIEWS_CALIBRATION)/block.$(1).txt --top $(VIEWS_CALIBRATION)/top.$(1).txt \
+	  --table $(VIEWS_CALIBRATION)/residual.$(1).csv --keep $(VIEWS_MODEL_KEEP) --tolerance $(VIEWS_RESIDUAL_LIMIT)
 endef
 
 # The SDC of each mode, written out by OpenSTA on the routed block
@@ -158,13 +207,18 @@ endef
 
 views: $(VIEWS_AFTER)
 	@mkdir -p $(VIEWS_BUILD)
-	@grep -q '^set_driving_cell ' $(VIEWS_FUNC_SDC) || \
-	  { echo "views: FAIL no set_driving_cell line in $(VIEWS_FUNC_SDC) to leave out"; exit 1; }
-	{ grep -v '^set_driving_cell ' $(VIEWS_FUNC_SDC) && \
+	@mkdir -p $(VIEWS_CALIBRATION)
+	@for command in set_driving_cell set_load; do \
+	  grep -q "^$$command " $(VIEWS_FUNC_SDC) || \
+	    { echo "views: FAIL no $$command line in $(VIEWS_FUNC_SDC) to leave out"; exit 1; }; \
+	done
+	{ grep -v -e '^set_driving_cell ' -e '^set_load ' $(VIEWS_FUNC_SDC) && \
 	  printf '%s\n' '' '# Timing model: built tree, functional mode' \
 	    'set_propagated_clock [all_clocks]' 'set_case_analysis 0 [get_ports scan_en]'; } > $(VIEWS_MODEL_SDC)
 	$(call views_corner,slow,SS,1)
+	$(call views_calibrate,slow,SS)
 	$(call views_corner,fast,FF,0)
+	$(call views_calibrate,fast,FF)
 	cp $(FINAL_BUILD)/correlator.gds $(FINAL_BUILD)/correlator.v $(VIEWS_BUILD)/
 # The kit has one set of extraction rules, so the one extraction serves both corners.
 	cp $(FINAL_BUILD)/correlator.spef $(VIEWS_BUILD)/correlator_slow.spef

@@ -72,13 +72,15 @@ proc pin_arcs {text pin} {
 set corner [setting VIEWS_CORNER]
 set out [setting VIEWS_OUT]
 
-# Refuse an SDC with driving cells, which write_timing_model would count into every arc
+# Refuse an SDC with driving cells or loads, which write_timing_model would count into every arc
 set sdc [setting VIEWS_SDC]
 set handle [open $sdc]
 set text [read $handle]
 close $handle
-if {[regexp -line {^\s*set_driving_cell\M} $text]} {
-  fail "$sdc sets a driving cell"
+foreach command {set_driving_cell set_load} {
+  if {[regexp -line "^\\s*$command\\M" $text]} {
+    fail "$sdc has $command"
+  }
 }
 
 read_db [setting VIEWS_DB]
@@ -91,8 +93,8 @@ read_spef [setting VIEWS_SPEF]
 set ::clock_tree_built 1
 source $sdc
 
-# Timing model
-set model $out/correlator_$corner.lib
+# Timing model, before calibration
+set model [setting VIEWS_MODEL]
 write_timing_model -library_name correlator_$corner -cell_name correlator $model
 puts "write_views: $corner timing model $model"
 

@@ -120,3 +120,23 @@ reason = "no writable register field lies above bit 15 (interface, register map)
 
 [power]
 workload = "test=workload"
+
+[[rebuilt]]
+committed = "views/correlator.lef"
+built = "build/views/correlator.lef"
+
+[[rebuilt]]
+committed = "views/correlator_slow.lib"
+built = "build/views/correlator_slow.lib"
+
+[[rebuilt]]
+committed = "views/correlator_fast.lib"
+built = "build/views/correlator_fast.lib"
+
+[[rebuilt]]
+committed = "views/correlator_slow_early.lib"
+built = "build/views/correlator_slow_early.lib"
+
+[[rebuilt]]
+committed = "views/correlator_fast_early.lib"
+built = "build/views/correlator_fast_early.lib"

@@ -1,0 +1,116 @@
+"""Block and model slacks side by side"""
+
+import argparse
+import csv
+import os
+import sys
+
+
+def say(message):
+    print(f"model_compare: {message}", flush=True)
+
+
+def read_results(path):
+    """Group slacks {(group, check): (slack or None, start, end)} in file order"""
+    if not os.path.isfile(path):
+        raise ValueError(f"can't read {path}")
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[-1] != "end":
+        raise ValueError(f"{path} is incomplete")
+    slacks = {}
+    for number, line in enumerate(lines[:-1], 1):
+        words = line.split()
+        if not words or words[0] != "group":
+            continue
+        if len(words) == 4 and words[3] == "none":
+            slacks[(words[1], words[2])] = (None, "", "")
+        elif len(words) == 6:
+            try:
+                slacks[(words[1], words[2])] = (float(words[3]), words[4], words[5])
+            except ValueError:
+                raise ValueError(f"{path}:{number}: unparsed line: {line}")
+        else:
+            raise ValueError(f"{path}:{number}: unparsed line: {line}")
+    if not slacks:
+        raise ValueError(f"{path} has no group")
+    return slacks
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--limit", type=float, required=True)
+    args = parser.parse_args()
+
+    # Read both sides of each corner
+    rows = []
+    failures = []
+    for corner in args.corners:
+        try:
+            block = read_results(os.path.join(args.out, f"block.{corner}.txt"))
+            model = read_results(os.path.join(args.out, f"model.{corner}.txt"))
+        except ValueError as error:
+            failures.append(f"{corner}: {error}")
+            continue
+        if set(block) != set(model):
+            failures.append(f"{corner}: the block and the model have different groups")
+            continue
+        for key in block:
+            rows.append((key[0], corner, key[1], block[key][0], model[key][0]))
+
+    # Compare group by group
+    order = {name: index for index, name in enumerate(dict.fromkeys(row[0] for row in rows))}
+    rows.sort(key=lambda row: (order[row[0]], args.corners.index(row[1])))
+    table = []
+    for group, corner, check, block, model in rows:
+        difference = None if block is None or model is None else model - block
+        table.append((group, corner, check, block, model, difference))
+        if block is None:
+            failures.append(f"{group} {corner} {check} has no path in the block")
+        if model is None:
+            failures.append(f"{group} {corner} {check} has no path in the model")
+        if difference is not None and difference > args.limit:
+            failures.append(f"{group} {corner} {check}: the model is {difference:.1f} ps optimistic "
+                            f"(block {block:.1f} ps, model {model:.1f} ps, limit {args.limit:g} ps)")
+
+    def number(value, sign=""):
+        return "" if value is None else f"{value:{sign}.1f}"
+
+    # Print and write the table
+    header = ("group", "corner", "check", "block (ps)", "model (ps)", "model - block (ps)")
+    cells = [header] + [(group, corner, check, number(block), number(model), number(difference, "+"))
+                        for group, corner, check, block, model, difference in table]
+    widths = [max(len(row[column]) for row in cells) for column in range(len(header))]
+    for row in cells:
+        say("  ".join(cell.ljust(width) if column < 3 else cell.rjust(width)
+                      for column, (cell, width) in enumerate(zip(row, widths))))
+
+    csv_path = os.path.join(args.out, "models.csv")
+    with open(csv_path, "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["group", "corner", "check", "block_ps", "model_ps", "difference_ps"])
+        for row in cells[1:]:
+            writer.writerow(row)
+
+    rst_path = os.path.join(args.out, "models.rst")
+    with open(rst_path, "w") as handle:
+        handle.write(".. list-table::\n   :header-rows: 1\n\n")
+        for row in cells:
+            handle.write(f"   * - {row[0]}\n")
+            for cell in row[1:]:
+                handle.write(f"     - {cell}\n" if cell else "     -\n")
+    say(f"table in {csv_path} and {rst_path}")
+
+    for failure in failures:
+        say(f"FAIL {failure}")
+    if failures:
+        say(f"FAIL, {len(failures)} finding{'' if len(failures) == 1 else 's'}")
+        return 1
+    say(f"pass, the model is nowhere more than {args.limit:g} ps optimistic")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

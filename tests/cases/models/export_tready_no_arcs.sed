@@ -1,0 +1,4 @@
+# export_tready without its setup and hold arcs
+/^    pin("export_tready") {$/,/^    }$/{
+  /^      timing() {$/,/^      }$/d
+}
