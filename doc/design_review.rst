@@ -274,6 +274,11 @@ their plusargs (see the README for the list).
        the batch buffer, driven by a placement repair buffer, read 331 ps of
        slew at FF against 320 ps. Placement had estimated it under the limit
        with the 30% margin of row L3.
-     - Open. The driver takes SLVT in the ``eco`` stage (3 ps). Nets of 100
-       or more loads should be split before detailed routing.
-     - Sign-off electrical, pending.
+     - Nets are held to 40 loads before global routing
+       (``flow/route_pre_global.tcl``). A first try let the repair at global
+       route make the split (run 06), which cleared FF but left that
+       repair's own ``BUFx2`` fanout buffers on 40 loads each, up to 368 ps
+       at SS, because repair_design does not look again at the nets that it
+       has just made. Run 07 makes the split on the placement estimate with
+       a second repair pass; its worst slew is 231.6 ps at SS.
+     - Sign-off electrical on the run 06 and run 07 layouts.

@@ -7,24 +7,51 @@ its postcard pins on the north edge, its export pins on the south edge, and
 clock, resets, register port and scan on the west edge. Signals use M2 to M7,
 and nothing of the block is above M7.
 
+The figures in these notes come from run 07 (``runs/07-signoff-pass.rst``) unless a
+table names another source.
+
+Pins
+----
+
+Signal pins are placed on M4 and M6 on the west edge and on M5 and M7 on the
+north and south edges, each 0.084 um (M4, M5) or 0.069 um (M6, M7) deep from
+the outline. The abstract gives every pin's exact rectangle.
+
+.. include:: pin_map.rst
+
 Clocks
 ------
 
 ``clk`` runs at 1.0 GHz and ``reg_clk`` at 100 MHz, asynchronous to each
 other. Every port budget counts from the mean clock arrival at the block's
-port registers, with propagated clocks. The block's timing model therefore
-carries the insertion delay from the ``clk`` pin to those registers, and the
+port registers, with propagated clocks. The block's timing models therefore
+carry the insertion delay from the ``clk`` pin to those registers, and the
 chip's clock tree must deliver ``clk`` to the pin early by that delay, as it
 does for any hard macro. The limits are 350 ps at the slow corner and 200 ps
-at the fast corner. The measured figures are given in the README for the run
-that made them.
+at the fast corner.
 
-``make views`` writes the hand-off views from the routed database and its
-extracted parasitics: the abstract (``correlator.lef``, nothing above M7) and
-a timing model for each corner (``correlator_slow.lib``,
-``correlator_fast.lib``), each corner in a session of its own, in
-functional mode with ``scan_en`` at 0 and ideal drive on the inputs, so that
-the chip's own drivers come on top.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mean arrival at the port registers, SS
+     - Mean arrival at the port registers, FF
+     - Largest insertion delay, SS / FF
+   * - ``clk``
+     - 255.8 ps
+     - 168.6 ps
+     - 300.4 / 198.3 ps
+   * - ``reg_clk``
+     - 112.7 ps
+     - 70.9 ps
+     - 122.9 / 76.5 ps
+
+The mean arrivals are those that ``make views`` reports while it writes the
+SDC (``write_sdc_view``), and the largest insertion delays come from the
+clock tree check over every sink, the SRAM clock pins included.
+
+Port budgets
+------------
 
 .. list-table::
    :header-rows: 1
@@ -39,18 +66,183 @@ the chip's own drivers come on top.
      - 450 ps (max), 0 ps (min)
    * - register port, both ways, on ``reg_clk``
      - 4 ns (max), 0 ns (min)
+   * - ``scan_en``, ``scan_in[6:0]``, ``scan_out[6:0]`` in functional mode
+     - 300 ps (max), 0 ps (min) on ``clk``
+   * - ``scan_in[7]``, ``scan_out[7]`` in functional mode
+     - 3 ns (max), 0 ns (min) on ``reg_clk``
 
 Inputs are taken as driven by a ``BUFx4_ASAP7_75t_R``, and each output drives
 5 fF.
 
-Resets and start-up
--------------------
+Views
+-----
 
-Hold ``rst_n`` low for at least four ``clk`` cycles and ``reg_rst_n`` for at
-least five ``reg_clk`` cycles, with both clocks running. After ``rst_n``
-rises, send postcards from the 132nd rising edge of ``clk`` on, counting the
-first edge after ``rst_n`` rises as edge 1. The interface document gives the
-full rules, including what each reset does to a transfer in progress.
+``make views`` writes every view from the final database and its extracted
+parasitics into ``build/views``. The abstract and the four timing models are
+also committed in ``views/``, and sign-off holds the committed copies equal to
+the ones just built. The committed views come from run 07, and run 08
+rebuilt them byte for byte from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Written by
+   * - Layout
+     - ``correlator.gds``
+     - the final stage (KLayout stream-out of the routed database)
+   * - Abstract
+     - ``correlator.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``, slow-corner session
+   * - Timing models, SS
+     - ``correlator_slow.lib`` (late), ``correlator_slow_early.lib`` (early)
+     - ``write_timing_model``, then calibration (below)
+   * - Timing models, FF
+     - ``correlator_fast.lib`` (late), ``correlator_fast_early.lib`` (early)
+     - ``write_timing_model``, then calibration (below)
+   * - Netlist
+     - ``correlator.v``
+     - the final stage
+   * - Parasitics
+     - ``correlator_slow.spef``, ``correlator_fast.spef``
+     - OpenRCX in the final stage. The kit has one set of extraction rules, so
+       both files hold the same extraction.
+   * - Constraints
+     - ``correlator_func.sdc``, ``correlator_shift.sdc``
+     - OpenSTA ``write_sdc`` after the mode's SDC is read on the routed block
+
+The handed-off SDC names the register whose clock arrival is nearest the mean
+as ``-reference_pin`` of each port budget, so it needs no file of the project
+to be read.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in an OpenROAD session with its own corner alone, in
+functional mode with propagated clocks, ``scan_en`` at 0, and no driving
+cell or load on the ports, so that the chip's own drivers and loads come on
+top. ``write_timing_model`` leaves out the block's derates (5% OCV on cells
+and nets, 10% on the SRAM) and gives each output one clock-to-output arc from
+the max arrivals. ``make views`` therefore calibrates each model against the
+block: it times each port in the block and through the model in a small top
+with the budgets, drivers and loads above, and shifts that pin's setup, hold
+and clock-to-output tables by the difference. The late model takes the max
+clock-to-output and the early model the min one. Both carry the same setup and
+hold tables.
+
+When you time the block through its models:
+
+- read the late model with ``read_liberty -max`` and the early one with
+  ``-min`` for each corner,
+- set the model cell's own cell delay derate to 1.0, early and late, because
+  the block's OCV is already in the model,
+- give ``scan_en`` the value 0, as the models are written in functional mode.
+
+``make check-models`` times the top through each model pair and compares it
+with the block's own timing of the same port paths. It fails if a model is
+optimistic by more than 3 ps in any group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Check
+     - Block SS (ps)
+     - Model - block, SS
+     - Block FF (ps)
+     - Model - block, FF
+   * - Postcard inputs
+     - setup
+     - 246.7
+     - +0.0
+     - 380.8
+     - +0.0
+   * - Postcard inputs
+     - hold
+     - 52.7
+     - +0.0
+     - 13.8
+     - +0.0
+   * - ``export_tready``
+     - setup
+     - 37.4
+     - +0.0
+     - 238.3
+     - +0.0
+   * - ``export_tready``
+     - hold
+     - 97.2
+     - +0.0
+     - 32.2
+     - +0.0
+   * - Register port inputs
+     - setup
+     - 5655.7
+     - +0.0
+     - 5799.4
+     - +0.0
+   * - Register port inputs
+     - hold
+     - 63.4
+     - +0.0
+     - 21.1
+     - +0.0
+   * - Scan inputs
+     - setup
+     - 448.4
+     - +0.0
+     - 561.6
+     - +0.0
+   * - Scan inputs
+     - hold
+     - 55.1
+     - +0.0
+     - 16.8
+     - +0.0
+   * - Export outputs
+     - max
+     - 304.8
+     - +0.0
+     - 400.2
+     - +0.0
+   * - Export outputs
+     - min
+     - 84.2
+     - +0.0
+     - 36.8
+     - +0.0
+   * - Register port outputs
+     - max
+     - 5840.0
+     - +0.0
+     - 5905.4
+     - +0.0
+   * - Register port outputs
+     - min
+     - 90.4
+     - +0.0
+     - 42.1
+     - +0.0
+   * - Scan outputs
+     - max
+     - 455.7
+     - +0.0
+     - 561.1
+     - +0.0
+   * - Scan outputs
+     - min
+     - 69.5
+     - +0.0
+     - 37.0
+     - +0.0
+
+The calibration holds at the budgets, drivers and loads above. With a
+``BUFx2`` driver in place of the ``BUFx4``, the setup and hold values, which
+do not follow the input slew, came out up to 4.0 ps optimistic in a trial on
+run 05's layout, and with 15 fF loads the output max up to 1.9 ps. The reset
+pins' arcs are left as written, because the resets are bounded by
+``set_max_delay`` inside the block and are not timed at the top.
 
 Power
 -----
@@ -61,8 +253,98 @@ them at both edges. The block's static IR drop limit is 3% of the supply,
 measured from its pins. The chip's grid adds its own drop on top, so the chip
 budget must leave the block its 3%. Each SRAM is taken at 1.5 mW.
 
-Timing views
-------------
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Static IR drop, from the pins, SRAMs at 1.5 mW
+     - 2.77% (19.4 mV)
+   * - Power on the workload, TT
+     - 48.6 mW (SRAMs 30.4 mW, clock 5.4 mW, leakage 0.08 mW)
+
+Resets and start-up
+-------------------
+
+Hold ``rst_n`` low for at least four ``clk`` cycles and ``reg_rst_n`` for at
+least five ``reg_clk`` cycles, with both clocks running. After ``rst_n``
+rises, send postcards from the 132nd rising edge of ``clk`` on, counting the
+first edge after ``rst_n`` rises as edge 1. The interface document gives the
+full rules, including what each reset does to a transfer in progress.
+
+Both resets pass through two-flop synchronizers inside the block, so they can
+be driven asynchronously. They are timed inside the block with a 500 ps bound
+from the pin and are not part of the timing models' calibrated arcs.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop. The eight chains below are stitched by
+location and reordered by clock-tree leaf after the tree. ``SDFH`` has only
+QN, so a chain inverts once for each flip-flop, and a chain of odd length
+inverts its data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flip-flops
+     - Data out
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``clk``
+     - 596
+     - as shifted in
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - ``clk``
+     - 596
+     - as shifted in
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - ``clk``
+     - 596
+     - as shifted in
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - ``clk``
+     - 595
+     - inverted
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``clk``
+     - 596
+     - as shifted in
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - ``clk``
+     - 596
+     - as shifted in
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - ``clk``
+     - 596
+     - as shifted in
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``reg_clk``
+     - 63
+     - inverted
+
+To shift, hold ``scan_en`` at 1 and run both clocks at 10 ns or slower. In
+that mode (``shift``) the block has +180.6 ps of setup slack at SS and
++10.4 ps of hold slack at FF (sign-off, run 07). ``scan_en`` is also the
+test enable of every clock gate, so the gated branches clock while it is high.
+In functional operation ``scan_en`` must be held at 0. It is timed against
+``clk`` with the 300 ps budget above, and reaches the ``reg_clk`` registers
+under the crossing bound of the specification.
+
+SRAM timing
+-----------
 
 The SRAM macro has only a typical timing view. Its arcs are derated by 10% at
-every corner, so every figure that rests on an SRAM path is an estimate.
+every corner, so every figure that rests on an SRAM path is an estimate. This
+covers the block's worst setup path through the SRAM read data and every port
+group whose paths reach an SRAM, and therefore also the timing models.
