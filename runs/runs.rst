@@ -69,3 +69,33 @@ standard-cell area without the 20 SRAMs (5,618 um2).
      - 0 judged markers in the 40 windows of the run and in the seeds of its record; 0 router markers
      - 4,321 um2
      - ``05-closure.rst``
+   * - 06
+     - RTL e4f3ecf, flow 3a3f34e
+     - routed, ECO stage, GDS; ``make signoff`` (own checks not run)
+     - +28.7 ps (sign-off, SS)
+     - 0
+     - +8.9 ps (sign-off, FF)
+     - 0
+     - 0 judged markers in the run's 40 windows; 0 router markers
+     - 4,331 um2
+     - ``06-fanout-at-global-route.rst``
+   * - 07
+     - RTL e4f3ecf, flow 9b06779, record 513919a
+     - routed, ECO stage, GDS; ``make signoff``, SIGNOFF PASS
+     - +37.4 ps (sign-off, SS)
+     - 0
+     - +10.4 ps (sign-off, FF)
+     - 0
+     - 0 judged markers in the run's 40 windows; 0 router markers
+     - 4,375 um2
+     - ``07-signoff-pass.rst``
+   * - 08
+     - clean checkout of 9b06779, then 513919a
+     - full rebuild, ``make signoff`` and ``signoff run --release``, both SIGNOFF PASS
+     - +37.4 ps (sign-off, SS)
+     - 0
+     - +10.4 ps (sign-off, FF)
+     - 0
+     - 0 judged markers in the run's 40 windows; 0 router markers
+     - 4,375 um2
+     - ``08-clean-checkout-release.rst``

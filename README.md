@@ -13,59 +13,64 @@ SRAM macros.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture (`flow/final_picture.tcl`) shows the routed layout of run 05: the
+The picture (`flow/final_picture.tcl`) shows the routed layout of run 07: the
 20 SRAMs along the north edge and the logic band below them. The placed
 design of run 02, coloured by unit, is in `doc/layout.png` (`make picture`).
 
 ## Status
 
-The design is **not signed off**. The last full `make signoff` (run 05,
-`runs/05-closure.rst`) gave **SIGNOFF OPEN**: 27 checks passed, and one,
-electrical, is open in `signoff/pending`. Its 25 misses are the loads of one
-107-pin net in the batch buffer, whose routed slew at the fast corner is
-331 ps against a limit of 320 ps. Every other check passed in both modes at
-the slow, typical and fast corners: timing, clocks, crossings, equivalence
-with the synthesized netlist and with the RTL, gate-level simulation, drc on
-the 40 windows that the run drew, LVS (metal traced to the cells' pins; the
-kit has no LVS deck), routing, power and IR drop. Every own check passed on
-the final layout, and failed on its bad input.
+The design is **signed off**: `make signoff SIGNOFF_RECORD=--record` on run 07
+(`runs/07-signoff-pass.rst`) gave **SIGNOFF PASS** with an empty pending list,
+and every own check passed on the final layout and failed on its bad inputs.
+A full rebuild from a clean checkout (run 08,
+`runs/08-clean-checkout-release.rst`) repeated run 07 exactly: the same DEF
+and views, and a GDS that differs only in its time stamp. Its
+`make signoff` gave **SIGNOFF PASS** with the `record` check comparing its
+figures with `runs/signoff.csv`, and every own check passed. On the same
+build, `signoff run signoff/correlator.toml --release` gave **SIGNOFF PASS**
+with nothing open.
 
-**RTL freeze** is declared at commit e4f3ecf. From here on, an RTL change
-needs a reason from a report, a review or a failing test. The outline,
-278.64 x 69.66 um, is fixed.
+**Release 1.0** is the commit that carries this README. Its design, layout
+and views are those of runs 07 and 08 (flow scripts of commit 9b06779).
 
-The figures below come from run 05: RTL of commit e4f3ecf, flow scripts of
-commit 3cfb445, sign-off configuration and pending list of commit d274db7,
-unless a row names another source.
+**RTL freeze** is declared at commit e4f3ecf. The outline, 278.64 x 69.66 um,
+is fixed.
+
+The figures below come from run 07: RTL of commit e4f3ecf, flow scripts and
+sign-off configuration of commit 9b06779, pending list and `runs/signoff.csv`
+of commit 513919a, unless a row names another source. Run 08 gave the same
+figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 ns | setup WNS +36.9 ps SS, +167.3 TT, +237.9 FF (func); +179.9 ps SS (shift) | run 05, sign-off |
-| Hold, 8 ps uncertainty | 0 ps | +8.1 ps FF, +25.0 TT, +36.1 SS, both modes | run 05, sign-off |
-| Throughput | 2 postcards per cycle | 2.0 | run 05, sign-off bench `test=workload` |
-| Postcards lost | 0 | 0 | run 05, sign-off bench |
-| Records dropped with the export ready | 0 | 0 | run 05, sign-off bench |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 ns | setup WNS +37.4 ps SS, +167.6 TT, +238.3 FF (func); +180.6 ps SS (shift) | run 07, sign-off |
+| Hold, 8 ps uncertainty | 0 ps | +10.4 ps FF, +24.2 TT, +35.2 SS, both modes | run 07, sign-off |
+| Throughput | 2 postcards per cycle | 2.0 | run 07, sign-off bench `test=workload` |
+| Postcards lost | 0 | 0 | run 07, sign-off bench |
+| Records dropped with the export ready | 0 | 0 | run 07, sign-off bench |
 | Postcard to table write | at most 8 cycles | 6 (by design) | interface document |
-| Coverage | 90% of lines and branches | 100% lines, 99.4% branches | run 05, sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90.0% | run 05, sign-off mutants |
-| Static IR drop, SRAMs at 1.5 mW | at most 3% | 2.77% (19.4 mV) | run 05, sign-off ir |
-| Power on the workload | none | 48.6 mW (SRAMs 30.4, clock 5.4) | run 05, sign-off power |
-| Slew, capacitance | Liberty limits | 25 pins over the FF slew limit, 331 ps against 320 | run 05, sign-off electrical (open) |
-| Starting utilization | 50% | 49.7% at the floorplan; 53.8% routed | run 05, own floorplan check; sign-off |
-| Outline | 4:1, at most 19,411 um2 | 278.64 x 69.66 um, 19,410 um2 | run 05, sign-off goals |
-| DRC | none | 0 markers of judged rules in the 40 windows of the run and in the 22 seeds 2 to 15, 18, 20, 21, 23, 34, 35, 42 and 50 (156 of 196 windows read) | run 05, sign-off drc |
-| SLVT share of cells | at most 35% | 13.17% | run 05, own check `vt_share` |
-| Routing layers | M1 to M7 | nothing above M7 in GDS and DEF | run 05, own check `top_layer` |
-| M6 strap share | at most 20% of tracks | 14.40% | run 05, own check `strap_share` |
-| M7 strap share | at most 25% of tracks | 24.44% | run 05, own check `strap_share` |
-| Clock insertion delay (integration notes) | 350 ps slow, 200 ps fast | max 299.7 / mean 256.2 ps slow, max 197.2 / mean 168.9 ps fast | run 05, own check `clock_tree` |
-| Clock skew | none | 64.9 ps (sign-off), port skew 42.2 ps, clock pin slew 38.2 ps | run 05, sign-off clocks |
-| Size | 48,000 cells planned | 25,337 at synthesis (plan corrected) | run 05 |
+| Coverage | 90% of lines and branches | 100% lines, 99.4% branches | run 07, sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90.0% | run 07, sign-off mutants |
+| Static IR drop, SRAMs at 1.5 mW | at most 3% | 2.77% (19.4 mV) | run 07, sign-off ir |
+| Power on the workload | none | 48.6 mW (SRAMs 30.4, clock 5.4) | run 07, sign-off power |
+| Slew, capacitance | Liberty limits | worst slew 231.6 ps SS against 320 ps, worst load 16.98 fF against 23.04 fF | run 07, sign-off electrical |
+| Starting utilization | 50% | 49.7% at the floorplan; 54.1% routed | run 07, own floorplan check; sign-off |
+| Outline | 4:1, at most 19,411 um2 | 278.64 x 69.66 um, 19,410 um2 | run 07, sign-off goals |
+| DRC | none | 0 markers of judged rules in the 40 windows of the run; 140 of the die's 196 windows read over the run's draw and 8 seeds, all with 0 judged markers (whole die not shown) | run 07, sign-off drc |
+| SLVT share of cells | at most 35% | 13.11% | run 07, own check `vt_share` |
+| Routing layers | M1 to M7 | nothing above M7 in GDS, DEF and abstract | run 07, own checks `top_layer`, `abstract_gds` |
+| M6 strap share | at most 20% of tracks | 14.40% | run 07, own check `strap_share` |
+| M7 strap share | at most 25% of tracks | 24.44% | run 07, own check `strap_share` |
+| Clock insertion delay (integration notes) | 350 ps slow, 200 ps fast | max 300.4 / mean 255.8 ps slow, max 198.3 / mean 168.6 ps fast | run 07, own check `clock_tree` |
+| Clock skew | none | 65.8 ps (sign-off), port skew 42.1 ps, clock pin slew 34.2 ps | run 07, sign-off clocks |
+| Abstract against GDS | match | outline, 1,317 pin shapes and every other M1 to M7 shape under obstructions | run 07, own check `abstract_gds` |
+| Timing models against the block | at most 3 ps optimistic | within 0.05 ps in every port group at SS and FF | run 07, own check `model_compare` |
+| Size | 48,000 cells planned | 25,337 at synthesis, 34,386 placed (plan corrected) | run 07 |
 
 ### Closed
 
 - Specification, interface, integration notes and design review (`doc/`),
-  with the findings of the full passes (rows L1 to L6) and a table of the
+  with the findings of the full passes (rows L1 to L7) and a table of the
   13 timing exceptions with the endpoints they cover.
 - Register port and lane pipeline models (`make model`).
 - RTL of every unit at full size, `WAYS` = 8; RTL freeze at e4f3ecf.
@@ -81,30 +86,41 @@ unless a row names another source.
   (`make scan-shift-final`) and its broken case.
 - Clock tree within the integration notes' insertion limits at both corners
   and in both modes, with the SRAMs on the register tree.
-- Routing on M2 to M7 with the kit's V1 corner spacing given to the router;
-  supply stacks complete from the grid step, checked by the `eco` stage;
-  final views and GDS; hand-off views (`make views`).
-- Sign-off drc, ir and the clock insertion delay, open after run 04.
+- Routing on M2 to M7 with the kit's V1 corner spacing given to the router,
+  and nets held to 40 loads before global routing; supply stacks complete
+  from the grid step, checked by the `eco` stage.
+- Sign-off electrical: the slew misses of runs 05 and 06 are gone.
+- Hand-off views (`make views`): GDS, abstract, a calibrated late and early
+  timing model for each corner, netlist, SPEF for each corner and SDC for
+  each mode. The abstract and the models are committed in `views/` and held
+  equal to the rebuilt ones by sign-off.
+- Own checks of the abstract against the GDS and of the timing models against
+  the block, each with bad inputs in `tests/cases/`.
 - `make signoff`: the sign-off run and the own checks, each own check also on
-  its bad input, including the floorplan check's `stack` rule.
-- `runs/signoff.csv` holds run 05's figures (`SIGNOFF_RECORD=--record`).
+  its bad input. `runs/signoff.csv` holds run 07's figures.
 
 ### Open
 
-- Sign-off electrical: 25 pins over the fast corner's slew limit, on one
-  107-pin net in the batch buffer (331 ps against 320 ps). The drivers of
-  nets with 100 or more loads take SLVT in the `eco` stage, which gained
-  3 ps. The fix is to split such nets before detailed routing, which needs
-  a new route; a split on the routed database made the router start over.
-- The drc deck has read 156 of the die's 196 windows over the run's
-  draw and the seeds above; the windows over the SRAM row are drawn rarely,
-  and 40 have never been read.
-- Margins are thin: clock insertion 197.2 ps at FF against 200 ps, and hold
-  +8.1 ps at FF.
-- Scan links between flip-flops on one leaf still carry hold buffers (6,018
-  in all, against 8,536 in run 04): the repair margin, not skew, sets them.
-- The `record` check has compared nothing yet: it compares a later clean run
-  with `runs/signoff.csv`.
+- DRC over the whole die is not shown. Each sign-off run reads 40 of the
+  die's 196 windows of about 10 um, and `--seed N` draws others. On run 07's GDS the run's
+  draw and seeds 12, 34, 46, 105, 107, 120, 128 and 144 read 140 windows, all
+  without a marker of a judged rule; 56 were not read. The draws favour
+  windows with many cells. In 143 seeds whose draws were looked up without
+  running the deck, 12 windows, each with at most 8 logic cells (the east
+  end of the logic band and the SRAM row), were never drawn.
+- Margins are thin: clock insertion 198.3 ps at FF against 200 ps, and hold
+  +10.4 ps at FF.
+- The timing models are calibrated at the integration notes' drivers and
+  loads. In a trial on run 05's layout, a `BUFx2` driver in place of the
+  `BUFx4` made the setup and hold values up to 4.0 ps optimistic, and 15 fF
+  loads the output max 1.9 ps. The models list `VDD` and `VSS` as plain
+  inputs.
+- The abstract check reads rectangles only and does not compare the cut
+  layers V1 to V6. The abstract's obstructions end at x = 277.56 um, 1.08 um
+  short of the east edge. The GDS has no metal in that strip, and the east
+  edge carries no pins.
+- Scan links between flip-flops on one leaf still carry hold buffers (5,998
+  in all): the repair margin, not skew, sets them.
 
 ## Using the repository
 
@@ -126,12 +142,15 @@ on the placed database and the floorplan check.
 | `make floorplan-check` | outline, SRAM row, keep-outs, pin sides and layers, routing layers |
 | `make checks` | own checks on the final files: layers, strap share, Vt share, clock tree, X after reset |
 | `make checks-selftest` | each own check on its bad input, where it must fail |
-| `make views` | the abstract and a timing model for each corner |
+| `make views` | every hand-off view from the final layout into `build/views`; the integration notes list them |
+| `make check-abstract check-models` | the abstract against the GDS, the timing models against the block; `-test` targets run them on bad inputs |
+| `make pin-map` | the pin table of the integration notes, from `views/correlator.lef` |
 | `make model` | the Murphi models (outside CI) |
 | `make scan cts route eco final` | the back end: scan, clock tree, routing, ECO stage, final views |
 | `make scan-shift-final` | scan shift simulation on the final netlist |
 | `make timing-groups hold-buffers exception-endpoints` | worst path of each timing group, hold buffers by endpoint, endpoints of each exception, on the final layout |
 | `make signoff` | every stage to GDS, the full sign-off run and the own checks; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv` |
+| `make release` | the sign-off run with the release bars, on the full build |
 
 ## Layout
 
@@ -143,6 +162,8 @@ on the placed database and the floorplan check.
 | `flow/` | ORFS settings, Tcl hooks and the platform script |
 | `murphi/` | protocol models |
 | `scripts/checks/` | the project's own checks |
+| `scripts/docs/` | generators of document tables |
+| `views/` | committed hand-off views: abstract and timing models of run 07 |
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and a record of each |
