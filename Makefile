@@ -15,6 +15,7 @@ all: place
 -include scripts/checks/checks.mk
 -include scripts/checks/abstract.mk
 -include scripts/checks/models.mk
+-include scripts/checks/drc.mk
 
 # bench, lock and design rules, coverage and mutants on the RTL
 bench:

@@ -268,6 +268,8 @@ their plusargs (see the README for the list).
        The 8 markers left in its first sign-off lay between rail V1 arrays
        and V1 cuts inside scan flip-flop pins, which pdngen does not see; the
        ``eco`` stage takes the end cut off each such array (44 on the die).
+       On run 07's GDS (run 09) the run's draw and 42 seeds read all 196
+       windows with no marker of a judged rule.
    * - L7
      - medium
      - Found by sign-off electrical on the run 05 layout: one 107-pin net in

@@ -196,4 +196,5 @@ What failed or went unchecked
 - Hold at FF has +10.4 ps.
 - The record check compares nothing in this run; the later run from a clean
   checkout compares with it.
-- DRC over the whole die is not shown (see DRC windows).
+- DRC over the whole die is not shown here (see DRC windows); run 09
+  (``09-drc-whole-die.rst``) reads the rest of this GDS.

@@ -99,3 +99,13 @@ standard-cell area without the 20 SRAMs (5,618 um2).
      - 0 judged markers in the run's 40 windows; 0 router markers
      - 4,375 um2
      - ``08-clean-checkout-release.rst``
+   * - 09
+     - run 07's GDS; scripts of the commit that adds this row
+     - sign-off drc with 42 seeds, ``make drc-windows``
+     - as run 07
+     - as run 07
+     - as run 07
+     - as run 07
+     - all 196 windows read by sign-off drc, 0 judged markers in every run
+     - 4,375 um2
+     - ``09-drc-whole-die.rst``

@@ -13,9 +13,14 @@ import xml.etree.ElementTree as ElementTree
 WINDOW_UM = 10.0
 # Via layers of the kit: small shapes, many in every window
 VIA_LAYERS = {18, 21, 25, 35, 45, 55, 65}
-# A window is placed in the grid square that holds at least 40% of its vias; a window cut
-# near a square's corner can spread its vias over four squares
-MAJORITY = 0.4
+# A window is placed on the grid square that most of its vias cover, counted in bins of
+# BIN_UM: the cut keeps whole every shape that reaches into the window, so vias of neighbouring
+# squares come in strips along the window's edges and in the cells that cross them. A count of
+# vias misleads over an SRAM, where the window's own square holds few vias and the strip of a
+# crowded neighbour more; the bins that hold a via don't. The first square must cover at least
+# LEAD times the bins of the second.
+BIN_UM = 0.5
+LEAD = 1.5
 # The reach of a window's shapes beyond its square may differ from side to side by this much
 SYMMETRY_UM = 0.3
 
@@ -81,10 +86,11 @@ class Grid:
 
 
 def read_window(kdb, path):
-    """(die box, via count per grid square, via extent) of one clipped window, the grid made from the die
+    """(die box, via count per grid square, via extent, bins with a via per grid square) of one clipped
+    window, the grid made from the die
 
     The cut keeps every shape near the window whole, the die's boundary among them, so the GDS box is the
-    die's, and the report database holds no window. The window is the grid square that holds most of its vias.
+    die's, and the report database holds no window. place() finds the window's square.
     """
     layout = kdb.Layout()
     layout.read(path)
@@ -97,6 +103,7 @@ def read_window(kdb, path):
         raise ValueError("no shapes")
     grid = Grid((die.left, die.bottom, die.right, die.top))
     counts = collections.Counter()
+    bins = set()
     extent = None
     for index in layout.layer_indexes():
         if layout.get_info(index).layer not in VIA_LAYERS:
@@ -109,10 +116,24 @@ def read_window(kdb, path):
                 continue
             center = box.center()
             counts[grid.square(center.x, center.y)] += 1
+            bins.add((math.floor((center.x - die.left) / BIN_UM), math.floor((center.y - die.bottom) / BIN_UM)))
             extent = box if extent is None else extent + box
     if not counts:
         raise ValueError("no vias to place the window by")
-    return (die.left, die.bottom, die.right, die.top), counts, (extent.left, extent.bottom, extent.right, extent.top)
+    covered = collections.Counter(grid.square(die.left + (column + 0.5) * BIN_UM, die.bottom + (row + 0.5) * BIN_UM)
+                                  for column, row in bins)
+    return ((die.left, die.bottom, die.right, die.top), counts, (extent.left, extent.bottom, extent.right, extent.top),
+            covered)
+
+
+def place(covered):
+    """(column, row) of the grid square that covers most bins with a via of a window"""
+    ranked = covered.most_common(2)
+    first, bins = ranked[0]
+    second = ranked[1][1] if len(ranked) > 1 else 0
+    if bins < LEAD * second:
+        raise ValueError(f"its vias cover {bins} bins of one square and {second} of another; no square leads")
+    return first
 
 
 def read_markers(path):
@@ -198,7 +219,7 @@ def main():
             path = files[number]
             report = path[:-len(".gds")] + ".lyrdb"
             try:
-                die, counts, extent = read_window(kdb, path)
+                die, counts, extent, covered = read_window(kdb, path)
                 raw += lyrdb_items(report)
             except (OSError, RuntimeError, ValueError, ElementTree.ParseError) as error:
                 miss(f"{folder}: window{number}: {error}")
@@ -214,10 +235,10 @@ def main():
                 miss(f"{folder}: window{number}: die {die} differs from the first window's")
                 broken = True
                 continue
-            (column, row), count = counts.most_common(1)[0]
-            share = count / sum(counts.values())
-            if share <= MAJORITY:
-                miss(f"{folder}: window{number}: only {100 * share:.0f}% of its vias lie in one grid square")
+            try:
+                column, row = place(covered)
+            except ValueError as error:
+                miss(f"{folder}: window{number}: {error}")
                 broken = True
                 continue
             index = grid.index(column, row)

@@ -30,8 +30,10 @@ figures with `runs/signoff.csv`, and every own check passed. On the same
 build, `signoff run signoff/correlator.toml --release` gave **SIGNOFF PASS**
 with nothing open.
 
-**Release 1.0** is the commit that carries this README. Its design, layout
-and views are those of runs 07 and 08 (flow scripts of commit 9b06779).
+**Release 1.0** is tag `v1.0` (commit 384ea08). Its design, layout and
+views are those of runs 07 and 08 (flow scripts of commit 9b06779). Later
+commits add run 09, the DRC reading of the same GDS over the whole die, and
+change no design, flow or view file.
 
 **RTL freeze** is declared at commit e4f3ecf. The outline, 278.64 x 69.66 um,
 is fixed.
@@ -56,7 +58,7 @@ figures.
 | Slew, capacitance | Liberty limits | worst slew 231.6 ps SS against 320 ps, worst load 16.98 fF against 23.04 fF | run 07, sign-off electrical |
 | Starting utilization | 50% | 49.7% at the floorplan; 54.1% routed | run 07, own floorplan check; sign-off |
 | Outline | 4:1, at most 19,411 um2 | 278.64 x 69.66 um, 19,410 um2 | run 07, sign-off goals |
-| DRC | none | 0 markers of judged rules in the 40 windows of the run; 140 of the die's 196 windows read over the run's draw and 8 seeds, all with 0 judged markers (whole die not shown) | run 07, sign-off drc |
+| DRC | none | 0 markers of judged rules in the 40 windows of the run; over the run's draw and 42 seeds all 196 windows of the die read, each run with 0 judged markers | run 07's GDS; run 09, sign-off drc |
 | SLVT share of cells | at most 35% | 13.11% | run 07, own check `vt_share` |
 | Routing layers | M1 to M7 | nothing above M7 in GDS, DEF and abstract | run 07, own checks `top_layer`, `abstract_gds` |
 | M6 strap share | at most 20% of tracks | 14.40% | run 07, own check `strap_share` |
@@ -90,6 +92,10 @@ figures.
   and nets held to 40 loads before global routing; supply stacks complete
   from the grid step, checked by the `eco` stage.
 - Sign-off electrical: the slew misses of runs 05 and 06 are gone.
+- DRC over the whole die, run 09 (`runs/09-drc-whole-die.rst`): the run's
+  draw and 42 more sign-off drc runs, each with its own seed and output
+  folder, read all 196 windows of run 07's GDS. Every run passed drc, with
+  no marker of a judged rule; `make drc-seeds drc-windows` repeats it.
 - Hand-off views (`make views`): GDS, abstract, a calibrated late and early
   timing model for each corner, netlist, SPEF for each corner and SDC for
   each mode. The abstract and the models are committed in `views/` and held
@@ -101,13 +107,6 @@ figures.
 
 ### Open
 
-- DRC over the whole die is not shown. Each sign-off run reads 40 of the
-  die's 196 windows of about 10 um, and `--seed N` draws others. On run 07's GDS the run's
-  draw and seeds 12, 34, 46, 105, 107, 120, 128 and 144 read 140 windows, all
-  without a marker of a judged rule; 56 were not read. The draws favour
-  windows with many cells. In 143 seeds whose draws were looked up without
-  running the deck, 12 windows, each with at most 8 logic cells (the east
-  end of the logic band and the SRAM row), were never drawn.
 - Margins are thin: clock insertion 198.3 ps at FF against 200 ps, and hold
   +10.4 ps at FF.
 - The timing models are calibrated at the integration notes' drivers and
@@ -121,6 +120,10 @@ figures.
   edge carries no pins.
 - Scan links between flip-flops on one leaf still carry hold buffers (5,998
   in all): the repair margin, not skew, sets them.
+- The seeds of `scripts/checks/drc.mk` read every window of run 07's GDS
+  only: the draws follow the layout, so a new GDS needs its seeds chosen
+  again. `make drc-unread` then reads any window that no run drew with the
+  flow's KLayout deck; that check is not sign-off.
 
 ## Using the repository
 
@@ -151,6 +154,7 @@ on the placed database and the floorplan check.
 | `make timing-groups hold-buffers exception-endpoints` | worst path of each timing group, hold buffers by endpoint, endpoints of each exception, on the final layout |
 | `make signoff` | every stage to GDS, the full sign-off run and the own checks; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv` |
 | `make release` | the sign-off run with the release bars, on the full build |
+| `make drc-seeds drc-windows drc-unread` | sign-off drc with each seed of `scripts/checks/drc.mk`, each in its own folder; the windows read and the markers by rule; the flow's deck on windows that no run drew. `drc-windows-test` and `drc-unread-test` run the last two on bad inputs |
 
 ## Layout
 
