@@ -29,6 +29,9 @@ and views, and a GDS that differs only in its time stamp. Its
 figures with `runs/signoff.csv`, and every own check passed. On the same
 build, `signoff run signoff/correlator.toml --release` gave **SIGNOFF PASS**
 with nothing open.
+Each sign-off drc run reads 40 of the die's 196 windows; run 09
+(`runs/09-drc-whole-die.rst`) ran the drc check with 42 more seeds on run
+07's GDS and read every window, with no marker of a judged rule.
 
 **Release 1.0** is tag `v1.0` (commit 384ea08). Its design, layout and
 views are those of runs 07 and 08 (flow scripts of commit 9b06779). Later
