@@ -143,31 +143,6 @@ runs found it:
 All 14 rules with markers are rules that stock blocks break, which sign-off
 counts as ``drc_stock_markers`` and does not judge.
 
-Windows that no run drew
-------------------------
-
-The own check ``make drc-unread`` (``scripts/checks/drc_unread.py``) is
-there for a GDS on which some windows are never drawn: it cuts each window
-that no folder read from the final GDS, with 2 um of border, flattens it,
-runs the flow's KLayout deck for the kit
-(``$FLOW_HOME/platforms/asap7/drc/asap7.lydrc``) on it, and fails on any
-marker touching the window whose rule has no unjudged marker in the
-sign-off folders, or where a cut, a deck run or a report can't be read.
-``make drc-unread-test`` plants two M2 wires 10 nm apart in window 83 and
-sees it fail (``FAIL window 83: 1 markers of M2.S.1``).
-
-On the 43 folders of this run it has nothing to read (``make drc-unread
-DRC_SEED_PREFIX=$PWD/build/signoff/drc07_seed``)::
-
-   drc_unread: 43 folders read 196 of 196 windows; ...
-   drc_unread: every window was read by sign-off; nothing to stand in for
-
-While windows 83, 131 and 159 still seemed never drawn, the check read them
-from the 41 folders of that time and passed: window 83 (fill and tap cells
-only) showed LIG.LISD.S.7 4, V0.S.1 1, V5.M6.AUX.2 275 and V6.M7.AUX.2 427;
-windows 131 and 159 (over one SRAM) M5.S.5 2 each and V5.M6.AUX.2 and
-V6.M7.AUX.2 only. Sign-off has since read all three.
-
 What failed or went unchecked
 -----------------------------
 
@@ -177,6 +152,3 @@ What failed or went unchecked
   draw count.
 - ``make drc-seeds`` reads every window of this GDS only. Another layout
   draws other windows, and its seeds are chosen again.
-- ``drc_unread`` runs the flow's deck, not the copy that sign-off writes,
-  and judges by the rules that sign-off left unjudged in the other windows.
-  It is not sign-off.

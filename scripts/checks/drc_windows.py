@@ -175,9 +175,113 @@ def lyrdb_items(path):
     return len(items.findall("item"))
 
 
+def read_folder(kdb, folder):
+    """Windows, markers and judged rules of one sign-off output folder, or None after a miss"""
+    drc = os.path.join(folder, "drc")
+    files = {}
+    if os.path.isdir(drc):
+        for name in os.listdir(drc):
+            match = re.fullmatch(r"window(\d+)\.gds", name)
+            if match:
+                files[int(match.group(1))] = os.path.join(drc, name)
+    violations = os.path.join(drc, "violations.txt")
+    if not files or not os.path.isfile(violations):
+        miss(f"{folder}: no drc results (window*.gds and violations.txt in {drc})")
+        return None
+    if sorted(files) != list(range(len(files))):
+        miss(f"{folder}: window files are not numbered 0 to {len(files) - 1}: {ranges(files)}")
+        return None
+
+    # Place each window on the grid
+    grid = None
+    squares = {}
+    reach = collections.defaultdict(list)
+    raw = 0
+    broken = False
+    for number in sorted(files):
+        path = files[number]
+        report = path[:-len(".gds")] + ".lyrdb"
+        try:
+            die, counts, extent, covered = read_window(kdb, path)
+            raw += lyrdb_items(report)
+        except (OSError, RuntimeError, ValueError, ElementTree.ParseError) as error:
+            miss(f"{folder}: window{number}: {error}")
+            broken = True
+            continue
+        here = Grid(die)
+        if grid is None:
+            grid = here
+        elif (here.left, here.bottom, here.right, here.top) != (grid.left, grid.bottom, grid.right, grid.top):
+            miss(f"{folder}: window{number}: die {die} differs from the first window's")
+            broken = True
+            continue
+        try:
+            column, row = place(covered)
+        except ValueError as error:
+            miss(f"{folder}: window{number}: {error}")
+            broken = True
+            continue
+        index = grid.index(column, row)
+        if index in squares.values():
+            miss(f"{folder}: window{number} and window"
+                 f"{next(k for k, v in squares.items() if v == index)} both lie on square {index}")
+            broken = True
+            continue
+        squares[number] = index
+        left, bottom, right, top = grid.box(column, row)
+        if column > 0:
+            reach["west"].append(left - extent[0])
+        if column < grid.columns - 1:
+            reach["east"].append(extent[2] - right)
+        if row > 0:
+            reach["south"].append(bottom - extent[1])
+        if row < grid.rows - 1:
+            reach["north"].append(extent[3] - top)
+    if broken:
+        return None
+    try:
+        markers = read_markers(violations)
+    except (OSError, ValueError) as error:
+        miss(f"{folder}: {violations}: {error}")
+        return None
+    return {"folder": folder, "die": (grid.left, grid.bottom, grid.right, grid.top), "squares": squares,
+            "markers": markers, "raw": raw, "judged": judged_rules(folder), "reach": dict(reach)}
+
+
+def save_table(run, path):
+    """Write one folder's windows and markers, so that the folder can be removed"""
+    table = dict(run)
+    table["squares"] = {str(number): index for number, index in run["squares"].items()}
+    table["markers"] = [[rule, list(box)] for rule, box in run["markers"]]
+    table["judged"] = None if run["judged"] is None else sorted(run["judged"])
+    with open(path, "w") as handle:
+        json.dump(table, handle)
+
+
+def load_table(path):
+    """One folder's windows and markers from its table, or None after a miss"""
+    try:
+        with open(path) as handle:
+            table = json.load(handle)
+        run = {"folder": table["folder"], "die": tuple(table["die"]), "raw": int(table["raw"]),
+               "squares": {int(number): int(index) for number, index in table["squares"].items()},
+               "markers": [(rule, tuple(float(value) for value in box)) for rule, box in table["markers"]],
+               "judged": None if table["judged"] is None else set(table["judged"]),
+               "reach": {side: [float(value) for value in values] for side, values in table["reach"].items()}}
+    except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
+        miss(f"{path}: unreadable table: {error}")
+        return None
+    if len(run["die"]) != 4 or not run["squares"]:
+        miss(f"{path}: table without a die or windows")
+        return None
+    return run
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("folders", nargs="+", help="sign-off output folders, each with a drc/ subfolder")
+    parser.add_argument("folders", nargs="+",
+                        help="sign-off output folders, each with a drc/ subfolder, or tables written by --table")
+    parser.add_argument("--table", help="write the one folder's windows and markers to this file and stop")
     args = parser.parse_args()
 
     try:
@@ -196,76 +300,33 @@ def main():
             continue
         folders.append(folder)
     for folder in folders:
-        drc = os.path.join(folder, "drc")
-        files = {}
-        if os.path.isdir(drc):
-            for name in os.listdir(drc):
-                match = re.fullmatch(r"window(\d+)\.gds", name)
-                if match:
-                    files[int(match.group(1))] = os.path.join(drc, name)
-        violations = os.path.join(drc, "violations.txt")
-        if not files or not os.path.isfile(violations):
-            miss(f"{folder}: no drc results (window*.gds and violations.txt in {drc})")
+        if folder.endswith(".json"):
+            run = load_table(folder)
+        else:
+            run = read_folder(kdb, folder)
+        if run is None:
             continue
-        if sorted(files) != list(range(len(files))):
-            miss(f"{folder}: window files are not numbered 0 to {len(files) - 1}: {ranges(files)}")
+        here = Grid(run["die"])
+        if grid is None:
+            grid = here
+            say(f"die {grid.right - grid.left:.2f} x {grid.top - grid.bottom:.2f} um, from the window GDS; grid of "
+                f"{grid.columns} x {grid.rows} = {grid.columns * grid.rows} windows of "
+                f"{grid.width:.3f} x {grid.height:.3f} um, index = row * {grid.columns} + column from the south-west")
+        elif tuple(run["die"]) != (grid.left, grid.bottom, grid.right, grid.top):
+            miss(f"{folder}: die {tuple(run['die'])} differs from the first folder's")
             continue
-
-        # Place each window on the grid
-        squares = {}
-        raw = 0
-        broken = False
-        for number in sorted(files):
-            path = files[number]
-            report = path[:-len(".gds")] + ".lyrdb"
-            try:
-                die, counts, extent, covered = read_window(kdb, path)
-                raw += lyrdb_items(report)
-            except (OSError, RuntimeError, ValueError, ElementTree.ParseError) as error:
-                miss(f"{folder}: window{number}: {error}")
-                broken = True
-                continue
-            here = Grid(die)
-            if grid is None:
-                grid = here
-                say(f"die {grid.right - grid.left:.2f} x {grid.top - grid.bottom:.2f} um, from the window GDS; grid of "
-                    f"{grid.columns} x {grid.rows} = {grid.columns * grid.rows} windows of "
-                    f"{grid.width:.3f} x {grid.height:.3f} um, index = row * {grid.columns} + column from the south-west")
-            elif (here.left, here.bottom, here.right, here.top) != (grid.left, grid.bottom, grid.right, grid.top):
-                miss(f"{folder}: window{number}: die {die} differs from the first window's")
-                broken = True
-                continue
-            try:
-                column, row = place(covered)
-            except ValueError as error:
-                miss(f"{folder}: window{number}: {error}")
-                broken = True
-                continue
-            index = grid.index(column, row)
-            if index in squares.values():
-                miss(f"{folder}: window{number} and window"
-                     f"{next(k for k, v in squares.items() if v == index)} both lie on square {index}")
-                broken = True
-                continue
-            squares[number] = index
-            left, bottom, right, top = grid.box(column, row)
-            if column > 0:
-                reach["west"].append(left - extent[0])
-            if column < grid.columns - 1:
-                reach["east"].append(extent[2] - right)
-            if row > 0:
-                reach["south"].append(bottom - extent[1])
-            if row < grid.rows - 1:
-                reach["north"].append(extent[3] - top)
-        if broken:
-            continue
-        try:
-            markers = read_markers(violations)
-        except (OSError, ValueError) as error:
-            miss(f"{folder}: {violations}: {error}")
-            continue
-        runs.append({"folder": folder, "squares": squares, "markers": markers, "raw": raw,
-                     "judged": judged_rules(folder)})
+        for side, values in run["reach"].items():
+            reach[side].extend(values)
+        runs.append(run)
+    if args.table:
+        if len(runs) != 1 or len(folders) != 1 or misses:
+            miss(f"--table needs one readable folder, not {len(folders)} with {len(runs)} read")
+            sys.exit(1)
+        save_table(runs[0], args.table)
+        say(f"{runs[0]['folder']}: {len(runs[0]['squares'])} windows and {len(runs[0]['markers'])} markers "
+            f"written to {args.table}")
+        say("done")
+        return
 
     if grid is None or not runs:
         miss("no folder with drc results")

@@ -125,8 +125,7 @@ figures.
   in all): the repair margin, not skew, sets them.
 - The seeds of `scripts/checks/drc.mk` read every window of run 07's GDS
   only: the draws follow the layout, so a new GDS needs its seeds chosen
-  again. `make drc-unread` then reads any window that no run drew with the
-  flow's KLayout deck; that check is not sign-off.
+  again.
 
 ## Using the repository
 
@@ -157,7 +156,7 @@ on the placed database and the floorplan check.
 | `make timing-groups hold-buffers exception-endpoints` | worst path of each timing group, hold buffers by endpoint, endpoints of each exception, on the final layout |
 | `make signoff` | every stage to GDS, the full sign-off run and the own checks; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv` |
 | `make release` | the sign-off run with the release bars, on the full build |
-| `make drc-seeds drc-windows drc-unread` | sign-off drc with each seed of `scripts/checks/drc.mk`, each in its own folder; the windows read and the markers by rule; the flow's deck on windows that no run drew. `drc-windows-test` and `drc-unread-test` run the last two on bad inputs |
+| `make drc-seeds drc-windows` | sign-off drc with each seed of `scripts/checks/drc.mk`, each in its own folder, which is tabulated and removed; then the windows read and the markers by rule over the run's folder and the tables. `drc-windows-test` runs the tabulator on two bad inputs |
 
 ## Layout
 
