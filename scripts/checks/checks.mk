@@ -203,3 +203,44 @@ hold-buffers:
 	if [ $$status -ne 0 ] || ! grep -q '^hold_buffers: wrote ' $$log; then \
 	  grep -m 5 -E '^\[ERROR|^Error' $$log; echo "hold_buffers: FAIL, see $$log"; exit 1; \
 	fi
+
+# Hold delay that the endpoints behind hold buffers need at FF, its parts, and their slack at each stage
+CHECKS_BACKEND ?= $(CHECKS_PROJECT)/build/flow/results/asap7/correlator/backend
+CHECKS_CTS_ODB ?= $(CHECKS_BACKEND)/4_cts.odb
+CHECKS_GRT_ODB ?= $(CHECKS_BACKEND)/5_1_grt.odb
+CHECKS_SHIFT_SDC ?= $(subst $(checks_comma), ,$(patsubst shift=%,%,$(filter shift=%,$(CHECKS_MODES))))
+CHECKS_HOLD_TARGET ?= 10
+checks_hold_need = HOLD_NEED_DB=$(CHECKS_ODB) HOLD_NEED_CTS_DB=$(CHECKS_CTS_ODB) HOLD_NEED_GRT_DB=$(CHECKS_GRT_ODB) \
+  HOLD_NEED_LIB_DIR=$(CHECKS_LIB_DIR) HOLD_NEED_MACRO_LIB=$(CHECKS_MACRO_LIB) HOLD_NEED_PLATFORM=$(CHECKS_PLATFORM)/asap7 \
+  HOLD_NEED_CLOCK_RC=$(CHECKS_PROJECT)/flow/cts_wire_rc.tcl HOLD_NEED_FUNC_SDC="$(CHECKS_HOLD_SDC)" \
+  HOLD_NEED_SHIFT_SDC="$(CHECKS_SHIFT_SDC)" HOLD_NEED_BUFFERS=$(CHECKS_TIMING)/hold_buffers.tsv \
+  HOLD_NEED_TARGET=$(CHECKS_HOLD_TARGET) HOLD_NEED_JOBS=3
+
+.PHONY: hold-need hold-need-test
+
+hold-need: hold-buffers
+	@if [ -z "$(strip $(CHECKS_SPEF_FAST))" ] || [ -z "$(strip $(CHECKS_HOLD_SDC))" ] || [ -z "$(strip $(CHECKS_SHIFT_SDC))" ]; then \
+	  echo "hold_need: FAIL the check needs the fast SPEF and the SDC of both modes"; exit 1; \
+	fi; \
+	log=$(CHECKS_TIMING)/hold_need.log; \
+	$(checks_hold_need) HOLD_NEED_SPEF="$(CHECKS_SPEF_FAST)" HOLD_NEED_OUT=$(CHECKS_TIMING)/hold_need \
+	  openroad -no_init -exit -threads 1 $(CHECKS_SCRIPTS)/hold_need.tcl > $$log 2>&1; \
+	status=$$?; \
+	grep '^hold_need:' $$log; \
+	if [ $$status -ne 0 ] || ! grep -q '^hold_need: wrote ' $$log; then \
+	  echo "hold_need: FAIL, see $$log"; exit 1; \
+	fi
+
+# The check on a missing SPEF, a misspelt setting and a hold buffer of no known class: it must fail
+hold-need-test:
+	@mkdir -p $(CHECKS_BUILD)/selftest
+	$(call checks_expect_fail,hold_need_no_spef,FAIL can.t read \S+/missing.spef,\
+	  $(checks_hold_need) HOLD_NEED_SPEF=$(CHECKS_BUILD)/selftest/missing.spef \
+	  HOLD_NEED_OUT=$(CHECKS_BUILD)/selftest/hold_need openroad -no_init -exit -threads 1 $(CHECKS_SCRIPTS)/hold_need.tcl)
+	$(call checks_expect_fail,hold_need_setting,FAIL unknown setting HOLD_NEED_TARGTE,\
+	  $(checks_hold_need) HOLD_NEED_SPEF="$(CHECKS_SPEF_FAST)" HOLD_NEED_TARGTE=5 \
+	  HOLD_NEED_OUT=$(CHECKS_BUILD)/selftest/hold_need openroad -no_init -exit -threads 1 $(CHECKS_SCRIPTS)/hold_need.tcl)
+	$(call checks_expect_fail,hold_need_class,FAIL unparsed line in \S+/hold_buffers_bad_class.tsv,\
+	  $(checks_hold_need) HOLD_NEED_SPEF="$(CHECKS_SPEF_FAST)" HOLD_NEED_BUFFERS=$(CHECKS_CASES)/hold_buffers_bad_class.tsv \
+	  HOLD_NEED_OUT=$(CHECKS_BUILD)/selftest/hold_need openroad -no_init -exit -threads 1 $(CHECKS_SCRIPTS)/hold_need.tcl)
+	@echo "hold-need-test: the check fails on each bad input"
