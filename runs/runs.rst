@@ -109,3 +109,13 @@ standard-cell area without the 20 SRAMs (5,618 um2).
      - all 196 windows read by sign-off drc, 0 judged markers in every run
      - 4,375 um2
      - ``09-drc-whole-die.rst``
+   * - 10
+     - run 07's databases; scripts of d077619
+     - hold need at FF by hold buffer class, ``make hold-need``
+     - as run 07
+     - as run 07
+     - +10.4 ps (as run 07); 19.4 / 19.2 ps at the clock tree / global route stage
+     - as run 07
+     - as run 07
+     - 4,375 um2
+     - ``10-hold-cause.rst``

@@ -154,6 +154,7 @@ on the placed database and the floorplan check.
 | `make scan cts route eco final` | the back end: scan, clock tree, routing, ECO stage, final views |
 | `make scan-shift-final` | scan shift simulation on the final netlist |
 | `make timing-groups hold-buffers exception-endpoints` | worst path of each timing group, hold buffers by endpoint, endpoints of each exception, on the final layout |
+| `make hold-need` | the hold delay that each endpoint behind hold buffers needs at FF, its parts, and its slack at the clock tree and global route stages; `hold-need-test` runs it on bad inputs |
 | `make signoff` | every stage to GDS, the full sign-off run and the own checks; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv` |
 | `make release` | the sign-off run with the release bars, on the full build |
 | `make drc-seeds drc-windows` | sign-off drc with each seed of `scripts/checks/drc.mk`, each in its own folder, which is tabulated and removed; then the windows read and the markers by rule over the run's folder and the tables. `drc-windows-test` runs the tabulator on two bad inputs |
