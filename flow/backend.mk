@@ -10,6 +10,12 @@ SCAN_BUILD := $(abspath $(BUILD))/scan
 FINAL_BUILD := $(abspath $(BUILD))/final
 BACKEND_THREADS := 7
 
+# Hold repair
+# The kit's RVT hold cells give two to three times a BUFx2's delay in one cell, so the back end
+# frees them and keeps the other weak cells barred.
+BACKEND_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* MAJIxp*_ASAP7* N*xp*_ASAP7* \
+  O*xp*_ASAP7* X*xp*_ASAP7* HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL SDFL* ICG* DFFHQx4_ASAP7*
+
 # Clock tree
 # SRAM clock pins join the register tree after it is built, clock wires are estimated on M5, and
 # the func SDC is read again after the tree under a name of the back end's own. SLVT buffers
@@ -35,7 +41,9 @@ BACKEND_SETTINGS += \
 
 # Settings of the routing stage alone, kept apart so that the clock tree stage does not follow them
 ROUTE_SETTINGS := \
-  PRE_GLOBAL_ROUTE_TCL=$(FLOW_PROJECT)/flow/route_pre_global.tcl
+  PRE_GLOBAL_ROUTE_TCL=$(FLOW_PROJECT)/flow/route_pre_global.tcl \
+  POST_DETAIL_ROUTE_TCL=$(FLOW_PROJECT)/flow/route_post_detail.tcl \
+  ROUTE_HOLD_MARGIN=10
 ROUTE_SETTINGS_FILE := $(FLOW_STAMPS)/route.settings
 $(shell mkdir -p $(FLOW_STAMPS) && echo '$(ROUTE_SETTINGS)' | cmp -s - $(ROUTE_SETTINGS_FILE) || \
   echo '$(ROUTE_SETTINGS)' > $(ROUTE_SETTINGS_FILE))
@@ -46,18 +54,18 @@ BACKEND_SETTINGS += \
 
 # Keep the settings in a file of their own, so that the stages follow them and not every edit here
 BACKEND_SETTINGS_FILE := $(FLOW_STAMPS)/backend.settings
-$(shell mkdir -p $(FLOW_STAMPS) && echo '$(BACKEND_SETTINGS)' | cmp -s - $(BACKEND_SETTINGS_FILE) || \
-  echo '$(BACKEND_SETTINGS)' > $(BACKEND_SETTINGS_FILE))
+$(shell mkdir -p $(FLOW_STAMPS) && echo '$(BACKEND_SETTINGS) $(BACKEND_DONT_USE)' | cmp -s - $(BACKEND_SETTINGS_FILE) || \
+  echo '$(BACKEND_SETTINGS) $(BACKEND_DONT_USE)' > $(BACKEND_SETTINGS_FILE))
 
 BACKEND_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk BUILD_DIR=$(abspath $(BUILD)) \
-  WORK_HOME=$(FLOW_BUILD) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(BACKEND_SETTINGS)
+  WORK_HOME=$(FLOW_BUILD) DONT_USE_CELLS="$(BACKEND_DONT_USE)" $(BACKEND_SETTINGS)
 
 SCAN_INPUTS := $(FLOW_STAMPS)/place.sha256 $(FLOW_PROJECT)/flow/scan_stitch.tcl
 CTS_INPUTS := $(FLOW_STAMPS)/scan.sha256 $(FLOW_PROJECT)/constraints/func.sdc \
   $(addprefix $(FLOW_PROJECT)/flow/,cts_pre.tcl cts_post.tcl cts_wire_rc.tcl scan_restitch.tcl) $(BACKEND_SETTINGS_FILE)
 ROUTE_INPUTS := $(FLOW_STAMPS)/cts.sha256 $(ROUTE_SETTINGS_FILE) \
-  $(addprefix $(FLOW_PROJECT)/flow/,route_pre_global.tcl route_post_global.tcl)
+  $(addprefix $(FLOW_PROJECT)/flow/,route_pre_global.tcl route_post_global.tcl route_post_detail.tcl)
 ECO_INPUTS := $(FLOW_STAMPS)/route.sha256 $(FLOW_PROJECT)/flow/pdn_eco.tcl $(FLOW_PROJECT)/flow/eco_fix.py
 FINAL_INPUTS := $(FLOW_STAMPS)/eco.sha256 $(addprefix $(FLOW_PROJECT)/flow/,final_pre_report.tcl final_picture.tcl)
 

@@ -66,7 +66,9 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/io_pins.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired to 12 ps on estimated wires and to 10 ps on the routed, extracted layout
+# (flow/route_post_detail.tcl). Scan links on one leaf carry 11.8 ps or more without delay (run 10).
+export HOLD_SLACK_MARGIN = 12
 # Repair aims 30% under Liberty's slew limit: placement estimates read long nets' slew about a
 # quarter lower than the routed layout's extraction (run 03: 399 ps against a limit of 320).
 export SLEW_MARGIN = 30

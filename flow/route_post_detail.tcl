@@ -1,0 +1,79 @@
+# Hold repair on the routed wires
+
+proc route_hold_slack {label} {
+  foreach corner $::env(CORNERS) {
+    puts [format "route_post_detail: %s %s setup WNS %.1f ps, hold WNS %.1f ps" $label $corner \
+      [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+  }
+}
+
+# Extract the wires for both corners
+# A SPEF read without a corner leaves the fast corner's hold several ps off sign-off's.
+proc route_extract {label} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_2_route_$label.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Read the SDC on the built tree
+set ::clock_tree_built 1
+source $::env(BACKEND_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+route_extract routed
+route_hold_slack routed
+
+# Insert hold cells against the extracted wires
+# The clock tree and global route stages repair hold to a smaller margin on estimated wires, and
+# the endpoints that fall below the target once the wires are extracted are mended here, inside
+# the router's session. A router started on a routed database routes every net again over the
+# old wires (777,023 markers halfway through a trial on run 07's database), while the router
+# that made the wires reroutes only the nets that changed.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
+
+# Legalize the new cells alone
+set added {}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend added $inst
+  }
+}
+puts "route_post_detail: [llength $added] hold cells added"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_route -end_incremental
+
+# Route the changed nets
+set arguments ""
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_hold_drc.rpt {*}$arguments -verbose 1
+
+# Time the result on the new wires
+route_extract repaired
+route_hold_slack repaired
