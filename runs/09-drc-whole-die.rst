@@ -143,6 +143,11 @@ runs found it:
 All 14 rules with markers are rules that stock blocks break, which sign-off
 counts as ``drc_stock_markers`` and does not judge.
 
+The 42 seed folders were later written to tables by ``drc_windows.py
+--table`` and removed. ``make drc-windows`` over the run's folder and the
+tables gives the same listing: 196 of 196 windows and 158,218 distinct
+markers in 14 rules.
+
 What failed or went unchecked
 -----------------------------
 
