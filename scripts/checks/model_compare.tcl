@@ -41,6 +41,15 @@ set block_results $out/block.$corner.txt
 set results $out/$side.$corner.txt
 file delete $results
 
+# Drivers of the data inputs and loads of the outputs (fF)
+set input_drivers [setting COMPARE_DRIVERS]
+set output_loads [setting COMPARE_LOADS]
+foreach load $output_loads {
+  if {![string is double -strict $load] || $load <= 0} {
+    fail "unparsed load '$load' in COMPARE_LOADS"
+  }
+}
+
 # Port groups
 # Inputs get setup and hold, outputs max and min. scan_en, held at 0, has no path of its own.
 set groups {
@@ -65,11 +74,48 @@ proc group_ports {patterns} {
   return $found
 }
 
-# Worst slack of each group, as lines for the results file
-proc group_slacks {} {
+# Time the input groups with each driver, then the output groups at each load
+# No input reaches an output without a register, so the drivers leave the outputs as they are and
+# the loads the inputs. The clock pins keep the SDC's driver, because the chip's clock tree and
+# not a data driver sets their slew.
+proc condition_slacks {} {
+  set lines {}
+  foreach driver $::input_drivers {
+    if {[llength [get_lib_cells -quiet */$driver]] == 0} {
+      fail "driver $driver is in none of the Liberty files read"
+    }
+    set_driving_cell -lib_cell $driver -pin Y [all_inputs -no_clocks]
+    say "$driver on [llength [all_inputs -no_clocks]] data inputs"
+    lappend lines {*}[group_slacks input $driver]
+  }
+  foreach load $::output_loads {
+    set_load $load [all_outputs]
+    reread_parasitics
+    say "$load fF on [llength [all_outputs]] outputs"
+    lappend lines {*}[group_slacks output ${load}fF]
+  }
+  return $lines
+}
+
+# Read the block's parasitics again after a load change
+# OpenSTA keeps the port nets' reduced parasitics with the load at hand when they were made,
+# so a later set_load is not seen without it.
+proc reread_parasitics {} {
+  if {$::side eq "block"} {
+    if {[catch {read_spef $::spef} message]} {
+      fail "can't read $::spef: $message"
+    }
+  }
+}
+
+# Worst slack of each group of one direction under one condition, as lines for the results file
+proc group_slacks {wanted condition} {
   set lines {}
   foreach group $::groups {
     lassign $group name direction patterns
+    if {$direction ne $wanted} {
+      continue
+    }
     set ports [group_ports $patterns]
     if {$direction eq "input"} {
       set checks {setup max hold min}
@@ -91,13 +137,13 @@ proc group_slacks {} {
         }
       }
       if {$worst eq ""} {
-        say "$name $check has no path"
-        lappend lines "group $name $check none"
+        say "$name $check $condition has no path"
+        lappend lines "group $name $check $condition none"
         continue
       }
       lassign $worst slack start end
-      say [format "%s %s slack %.1f ps from %s to %s" $name $check $slack $start $end]
-      lappend lines [format "group %s %s %.3f %s %s" $name $check $slack $start $end]
+      say [format "%s %s %s slack %.1f ps from %s to %s" $name $check $condition $slack $start $end]
+      lappend lines [format "group %s %s %s %.3f %s %s" $name $check $condition $slack $start $end]
     }
   }
   return $lines
@@ -167,7 +213,6 @@ if {$side eq "block"} {
   }
 
   set lines [list "# correlator block timing at $corner, $database"]
-  lappend lines {*}[group_slacks]
 
   # Record each clock's reference register and its arrival there
   # The budgets count from the register that at_mean_arrival picks. OpenSTA takes its late
@@ -211,6 +256,8 @@ if {$side eq "block"} {
   foreach port [get_ports *] {
     lappend lines "port [get_property $port direction] [get_full_name $port]"
   }
+
+  lappend lines {*}[condition_slacks]
   write_results $results $lines
   exit 0
 }
@@ -266,13 +313,27 @@ if {[llength $cells] != 2 || [llength $names] != 2} {
 }
 say "model [join [lmap cell $cells {get_full_name $cell}] { and }] from $model and $early_model"
 
-# Write the top, every model port wired to a top port of its name
+# Collect the ports of both models, the supply pins among them
+foreach cell $cells {
+  set cell_ports([get_full_name $cell]) {}
+  set ports [$cell liberty_port_iterator]
+  while {[$ports has_next]} {
+    set port [$ports next]
+    dict set cell_ports([get_full_name $cell]) [$port name] [get_property $port direction]
+  }
+  $ports finish
+}
+
+# Write the top, every model signal port wired to a top port of its name
 set declarations {}
 set connections {}
 set ports [[lindex $cells 0] liberty_port_iterator]
 while {[$ports has_next]} {
   set port [$ports next]
   set name [$port name]
+  if {[get_property $port direction] in {power ground}} {
+    continue
+  }
   set range ""
   if {[$port is_bus]} {
     set members [$port member_iterator]
@@ -301,18 +362,27 @@ link_design correlator_top
 say "top $top"
 
 # Compare the ports with the block's
-# write_timing_model turns the supply ports into plain inputs, so those are taken as equal.
+# The supplies are checked in the Liberty text by model_supplies.py, which fails on them. They are
+# only reported here, so that the timing is still compared.
 set model_ports {}
 foreach port [get_ports *] {
   dict set model_ports [get_full_name $port] [get_property $port direction]
 }
 set mismatches {}
-set supplies {}
+set block_supplies {}
 dict for {name direction} $block_ports {
-  if {![dict exists $model_ports $name]} {
+  if {$direction in {power ground}} {
+    lappend block_supplies $name
+    foreach cell $cells {
+      set cell_name [get_full_name $cell]
+      set found [expr {[dict exists $cell_ports($cell_name) $name] ? [dict get $cell_ports($cell_name) $name] : "missing"}]
+      if {$found ne $direction} {
+        say "supply $name is $found in $cell_name, not $direction"
+      }
+    }
+    dict unset model_ports $name
+  } elseif {![dict exists $model_ports $name]} {
     lappend mismatches "$name missing"
-  } elseif {$direction in {power ground} && [dict get $model_ports $name] eq "input"} {
-    lappend supplies $name
   } elseif {[dict get $model_ports $name] ne $direction} {
     lappend mismatches "$name [dict get $model_ports $name], not $direction"
   }
@@ -322,10 +392,13 @@ dict for {name direction} $model_ports {
     lappend mismatches "$name not in the block"
   }
 }
+if {[llength $block_supplies] == 0} {
+  fail "$block_results lists no supply port of the block"
+}
 if {[llength $mismatches]} {
   fail "[llength $mismatches] model ports differ from the block's: [join [lrange $mismatches 0 4] {, }]"
 }
-say "[dict size $model_ports] ports as in the block, the supplies [join $supplies { and }] as inputs"
+say "[dict size $model_ports] signal ports as in the block"
 
 # Check that the top leaves the model cell out of the derates, which the models carry already
 set sdc $here/model_compare_top.sdc
@@ -350,5 +423,5 @@ foreach clock {clk reg_clk} {
   }
 }
 
-write_results $results [concat [list "# correlator model timing at $corner, $model"] [group_slacks]]
+write_results $results [concat [list "# correlator model timing at $corner, $model"] [condition_slacks]]
 exit 0

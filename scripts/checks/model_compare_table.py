@@ -11,7 +11,7 @@ def say(message):
 
 
 def read_results(path):
-    """Group slacks {(group, check): (slack or None, start, end)} in file order"""
+    """Group slacks {(group, check, condition): (slack or None, start, end)} in file order"""
     if not os.path.isfile(path):
         raise ValueError(f"can't read {path}")
     with open(path) as handle:
@@ -23,11 +23,11 @@ def read_results(path):
         words = line.split()
         if not words or words[0] != "group":
             continue
-        if len(words) == 4 and words[3] == "none":
-            slacks[(words[1], words[2])] = (None, "", "")
-        elif len(words) == 6:
+        if len(words) == 5 and words[4] == "none":
+            slacks[(words[1], words[2], words[3])] = (None, "", "")
+        elif len(words) == 7:
             try:
-                slacks[(words[1], words[2])] = (float(words[3]), words[4], words[5])
+                slacks[(words[1], words[2], words[3])] = (float(words[4]), words[5], words[6])
             except ValueError:
                 raise ValueError(f"{path}:{number}: unparsed line: {line}")
         else:
@@ -37,12 +37,45 @@ def read_results(path):
     return slacks
 
 
+def label(condition):
+    """BUFx2 from BUFx2_ASAP7_75t_R, 15 fF from 15fF"""
+    if condition.endswith("fF"):
+        return f"{condition[:-2]} fF"
+    return condition.split("_")[0]
+
+
+def number(value, sign=""):
+    return "" if value is None else f"{value:{sign}.1f}"
+
+
+def write_rst(handle, table, corners, conditions, kind):
+    """List table of model - block with a column for each corner and condition"""
+    columns = [(corner, condition) for corner in corners for condition in conditions]
+    differences = {(group, check, corner, condition): difference
+                   for group, corner, condition, check, _, _, difference in table}
+    lines = list(dict.fromkeys((group, check) for group, _, condition, check, _, _, _ in table
+                               if condition in conditions))
+    handle.write(f".. {kind}\n\n.. list-table::\n   :header-rows: 1\n\n   * - Port group\n     - Check\n")
+    for corner, condition in columns:
+        handle.write(f"     - {corner}, {label(condition)}\n")
+    for group, check in lines:
+        handle.write(f"   * - {group}\n     - {check}\n")
+        for corner, condition in columns:
+            cell = number(differences.get((group, check, corner, condition)), "+")
+            handle.write(f"     - {cell}\n" if cell else "     -\n")
+    handle.write("\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--limit", type=float, required=True)
+    parser.add_argument("--drivers", nargs="+", required=True, help="drivers of the input groups")
+    parser.add_argument("--loads", nargs="+", required=True, help="loads of the output groups (fF)")
     args = parser.parse_args()
+    loads = [f"{load}fF" for load in args.loads]
+    conditions = args.drivers + loads
 
     # Read both sides of each corner
     rows = []
@@ -57,50 +90,51 @@ def main():
         if set(block) != set(model):
             failures.append(f"{corner}: the block and the model have different groups")
             continue
+        found = {key[2] for key in block}
+        if found != set(conditions):
+            failures.append(f"{corner}: the sessions timed {' '.join(sorted(found))}, "
+                            f"not the drivers and loads {' '.join(conditions)}")
+            continue
         for key in block:
-            rows.append((key[0], corner, key[1], block[key][0], model[key][0]))
+            rows.append((key[0], corner, key[2], key[1], block[key][0], model[key][0]))
 
     # Compare group by group
     order = {name: index for index, name in enumerate(dict.fromkeys(row[0] for row in rows))}
-    rows.sort(key=lambda row: (order[row[0]], args.corners.index(row[1])))
+    rows.sort(key=lambda row: (order[row[0]], args.corners.index(row[1]), conditions.index(row[2])))
     table = []
-    for group, corner, check, block, model in rows:
+    for group, corner, condition, check, block, model in rows:
         difference = None if block is None or model is None else model - block
-        table.append((group, corner, check, block, model, difference))
+        table.append((group, corner, condition, check, block, model, difference))
+        where = f"{group} {corner} {check} with {label(condition)}"
         if block is None:
-            failures.append(f"{group} {corner} {check} has no path in the block")
+            failures.append(f"{where} has no path in the block")
         if model is None:
-            failures.append(f"{group} {corner} {check} has no path in the model")
+            failures.append(f"{where} has no path in the model")
         if difference is not None and difference > args.limit:
-            failures.append(f"{group} {corner} {check}: the model is {difference:.1f} ps optimistic "
+            failures.append(f"{where}: the model is {difference:.1f} ps optimistic "
                             f"(block {block:.1f} ps, model {model:.1f} ps, limit {args.limit:g} ps)")
 
-    def number(value, sign=""):
-        return "" if value is None else f"{value:{sign}.1f}"
-
     # Print and write the table
-    header = ("group", "corner", "check", "block (ps)", "model (ps)", "model - block (ps)")
-    cells = [header] + [(group, corner, check, number(block), number(model), number(difference, "+"))
-                        for group, corner, check, block, model, difference in table]
+    header = ("group", "corner", "condition", "check", "block (ps)", "model (ps)", "model - block (ps)")
+    cells = [header] + [(group, corner, label(condition), check, number(block), number(model),
+                         number(difference, "+"))
+                        for group, corner, condition, check, block, model, difference in table]
     widths = [max(len(row[column]) for row in cells) for column in range(len(header))]
     for row in cells:
-        say("  ".join(cell.ljust(width) if column < 3 else cell.rjust(width)
+        say("  ".join(cell.ljust(width) if column < 4 else cell.rjust(width)
                       for column, (cell, width) in enumerate(zip(row, widths))))
 
     csv_path = os.path.join(args.out, "models.csv")
     with open(csv_path, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["group", "corner", "check", "block_ps", "model_ps", "difference_ps"])
+        writer.writerow(["group", "corner", "condition", "check", "block_ps", "model_ps", "difference_ps"])
         for row in cells[1:]:
             writer.writerow(row)
 
     rst_path = os.path.join(args.out, "models.rst")
     with open(rst_path, "w") as handle:
-        handle.write(".. list-table::\n   :header-rows: 1\n\n")
-        for row in cells:
-            handle.write(f"   * - {row[0]}\n")
-            for cell in row[1:]:
-                handle.write(f"     - {cell}\n" if cell else "     -\n")
+        write_rst(handle, table, args.corners, args.drivers, "Input groups, model - block (ps) by driver")
+        write_rst(handle, table, args.corners, loads, "Output groups, model - block (ps) by load")
     say(f"table in {csv_path} and {rst_path}")
 
     for failure in failures:

@@ -4,7 +4,11 @@
 /timing_type : / { setup = postcard && /setup_rising/ }
 /^      }$/ { setup = 0 }
 setup && match($0, /values\("[^"]*"\)/) {
-  value = substr($0, RSTART + 8, RLENGTH - 10) - 200
-  $0 = substr($0, 1, RSTART - 1) sprintf("values(\"%.5f\")", value) substr($0, RSTART + RLENGTH)
+  count = split(substr($0, RSTART + 8, RLENGTH - 10), values, ",")
+  text = ""
+  for (i = 1; i <= count; i++) {
+    text = text (i > 1 ? "," : "") sprintf("%.5f", values[i] - 200)
+  }
+  $0 = substr($0, 1, RSTART - 1) "values(\"" text "\")" substr($0, RSTART + RLENGTH)
 }
 { print }
