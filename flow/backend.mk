@@ -147,14 +147,26 @@ VIEWS_MODEL_SDC := $(VIEWS_BUILD)/timing_model.sdc
 VIEWS_CALIBRATION := $(VIEWS_BUILD)/calibration
 
 # Calibration of the timing models
-# write_timing_model leaves out the derates and keeps one clock-to-output arc per pin, taken from
-# the max arrivals. Each pin's setup, hold and clock-to-output tables are therefore shifted by the
-# pin's slack difference between the block and the model in the top of the model check, which
-# has the drivers, loads and budgets of the block. The late model takes the max differences and
-# the early model the min ones. The reset pins are bounded by set_max_delay from the pin, which
-# the top does not time, so their arcs are kept as written.
+# write_timing_model leaves out the derates, keeps one clock-to-output arc per pin, taken from the
+# max arrivals, and gives setup and hold as single values. Each pin is therefore timed in the
+# block and through the model in the top of the model check, which has the budgets of the block,
+# with several drivers on the inputs and several loads on the outputs. A pin's setup and hold
+# become tables over its slew in the top, one point per driver, that take the slack difference
+# at that driver. Its clock-to-output tables take the difference at each load of their index, the
+# late model the max differences and the early model the min ones. The reset pins are bounded by
+# set_max_delay from the pin, which the top does not time, so their arcs are kept as written.
 VIEWS_TOP_SDC ?= $(FLOW_PROJECT)/scripts/checks/model_compare_top.sdc
 VIEWS_MODEL_KEEP := rst_n reg_rst_n
+
+# Drivers and loads of the calibration
+# The loads are the load index of write_timing_model's clock-to-output tables on most pins. The
+# drivers are RVT cells that span the model check's BUFx2 and BUFx8 without them, so that the
+# check times the models at conditions of its own. INVx1 is there because no buffer is weaker
+# than the BUFx2, and tables that reach the BUFx2's slew only by extrapolation came out up to
+# 27 ps optimistic on run 07's layout.
+VIEWS_CALIBRATION_DRIVERS := INVx1_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
+  BUFx12f_ASAP7_75t_R
+VIEWS_CALIBRATION_LOADS := 1.44 2.88 5.76 11.52 23.04 46.08 92.16
 
 # Largest shift and largest residual of any pin (ps)
 # A shift beyond 100 ps comes from a wrong layout or wrong constraints, not from the derates.
@@ -175,6 +187,7 @@ endef
 # $(1) corner, $(2) process, $(3) side, $(4) log name, $(5) further settings
 define views_slacks
 	CALIBRATE_SIDE=$(3) CALIBRATE_CORNER=$(1) CALIBRATE_RESULTS=$(VIEWS_CALIBRATION)/$(4).$(1).txt $(5) \
+	  CALIBRATE_DRIVERS="$(VIEWS_CALIBRATION_DRIVERS)" CALIBRATE_LOADS="$(VIEWS_CALIBRATION_LOADS)" \
 	  $(if $(filter block,$(3)),openroad -no_init,sta -no_init -no_splash) -exit -threads 4 \
 	  $(FLOW_PROJECT)/flow/calibrate_model.tcl > $(VIEWS_CALIBRATION)/$(4).$(1).log 2>&1 || \
 	  { tail -20 $(VIEWS_CALIBRATION)/$(4).$(1).log; exit 1; }
@@ -195,12 +208,15 @@ define views_calibrate
 	python3 $(FLOW_PROJECT)/flow/calibrate_model.py shift --model $(VIEWS_CALIBRATION)/correlator_$(1)_raw.lib \
 	  --block $(VIEWS_CALIBRATION)/block.$(1).txt --top $(VIEWS_CALIBRATION)/top_raw.$(1).txt \
 	  --table $(VIEWS_CALIBRATION)/shift.$(1).csv --keep $(VIEWS_MODEL_KEEP) --limit $(VIEWS_SHIFT_LIMIT) \
+	  --drivers $(VIEWS_CALIBRATION_DRIVERS) --loads $(VIEWS_CALIBRATION_LOADS) \
+	  --supply-lib $(VIEWS_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(2)_nldm_220122.lib.gz \
 	  --late $(VIEWS_BUILD)/correlator_$(1).lib --late-name correlator_$(1) \
 	  --early $(VIEWS_BUILD)/correlator_$(1)_early.lib --early-name correlator_$(1)_early
 	$(call views_slacks,$(1),$(2),top,top,$(call views_top,$(1),$(2),$(VIEWS_BUILD)/correlator_$(1).lib,$(VIEWS_BUILD)/correlator_$(1)_early.lib))
 	python3 $(FLOW_PROJECT)/flow/calibrate_model.py residual --model $(VIEWS_BUILD)/correlator_$(1).lib \
 	  --block $(VIEWS_CALIBRATION)/block.$(1).txt --top $(VIEWS_CALIBRATION)/top.$(1).txt \
-	  --table $(VIEWS_CALIBRATION)/residual.$(1).csv --keep $(VIEWS_MODEL_KEEP) --tolerance $(VIEWS_RESIDUAL_LIMIT)
+	  --table $(VIEWS_CALIBRATION)/residual.$(1).csv --keep $(VIEWS_MODEL_KEEP) --tolerance $(VIEWS_RESIDUAL_LIMIT) \
+	  --drivers $(VIEWS_CALIBRATION_DRIVERS) --loads $(VIEWS_CALIBRATION_LOADS)
 endef
 
 # The SDC of each mode, written out by OpenSTA on the routed block

@@ -39,20 +39,33 @@ proc read_libraries {libraries args} {
   }
 }
 
-# Rise and fall slack of every data port, as lines for the results file
-# Unconstrained transitions are written as none.
-proc port_slacks {} {
+# Supply ports, as lines for the results file
+proc supply_ports {} {
   set lines {}
-  set counts {input 0 output 0}
+  foreach port [get_ports *] {
+    if {[get_property $port direction] in {power ground}} {
+      lappend lines "supply [get_full_name $port] [get_property $port direction]"
+    }
+  }
+  return $lines
+}
+
+# Rise and fall slack of every data port of one direction under one condition
+# Unconstrained transitions are written as none. The top also gives the slew at each input.
+proc port_slacks {direction condition} {
+  set lines {}
+  set count 0
   foreach port [get_ports *] {
     set name [get_full_name $port]
-    set direction [get_property $port direction]
-    if {$direction in {power ground}} {
-      lappend lines "supply $name"
+    set found [get_property $port direction]
+    if {$found in {power ground}} {
       continue
     }
-    if {$direction ni {input output}} {
-      fail "port $name is $direction"
+    if {$found ni {input output}} {
+      fail "port $name is $found"
+    }
+    if {$found ne $direction} {
+      continue
     }
     set checks [expr {$direction eq "input" ? {setup max hold min} : {max max min min}}]
     foreach {check bound} $checks {
@@ -64,12 +77,56 @@ proc port_slacks {} {
         }
         lappend values [expr {abs($slack) > 1e9 ? "none" : [format %.4f $slack]}]
       }
-      lappend lines "port $name $direction $check [join $values { }]"
+      lappend lines "port $name $direction $check $condition [join $values { }]"
     }
-    dict incr counts $direction
+    if {$direction eq "input" && $::side eq "top"} {
+      foreach bound {max min} {
+        set values {}
+        foreach edge {rise fall} {
+          set slew [get_property $port slew_${bound}_$edge]
+          if {![string is double -strict $slew]} {
+            fail "port $name $bound $edge slew '$slew'"
+          }
+          lappend values [format %.4f $slew]
+        }
+        lappend lines "slew $name $bound $condition [join $values { }]"
+      }
+    }
+    incr count
   }
-  say "[dict get $counts input] inputs and [dict get $counts output] outputs"
+  say "$condition: $count ${direction}s"
   return $lines
+}
+
+# Time the outputs at each load, then the inputs with each driver
+# No input reaches an output without a register, so the loads leave the inputs as they are
+# and the drivers the outputs. The clock pins keep the SDC's driver.
+proc condition_slacks {} {
+  set lines {}
+  foreach load $::output_loads {
+    set_load $load [all_outputs]
+    reread_parasitics
+    lappend lines {*}[port_slacks output ${load}fF]
+  }
+  foreach driver $::input_drivers {
+    if {[llength [get_lib_cells -quiet */$driver]] == 0} {
+      fail "driver $driver is in none of the Liberty files read"
+    }
+    set_driving_cell -lib_cell $driver -pin Y [all_inputs -no_clocks]
+    lappend lines {*}[port_slacks input $driver]
+  }
+  return $lines
+}
+
+# Read the block's parasitics again after a load change
+# OpenSTA keeps the port nets' reduced parasitics with the load at hand when they were made,
+# so a later set_load is not seen without it.
+proc reread_parasitics {} {
+  if {$::side eq "block"} {
+    if {[catch {read_spef $::spef} message]} {
+      fail "can't read $::spef: $message"
+    }
+  }
 }
 
 proc write_results {file lines} {
@@ -86,6 +143,16 @@ set corner [setting CALIBRATE_CORNER]
 set results [setting CALIBRATE_RESULTS]
 set tag "$side/$corner"
 file delete $results
+
+# Drivers of the data inputs and loads of the outputs (fF)
+set input_drivers [setting CALIBRATE_DRIVERS]
+set output_loads [setting CALIBRATE_LOADS]
+foreach load $output_loads {
+  if {![string is double -strict $load] || $load <= 0} {
+    fail "unparsed load '$load' in CALIBRATE_LOADS"
+  }
+}
+say "drivers $input_drivers, loads $output_loads fF"
 
 if {$side eq "block"} {
   set database [readable [setting CALIBRATE_DB]]
@@ -145,7 +212,7 @@ if {$side eq "block"} {
     lappend lines [format "reference %s %.4f %.4f %s" $clock $reference(max) $reference(min) [get_full_name $pin]]
   }
 
-  lappend lines {*}[port_slacks]
+  lappend lines {*}[supply_ports] {*}[condition_slacks]
   write_results $results $lines
   exit 0
 }
@@ -196,6 +263,9 @@ set ports [[lindex $cells 0] liberty_port_iterator]
 while {[$ports has_next]} {
   set port [$ports next]
   set name [$port name]
+  if {[get_property $port direction] in {power ground}} {
+    continue
+  }
   set range ""
   if {[$port is_bus]} {
     set members [$port member_iterator]
@@ -224,5 +294,5 @@ link_design correlator_top
 say "top $top"
 
 source_checked [setting CALIBRATE_SDC]
-write_results $results [concat [list "# correlator model at $corner, $model"] [port_slacks]]
+write_results $results [concat [list "# correlator model at $corner, $model"] [supply_ports] [condition_slacks]]
 exit 0
