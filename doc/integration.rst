@@ -80,8 +80,10 @@ Views
 ``make views`` writes every view from the final database and its extracted
 parasitics into ``build/views``. The abstract and the four timing models are
 also committed in ``views/``, and sign-off holds the committed copies equal to
-the ones just built. The committed views come from run 07, and run 08
-rebuilt them byte for byte from a clean checkout.
+the ones just built. The committed views come from run 07's final files.
+Run 08 rebuilt the views of release 1.0 byte for byte from a clean checkout.
+The timing models have since been written again from the same files, with
+the calibration below.
 
 .. list-table::
    :header-rows: 1
@@ -123,13 +125,23 @@ Each model is written in an OpenROAD session with its own corner alone, in
 functional mode with propagated clocks, ``scan_en`` at 0, and no driving
 cell or load on the ports, so that the chip's own drivers and loads come on
 top. ``write_timing_model`` leaves out the block's derates (5% OCV on cells
-and nets, 10% on the SRAM) and gives each output one clock-to-output arc from
-the max arrivals. ``make views`` therefore calibrates each model against the
-block: it times each port in the block and through the model in a small top
-with the budgets, drivers and loads above, and shifts that pin's setup, hold
-and clock-to-output tables by the difference. The late model takes the max
-clock-to-output and the early model the min one. Both carry the same setup and
-hold tables.
+and nets, 10% on the SRAM), gives each output one clock-to-output arc from
+the max arrivals, and gives setup and hold as single values that do not
+follow the input slew. ``make views`` therefore calibrates each model
+against the block. It times each port in the block and through the model in
+a small top with the budgets above, with five RVT drivers on the data inputs
+(``INVx1``, ``BUFx3``, ``BUFx4``, ``BUFx6f`` and ``BUFx12f``) and seven
+loads from 1.44 to 92.16 fF on the outputs. Each pin's setup and hold become
+tables over the slew at the pin, with one point for each driver, and each
+point is set so that the top times the pin as the block does with that
+driver. In the same way, each clock-to-output table gets one point for each
+load. The late model takes the max clock-to-output and the early model the
+min one. Both carry the same setup and hold tables.
+
+The models give ``VDD`` and ``VSS`` as supply pins (``pg_pin`` of type
+``primary_power`` and ``primary_ground``) with the voltage of the standard
+cells at the corner, 0.63 V at SS and 0.77 V at FF, so that your flow
+connects them as it does for any macro.
 
 When you time the block through its models:
 
@@ -137,112 +149,175 @@ When you time the block through its models:
   ``-min`` for each corner,
 - set the model cell's own cell delay derate to 1.0, early and late, because
   the block's OCV is already in the model,
-- give ``scan_en`` the value 0, as the models are written in functional mode.
+- give ``scan_en`` the value 0, as the models are written in functional mode,
+- drive ``clk`` and ``reg_clk`` with about the slew that a ``BUFx4`` gives
+  them (table below), because the models follow the slew of the data pins
+  but not that of the clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - Rising slew from a ``BUFx4``, SS
+     - Rising slew from a ``BUFx4``, FF
+   * - ``clk``
+     - 47.3 ps
+     - 21.8 ps
+   * - ``reg_clk``
+     - 23.4 ps
+     - 11.6 ps
 
 ``make check-models`` times the top through each model pair and compares it
-with the block's own timing of the same port paths. It fails if a model is
-optimistic by more than 3 ps in any group.
+with the block's own timing of the same port paths. It does so with
+``BUFx2``, ``BUFx4`` and ``BUFx8`` drivers on the data inputs and with 2, 5
+and 15 fF on the outputs. Apart from the ``BUFx4``, the calibration uses none
+of these. The check fails if a model is more than 3 ps optimistic in any port
+group under any of them, or if a model lacks the supply pins. The tables give
+the model's slack minus the block's for each group on run 07's layout, so a
+positive value is optimistic.
 
 .. list-table::
    :header-rows: 1
 
    * - Port group
      - Check
-     - Block SS (ps)
-     - Model - block, SS
-     - Block FF (ps)
-     - Model - block, FF
+     - ``BUFx2``, SS
+     - ``BUFx4``, SS
+     - ``BUFx8``, SS
+     - ``BUFx2``, FF
+     - ``BUFx4``, FF
+     - ``BUFx8``, FF
    * - Postcard inputs
      - setup
-     - 246.7
+     - +0.6
      - +0.0
-     - 380.8
+     - +0.1
+     - +0.1
      - +0.0
+     - +0.4
    * - Postcard inputs
      - hold
-     - 52.7
      - +0.0
-     - 13.8
      - +0.0
+     - -0.8
+     - +0.0
+     - +0.0
+     - -0.3
    * - ``export_tready``
      - setup
-     - 37.4
+     - +0.6
      - +0.0
-     - 238.3
+     - +0.1
+     - +0.2
      - +0.0
+     - +0.2
    * - ``export_tready``
      - hold
-     - 97.2
+     - -0.2
      - +0.0
-     - 32.2
+     - -0.1
      - +0.0
+     - +0.0
+     - -0.2
    * - Register port inputs
      - setup
-     - 5655.7
+     - -0.1
      - +0.0
-     - 5799.4
+     - +0.0
+     - +0.0
+     - +0.0
      - +0.0
    * - Register port inputs
      - hold
-     - 63.4
+     - +0.3
      - +0.0
-     - 21.1
+     - -0.6
+     - +0.1
      - +0.0
+     - -0.2
    * - Scan inputs
      - setup
-     - 448.4
+     - -0.2
      - +0.0
-     - 561.6
+     - +0.0
+     - -0.1
+     - +0.0
      - +0.0
    * - Scan inputs
      - hold
-     - 55.1
+     - -0.1
      - +0.0
-     - 16.8
+     - -0.4
      - +0.0
-   * - Export outputs
-     - max
-     - 304.8
      - +0.0
-     - 400.2
-     - +0.0
-   * - Export outputs
-     - min
-     - 84.2
-     - +0.0
-     - 36.8
-     - +0.0
-   * - Register port outputs
-     - max
-     - 5840.0
-     - +0.0
-     - 5905.4
-     - +0.0
-   * - Register port outputs
-     - min
-     - 90.4
-     - +0.0
-     - 42.1
-     - +0.0
-   * - Scan outputs
-     - max
-     - 455.7
-     - +0.0
-     - 561.1
-     - +0.0
-   * - Scan outputs
-     - min
-     - 69.5
-     - +0.0
-     - 37.0
-     - +0.0
+     - -0.2
 
-The calibration holds at the budgets, drivers and loads above. With a
-``BUFx2`` driver in place of the ``BUFx4``, the setup and hold values, which
-do not follow the input slew, came out up to 4.0 ps optimistic in a trial on
-run 05's layout, and with 15 fF loads the output max up to 1.9 ps. The reset
-pins' arcs are left as written, because the resets are bounded by
-``set_max_delay`` inside the block and are not timed at the top.
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Check
+     - 2 fF, SS
+     - 5 fF, SS
+     - 15 fF, SS
+     - 2 fF, FF
+     - 5 fF, FF
+     - 15 fF, FF
+   * - Export outputs
+     - max
+     - +0.0
+     - +0.0
+     - +0.0
+     - +0.0
+     - +0.0
+     - +0.0
+   * - Export outputs
+     - min
+     - +0.0
+     - +0.0
+     - +0.0
+     - +0.0
+     - +0.0
+     - +0.0
+   * - Register port outputs
+     - max
+     - +0.0
+     - +0.0
+     - +0.0
+     - +0.0
+     - +0.0
+     - +0.0
+   * - Register port outputs
+     - min
+     - +0.0
+     - +0.0
+     - +0.0
+     - +0.0
+     - +0.0
+     - +0.0
+   * - Scan outputs
+     - max
+     - +0.0
+     - +0.0
+     - +0.0
+     - +0.0
+     - +0.0
+     - +0.0
+   * - Scan outputs
+     - min
+     - +0.0
+     - +0.0
+     - +0.2
+     - +0.0
+     - +0.0
+     - +0.2
+
+Before this calibration, each pin took one shift at the ``BUFx4`` and 5 fF.
+On run 07's layout those models were up to 3.5 ps optimistic in the postcard
+setup with the ``BUFx2`` at SS, and up to 2.0 ps in the export outputs' max
+with 15 fF at SS. The reset pins' arcs are left as written, because the
+resets are bounded by ``set_max_delay`` inside the block and are not timed at
+the top.
 
 Power
 -----

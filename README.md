@@ -35,8 +35,10 @@ Each sign-off drc run reads 40 of the die's 196 windows; run 09
 
 **Release 1.0** is tag `v1.0` (commit 384ea08). Its design, layout and
 views are those of runs 07 and 08 (flow scripts of commit 9b06779). Later
-commits add run 09, the DRC reading of the same GDS over the whole die, and
-change no design, flow or view file.
+commits add run 09, the DRC reading of the same GDS over the whole die. They
+also write the timing models again from run 07's final files, calibrated
+over input slew and output load and with `VDD` and `VSS` as supply pins
+(commit f5126b8). No design or layout file has changed.
 
 **RTL freeze** is declared at commit e4f3ecf. The outline, 278.64 x 69.66 um,
 is fixed.
@@ -69,7 +71,7 @@ figures.
 | Clock insertion delay (integration notes) | 350 ps slow, 200 ps fast | max 300.4 / mean 255.8 ps slow, max 198.3 / mean 168.6 ps fast | run 07, own check `clock_tree` |
 | Clock skew | none | 65.8 ps (sign-off), port skew 42.1 ps, clock pin slew 34.2 ps | run 07, sign-off clocks |
 | Abstract against GDS | match | outline, 1,317 pin shapes and every other M1 to M7 shape under obstructions | run 07, own check `abstract_gds` |
-| Timing models against the block | at most 3 ps optimistic | within 0.05 ps in every port group at SS and FF | run 07, own check `model_compare` |
+| Timing models against the block | at most 3 ps optimistic | at most 0.6 ps optimistic in any port group with `BUFx2`, `BUFx4` and `BUFx8` drivers and 2, 5 and 15 fF loads, at SS and FF | run 07's final files, models of commit f5126b8, own check `model_compare` |
 | Size | 48,000 cells planned | 25,337 at synthesis, 34,386 placed (plan corrected) | run 07 |
 
 ### Closed
@@ -99,10 +101,11 @@ figures.
   draw and 42 more sign-off drc runs, each with its own seed and output
   folder, read all 196 windows of run 07's GDS. Every run passed drc, with
   no marker of a judged rule; `make drc-seeds drc-windows` repeats it.
-- Hand-off views (`make views`): GDS, abstract, a calibrated late and early
-  timing model for each corner, netlist, SPEF for each corner and SDC for
-  each mode. The abstract and the models are committed in `views/` and held
-  equal to the rebuilt ones by sign-off.
+- Hand-off views (`make views`): GDS, abstract, a late and an early timing
+  model for each corner, netlist, SPEF for each corner and SDC for each mode.
+  The models are calibrated against the block over input slew and output
+  load, and give `VDD` and `VSS` as supply pins. The abstract and the models
+  are committed in `views/` and held equal to the rebuilt ones by sign-off.
 - Own checks of the abstract against the GDS and of the timing models against
   the block, each with bad inputs in `tests/cases/`.
 - `make signoff`: the sign-off run and the own checks, each own check also on
@@ -112,11 +115,9 @@ figures.
 
 - Margins are thin: clock insertion 198.3 ps at FF against 200 ps, and hold
   +10.4 ps at FF.
-- The timing models are calibrated at the integration notes' drivers and
-  loads. In a trial on run 05's layout, a `BUFx2` driver in place of the
-  `BUFx4` made the setup and hold values up to 4.0 ps optimistic, and 15 fF
-  loads the output max 1.9 ps. The models list `VDD` and `VSS` as plain
-  inputs.
+- The timing models follow the slew of the data pins but not that of the
+  clock pins, which the calibration and the model check drive with the
+  `BUFx4` alone.
 - The abstract check reads rectangles only and does not compare the cut
   layers V1 to V6. The abstract's obstructions end at x = 277.56 um, 1.08 um
   short of the east edge. The GDS has no metal in that strip, and the east
