@@ -6,7 +6,8 @@ set -u
 usage() {
   echo "usage: model_compare.sh --final DIR --lib-slow LIB --lib-slow-early LIB --lib-fast LIB --lib-fast-early LIB" >&2
   echo "       --lib-dir DIR --macro-lib LIB --sdc SDC --out DIR [--limit PS] [--corners 'slow fast']" >&2
-  echo "       [--drivers 'CELL ...'] [--loads 'FF ...'] [--threads N] [--block-results DIR]" >&2
+  echo "       [--drivers 'CELL ...'] [--loads 'FF ...'] [--clock-drivers 'CELL ...'] [--threads N]" >&2
+  echo "       [--block-results DIR]" >&2
   exit 2
 }
 
@@ -23,6 +24,7 @@ limit=3
 corners="slow fast"
 drivers="BUFx4_ASAP7_75t_R"
 loads="5"
+clock_drivers=""
 threads=2
 block_results=""
 while [ $# -gt 0 ]; do
@@ -40,6 +42,7 @@ while [ $# -gt 0 ]; do
     --corners) corners="$2"; shift 2 ;;
     --drivers) drivers="$2"; shift 2 ;;
     --loads) loads="$2"; shift 2 ;;
+    --clock-drivers) clock_drivers="$2"; shift 2 ;;
     --threads) threads="$2"; shift 2 ;;
     --block-results) block_results="$2"; shift 2 ;;
     *) usage ;;
@@ -79,7 +82,7 @@ block_session() {
   echo "model_compare: $corner ($process) block session, log $out/block.$corner.log"
   COMPARE_SIDE=block COMPARE_CORNER=$corner COMPARE_OUT="$out" COMPARE_LIBS="$libraries $macro_lib" \
     COMPARE_DB="$final/correlator.odb" COMPARE_SPEF="$final/correlator.spef" COMPARE_SDC="$sdc" \
-    COMPARE_DRIVERS="$drivers" COMPARE_LOADS="$loads" \
+    COMPARE_DRIVERS="$drivers" COMPARE_LOADS="$loads" COMPARE_CLOCK_DRIVERS="$clock_drivers" \
     openroad -no_init -exit -threads $threads "$here/model_compare.tcl" > "$out/block.$corner.log" 2>&1
   if [ $? -ne 0 ] || [ ! -f "$out/block.$corner.txt" ]; then
     grep -E '^model_compare:.*FAIL|^\[ERROR|^Error' "$out/block.$corner.log" | head -5
@@ -124,7 +127,7 @@ compare_corner() {
   echo "model_compare: $corner ($process) model session on $model and $early, log $out/model.$corner.log"
   COMPARE_SIDE=model COMPARE_CORNER=$corner COMPARE_OUT="$out" COMPARE_LIBS="$driver" \
     COMPARE_MODEL="$model" COMPARE_MODEL_EARLY="$early" \
-    COMPARE_DRIVERS="$drivers" COMPARE_LOADS="$loads" \
+    COMPARE_DRIVERS="$drivers" COMPARE_LOADS="$loads" COMPARE_CLOCK_DRIVERS="$clock_drivers" \
     sta -no_init -no_splash -exit -threads $threads "$here/model_compare.tcl" > "$out/model.$corner.log" 2>&1
   if [ $? -ne 0 ] || [ ! -f "$out/model.$corner.txt" ]; then
     grep -E '^model_compare:.*FAIL|^\[ERROR|^Error' "$out/model.$corner.log" | head -5
@@ -149,7 +152,7 @@ echo "model_compare: sessions took $(( $(date +%s) - started )) s"
 
 # The table runs even after a failed session, to show what is missing
 python3 "$here/model_compare_table.py" --out "$out" --corners $corners --limit "$limit" \
-  --drivers $drivers --loads $loads || status=1
+  --drivers $drivers --loads $loads --clock-drivers $clock_drivers || status=1
 if [ $status -ne 0 ]; then
   echo "model_compare: FAIL"
   exit 1

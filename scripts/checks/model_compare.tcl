@@ -44,6 +44,7 @@ file delete $results
 # Drivers of the data inputs and loads of the outputs (fF)
 set input_drivers [setting COMPARE_DRIVERS]
 set output_loads [setting COMPARE_LOADS]
+set clock_drivers [expr {[info exists ::env(COMPARE_CLOCK_DRIVERS)] ? $::env(COMPARE_CLOCK_DRIVERS) : ""}]
 foreach load $output_loads {
   if {![string is double -strict $load] || $load <= 0} {
     fail "unparsed load '$load' in COMPARE_LOADS"
@@ -94,7 +95,94 @@ proc condition_slacks {} {
     say "$load fF on [llength [all_outputs]] outputs"
     lappend lines {*}[group_slacks output ${load}fF]
   }
+  lappend lines {*}[clock_slacks]
   return $lines
+}
+
+# Time every group with each driver on the clock pins, the other ports as in the SDC
+# The budgets count from a register's clock arrival, which moves with the clock pins' driver, so
+# the block gives the top its reference arrivals under each driver.
+proc clock_slacks {} {
+  set lines {}
+  if {[llength $::clock_drivers] == 0} {
+    return $lines
+  }
+  if {$::side eq "block"} {
+    read_block_constraints
+    reread_parasitics
+  }
+  foreach driver $::clock_drivers {
+    if {[llength [get_lib_cells -quiet */$driver]] == 0} {
+      fail "driver $driver is in none of the Liberty files read"
+    }
+    if {$::side eq "model"} {
+      foreach clock {clk reg_clk} {
+        if {![info exists ::clock_references($driver,$clock)]} {
+          fail "$::block_results has no $clock reference with $driver on the clock pins"
+        }
+        lassign $::clock_references($driver,$clock) ::late($clock) ::early($clock)
+      }
+      read_top_constraints
+    }
+    set_driving_cell -lib_cell $driver -pin Y [get_ports {clk reg_clk}]
+    say "$driver on the clock pins"
+    if {$::side eq "block"} {
+      foreach clock {clk reg_clk} {
+        lassign [reference_arrivals $clock $::reference_pins($clock)] late early
+        lappend lines [format "clock_reference %s %s %.3f %.3f" $driver $clock $late $early]
+        say [format "%s reference with %s on the clock pins, late %.1f ps, early %.1f ps" $clock $driver $late $early]
+      }
+    }
+    lappend lines {*}[group_slacks input clock_$driver] {*}[group_slacks output clock_$driver]
+  }
+  return $lines
+}
+
+# Late and early clock arrival at a reference pin
+# OpenSTA takes the late arrival for max and the early one for min.
+proc reference_arrivals {clock pin} {
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  foreach bound {max min} {
+    set arrival ""
+    set paths [$vertex path_iterator rise $bound]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name] || $name ne $clock} {
+        continue
+      }
+      set time [sta::time_sta_ui [$path arrival]]
+      if {$arrival eq "" || ($bound eq "max" ? $time > $arrival : $time < $arrival)} {
+        set arrival $time
+      }
+    }
+    $paths finish
+    if {$arrival eq ""} {
+      fail "no $bound arrival of $clock at [get_full_name $pin]"
+    }
+    lappend found $arrival
+  }
+  return $found
+}
+
+# Read the block's func constraints on the built tree, as the views are written
+proc read_block_constraints {} {
+  say "reading $::sdc"
+  if {[catch {uplevel #0 {source $sdc}} message]} {
+    fail "can't read $::sdc: $message"
+  }
+  set_propagated_clock [all_clocks]
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Read the top's constraints with the block's reference arrivals at hand
+proc read_top_constraints {} {
+  say "reading $::sdc"
+  if {[catch {uplevel #0 {source $sdc}} message]} {
+    fail "can't read $::sdc: $message"
+  }
 }
 
 # Read the block's parasitics again after a load change
@@ -179,14 +267,8 @@ if {$side eq "block"} {
     fail "can't read $spef: $message"
   }
 
-  # Read the func constraints on the built tree, as the views are written
   set ::clock_tree_built 1
-  say "reading $sdc"
-  if {[catch {source $sdc} message]} {
-    fail "can't read $sdc: $message"
-  }
-  set_propagated_clock [all_clocks]
-  set_case_analysis 0 [get_ports scan_en]
+  read_block_constraints
 
   # Check that a clock reaches every register
   set unclocked {}
@@ -215,39 +297,17 @@ if {$side eq "block"} {
   set lines [list "# correlator block timing at $corner, $database"]
 
   # Record each clock's reference register and its arrival there
-  # The budgets count from the register that at_mean_arrival picks. OpenSTA takes its late
-  # arrival for max and its early one for min, so both are kept for the top.
-  sta::worst_slack_cmd max
-  sta::worst_slack_cmd min
+  # The budgets count from the register that at_mean_arrival picks.
   foreach clock {clk reg_clk} {
     set words [at_mean_arrival $clock]
     if {[llength $words] != 4 || [lindex $words 2] ne "-reference_pin"} {
       fail "at_mean_arrival $clock gave no reference pin: $words"
     }
     set pin [lindex $words 3]
-    set vertex [lindex [$pin vertices] 0]
-    foreach bound {max min} {
-      set arrival ""
-      set paths [$vertex path_iterator rise $bound]
-      while {[$paths has_next]} {
-        set path [$paths next]
-        if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name] || $name ne $clock} {
-          continue
-        }
-        set time [sta::time_sta_ui [$path arrival]]
-        if {$arrival eq "" || ($bound eq "max" ? $time > $arrival : $time < $arrival)} {
-          set arrival $time
-        }
-      }
-      $paths finish
-      if {$arrival eq ""} {
-        fail "no $bound arrival of $clock at [get_full_name $pin]"
-      }
-      set reference($bound) $arrival
-    }
-    say [format "%s reference %s, late %.1f ps, early %.1f ps" $clock [get_full_name $pin] \
-      $reference(max) $reference(min)]
-    lappend lines [format "reference %s %.3f %.3f %s" $clock $reference(max) $reference(min) [get_full_name $pin]]
+    set reference_pins($clock) $pin
+    lassign [reference_arrivals $clock $pin] late early
+    say [format "%s reference %s, late %.1f ps, early %.1f ps" $clock [get_full_name $pin] $late $early]
+    lappend lines [format "reference %s %.3f %.3f %s" $clock $late $early [get_full_name $pin]]
   }
 
   foreach clock {clk reg_clk} {
@@ -284,6 +344,10 @@ foreach line [split $text "\n"] {
     }
     period {
       set period([lindex $words 1]) [lindex $words 2]
+    }
+    clock_reference {
+      lassign $words - driver clock late_time early_time
+      set clock_references($driver,$clock) [list $late_time $early_time]
     }
     port {
       dict set block_ports [lindex $words 2] [lindex $words 1]
@@ -410,10 +474,7 @@ foreach bound {early late} {
     fail "$sdc does not set the $bound cell derate of the model to 1.0"
   }
 }
-say "reading $sdc"
-if {[catch {source $sdc} message]} {
-  fail "can't read $sdc: $message"
-}
+read_top_constraints
 
 # Check that the top's clocks run as the block's
 foreach clock {clk reg_clk} {

@@ -38,9 +38,11 @@ def read_results(path):
 
 
 def label(condition):
-    """BUFx2 from BUFx2_ASAP7_75t_R, 15 fF from 15fF"""
+    """BUFx2 from BUFx2_ASAP7_75t_R, 15 fF from 15fF, clock BUFx2 from clock_BUFx2_ASAP7_75t_R"""
     if condition.endswith("fF"):
         return f"{condition[:-2]} fF"
+    if condition.startswith("clock_"):
+        return f"clock {condition.split('_')[1]}"
     return condition.split("_")[0]
 
 
@@ -73,9 +75,11 @@ def main():
     parser.add_argument("--limit", type=float, required=True)
     parser.add_argument("--drivers", nargs="+", required=True, help="drivers of the input groups")
     parser.add_argument("--loads", nargs="+", required=True, help="loads of the output groups (fF)")
+    parser.add_argument("--clock-drivers", nargs="*", default=[], help="drivers of the clock pins")
     args = parser.parse_args()
     loads = [f"{load}fF" for load in args.loads]
-    conditions = args.drivers + loads
+    clocks = [f"clock_{driver}" for driver in args.clock_drivers]
+    conditions = args.drivers + loads + clocks
 
     # Read both sides of each corner
     rows = []
@@ -135,6 +139,8 @@ def main():
     with open(rst_path, "w") as handle:
         write_rst(handle, table, args.corners, args.drivers, "Input groups, model - block (ps) by driver")
         write_rst(handle, table, args.corners, loads, "Output groups, model - block (ps) by load")
+        if clocks:
+            write_rst(handle, table, args.corners, clocks, "All groups, model - block (ps) by clock pin driver")
     say(f"table in {csv_path} and {rst_path}")
 
     for failure in failures:

@@ -25,12 +25,17 @@ MODELS_LIMIT ?= 3
 MODELS_DRIVERS ?= BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R
 MODELS_LOADS ?= 2 5 15
 
+# Drivers of the clock pins, each with the other ports as in the SDC
+# The models do not follow the clock pins' slew, so these show how far that slew may stray.
+MODELS_CLOCK_DRIVERS ?= BUFx2_ASAP7_75t_R BUFx8_ASAP7_75t_R
+
 # Threads of each session, two corners side by side
 MODELS_THREADS ?= 2
 
 models_compare = $(MODELS_SCRIPTS)/model_compare.sh --final $(MODELS_FINAL) --sdc $(MODELS_SDC) \
   --lib-dir $(MODELS_LIB_DIR) --macro-lib $(MODELS_MACRO_LIB) --limit $(MODELS_LIMIT) \
-  --drivers "$(MODELS_DRIVERS)" --loads "$(MODELS_LOADS)" --threads $(MODELS_THREADS)
+  --drivers "$(MODELS_DRIVERS)" --loads "$(MODELS_LOADS)" --clock-drivers "$(MODELS_CLOCK_DRIVERS)" \
+  --threads $(MODELS_THREADS)
 
 .PHONY: check-models check-models-test
 
