@@ -149,32 +149,19 @@ When you time the block through its models:
   ``-min`` for each corner,
 - set the model cell's own cell delay derate to 1.0, early and late, because
   the block's OCV is already in the model,
-- give ``scan_en`` the value 0, as the models are written in functional mode,
-- drive ``clk`` and ``reg_clk`` with about the slew that a ``BUFx4`` gives
-  them (table below), because the models follow the slew of the data pins
-  but not that of the clock pins.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock pin
-     - Rising slew from a ``BUFx4``, SS
-     - Rising slew from a ``BUFx4``, FF
-   * - ``clk``
-     - 47.3 ps
-     - 21.8 ps
-   * - ``reg_clk``
-     - 23.4 ps
-     - 11.6 ps
+- give ``scan_en`` the value 0, as the models are written in functional mode.
 
 ``make check-models`` times the top through each model pair and compares it
 with the block's own timing of the same port paths. It does so with
 ``BUFx2``, ``BUFx4`` and ``BUFx8`` drivers on the data inputs and with 2, 5
 and 15 fF on the outputs. Apart from the ``BUFx4``, the calibration uses none
-of these. The check fails if a model is more than 3 ps optimistic in any port
-group under any of them, or if a model lacks the supply pins. The tables give
-the model's slack minus the block's for each group on run 07's layout, so a
-positive value is optimistic.
+of these. It also drives the clock pins with a ``BUFx2`` and with a ``BUFx8``
+in place of the ``BUFx4``, and then takes the top's budgets from the block's
+clock arrivals under the same driver. The check fails if a model is more
+than 3 ps optimistic in any port group under any of these conditions, or if
+a model lacks the supply pins. The tables give the model's slack minus the
+block's for each group on run 07's layout, so a positive value is
+optimistic.
 
 .. list-table::
    :header-rows: 1
@@ -311,6 +298,106 @@ positive value is optimistic.
      - +0.0
      - +0.0
      - +0.2
+
+The models follow the slew of the data pins but not that of the clock pins,
+which the calibration drives with the ``BUFx4`` alone. A clock pin slew away
+from the ``BUFx4``'s (47.3 ps on ``clk`` at SS, 21.8 ps at FF) therefore
+costs accuracy, up to 2.4 ps with a ``BUFx2`` on run 07's layout. Keep the
+slew at the clock pins near the ``BUFx4``'s, or allow a margin of that size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Check
+     - ``BUFx2`` on the clock pins, SS
+     - ``BUFx8`` on the clock pins, SS
+     - ``BUFx2`` on the clock pins, FF
+     - ``BUFx8`` on the clock pins, FF
+   * - Postcard inputs
+     - setup
+     - -1.5
+     - +0.8
+     - +0.5
+     - -0.3
+   * - Postcard inputs
+     - hold
+     - +2.4
+     - -1.2
+     - -0.3
+     - +0.2
+   * - ``export_tready``
+     - setup
+     - -1.5
+     - +0.8
+     - +0.5
+     - -0.3
+   * - ``export_tready``
+     - hold
+     - +2.4
+     - -1.2
+     - -0.3
+     - +0.2
+   * - Register port inputs
+     - setup
+     - -0.7
+     - +0.7
+     - -0.2
+     - +0.2
+   * - Register port inputs
+     - hold
+     - +2.1
+     - -1.6
+     - +0.7
+     - -0.5
+   * - Scan inputs
+     - setup
+     - -1.5
+     - +0.8
+     - +0.5
+     - -0.3
+   * - Scan inputs
+     - hold
+     - +2.4
+     - -1.2
+     - -0.3
+     - +0.2
+   * - Export outputs
+     - max
+     - +2.4
+     - -1.2
+     - -0.3
+     - +0.2
+   * - Export outputs
+     - min
+     - -1.5
+     - +0.8
+     - +0.5
+     - -0.3
+   * - Register port outputs
+     - max
+     - +2.1
+     - -1.6
+     - +0.7
+     - -0.5
+   * - Register port outputs
+     - min
+     - -0.7
+     - +0.6
+     - -0.2
+     - +0.2
+   * - Scan outputs
+     - max
+     - +2.4
+     - -1.2
+     - -0.3
+     - +0.2
+   * - Scan outputs
+     - min
+     - -1.5
+     - +0.8
+     - +0.5
+     - -0.3
 
 Before this calibration, each pin took one shift at the ``BUFx4`` and 5 fF.
 On run 07's layout those models were up to 3.5 ps optimistic in the postcard

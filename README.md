@@ -71,7 +71,7 @@ figures.
 | Clock insertion delay (integration notes) | 350 ps slow, 200 ps fast | max 300.4 / mean 255.8 ps slow, max 198.3 / mean 168.6 ps fast | run 07, own check `clock_tree` |
 | Clock skew | none | 65.8 ps (sign-off), port skew 42.1 ps, clock pin slew 34.2 ps | run 07, sign-off clocks |
 | Abstract against GDS | match | outline, 1,317 pin shapes and every other M1 to M7 shape under obstructions | run 07, own check `abstract_gds` |
-| Timing models against the block | at most 3 ps optimistic | at most 0.6 ps optimistic in any port group with `BUFx2`, `BUFx4` and `BUFx8` drivers and 2, 5 and 15 fF loads, at SS and FF | run 07's final files, models of commit f5126b8, own check `model_compare` |
+| Timing models against the block | at most 3 ps optimistic | at most 0.6 ps optimistic in any port group with `BUFx2`, `BUFx4` and `BUFx8` drivers on the data inputs and 2, 5 and 15 fF loads, 2.4 ps with a `BUFx2` on the clock pins, at SS and FF | run 07's final files, models of commit f5126b8, own check `model_compare` |
 | Size | 48,000 cells planned | 25,337 at synthesis, 34,386 placed (plan corrected) | run 07 |
 
 ### Closed
@@ -116,8 +116,9 @@ figures.
 - Margins are thin: clock insertion 198.3 ps at FF against 200 ps, and hold
   +10.4 ps at FF.
 - The timing models follow the slew of the data pins but not that of the
-  clock pins, which the calibration and the model check drive with the
-  `BUFx4` alone.
+  clock pins, which the calibration drives with the `BUFx4` alone. With a
+  `BUFx2` on the clock pins they are up to 2.4 ps optimistic, close to the
+  check's 3 ps.
 - The abstract check reads rectangles only and does not compare the cut
   layers V1 to V6. The abstract's obstructions end at x = 277.56 um, 1.08 um
   short of the east edge. The GDS has no metal in that strip, and the east
