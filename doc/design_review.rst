@@ -284,3 +284,52 @@ their plusargs (see the README for the list).
        has just made. Run 07 makes the split on the placement estimate with
        a second repair pass; its worst slew is 231.6 ps at SS.
      - Sign-off electrical on the run 06 and run 07 layouts.
+   * - H1
+     - medium
+     - Found in the review of release 1.0: ``drc_unread``, an own check,
+       ran the flow's KLayout deck on the windows that no sign-off run drew,
+       a copy of a check that sign-off makes.
+     - The check and its bad input are gone. Sign-off drc with seeds, each
+       run in its own output folder, reads the whole die; each seed's folder
+       is written to a table of its windows and markers and then removed.
+     - ``make drc-seeds drc-windows``; ``drc-windows-test`` (a window that no
+       square leads, a cut table). On run 07's GDS the tables give the
+       listing of run 09.
+   * - H2
+     - high
+     - Found in the review of release 1.0: the timing models were calibrated
+       at the integration notes' ``BUFx4`` drivers and 5 fF loads and
+       checked at the same conditions, where the check could not fail. With
+       a ``BUFx2`` driver they were up to 4.0 ps optimistic on run 05's
+       layout and 3.5 ps on run 07's.
+     - Setup and hold become tables over the pin's input slew and
+       clock-to-output tables over the load, calibrated at drivers and loads
+       that the check does not use.
+     - ``make check-models`` at ``BUFx2``, ``BUFx4`` and ``BUFx8`` drivers
+       and 2, 5 and 15 fF loads, SS and FF; ``check-models-test`` with a
+       model that ignores input slew.
+   * - H3
+     - medium
+     - Found in the review of release 1.0: the timing models listed ``VDD``
+       and ``VSS`` as plain inputs, which a chip flow does not connect.
+     - Both are ``pg_pin`` with a ``voltage_map`` at the corner's voltage.
+     - ``make check-models``; ``check-models-test`` with the supplies plain
+       and missing.
+   * - H4
+     - medium
+     - Found in the review of release 1.0: the fanout split before global
+       route put four ``BUFx2`` in series (about 320 ps) on the select from
+       ``record_valid`` to the batch buffer's write data, and the SRAM write
+       group fell to +69 ps in run 07.
+     - The split is a tree: loads cut along their spread into groups of at
+       most 32, each on a buffer of its own that repair_design sizes.
+     - Run 11 (one buffer on that path); the SRAM write group in the
+       sign-off timing of run 12.
+   * - H5
+     - medium
+     - Found in the review of release 1.0: 5,998 hold buffers, a sixth of
+       the cells, most of them set by the 20 ps repair margin (run 10).
+     - Repair to 12 ps on estimated wires with the kit's hold cells, and to
+       10 ps on the routed, extracted layout inside the router's session.
+     - Runs 10 to 12; ``make hold-buffers`` and ``hold-need`` on the final
+       layout.
