@@ -67,7 +67,7 @@ CTS_INPUTS := $(FLOW_STAMPS)/scan.sha256 $(FLOW_PROJECT)/constraints/func.sdc \
 ROUTE_INPUTS := $(FLOW_STAMPS)/cts.sha256 $(ROUTE_SETTINGS_FILE) \
   $(addprefix $(FLOW_PROJECT)/flow/,route_pre_global.tcl route_post_global.tcl route_post_detail.tcl)
 ECO_INPUTS := $(FLOW_STAMPS)/route.sha256 $(FLOW_PROJECT)/flow/pdn_eco.tcl $(FLOW_PROJECT)/flow/eco_fix.py
-FINAL_INPUTS := $(FLOW_STAMPS)/eco.sha256 $(addprefix $(FLOW_PROJECT)/flow/,final_pre_report.tcl final_picture.tcl)
+FINAL_INPUTS := $(FLOW_STAMPS)/eco.sha256 $(addprefix $(FLOW_PROJECT)/flow/,final_pre_report.tcl final_picture.tcl def_tails.py)
 
 .PHONY: scan cts route eco final views scan-shift scan-shift-final floorplan-check-final scan-shift-test clock-tree-report
 
@@ -93,7 +93,9 @@ route: cts
 	$(call flow_stage,route,$(ROUTE_INPUTS),$(BACKEND_RESULTS)/5_route.odb,$(BACKEND_ORFS) clean_route && $(BACKEND_ORFS) $(ROUTE_SETTINGS) do-route)
 
 # Write the final views and a picture of the routed layout
-FINAL_RUN := $(BACKEND_ORFS) do-finish && $(BACKEND_ORFS) do-gds && mkdir -p $(FINAL_BUILD) && \
+# flow/def_tails.py drops wire tails that the GDS writer would read shorter than the database.
+FINAL_RUN := $(BACKEND_ORFS) do-finish && python3 $(FLOW_PROJECT)/flow/def_tails.py $(BACKEND_RESULTS)/6_final.def && \
+  $(BACKEND_ORFS) do-gds && mkdir -p $(FINAL_BUILD) && \
   cp $(BACKEND_RESULTS)/6_final.odb $(FINAL_BUILD)/correlator.odb && \
   cp $(BACKEND_RESULTS)/6_final.def $(FINAL_BUILD)/correlator.def && \
   cp $(BACKEND_RESULTS)/6_final.v $(FINAL_BUILD)/correlator.v && \

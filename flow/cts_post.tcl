@@ -218,6 +218,34 @@ while 1 {
   incr removed_delays
 }
 puts "cts_post: $removed_delays delay buffers removed ahead of the free tree"
+
+# Take out the delay buffers that drive clock gates
+# The tree builder pads the gated branches to the SRAM clock pins, whose long branch wires the
+# placement estimate reads about 15 ps slow. Routed, the padded branches came out the block's
+# latest: lane 1's P2 registers at 201.5 ps at the fast corner, behind two delay buffers, where
+# the free registers ended at 182.9 ps and the SRAM pins at 193.1 ps.
+set gate_delays 0
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+foreach inst $gates {
+  set feed [[$inst findITerm CLK] getNet]
+  set driver [driver_of $feed]
+  if {$driver eq "NULL" || ![string match *delaybuf_* [$driver getName]]} continue
+  set input [[$driver findITerm A] getNet]
+  puts "cts_post: [$driver getName] removed ahead of [$inst getName]"
+  odb::dbInst_destroy $driver
+  foreach iterm [$feed getITerms] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $feed
+  incr gate_delays
+}
+puts "cts_post: $gate_delays delay buffers removed ahead of the clock gates"
 detailed_placement
 
 # Order the scan chains by leaf

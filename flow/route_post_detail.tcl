@@ -1,5 +1,7 @@
 # Hold repair on the routed wires
 
+set ::route_post_detail [info script]
+
 proc route_hold_slack {label} {
   foreach corner $::env(CORNERS) {
     puts [format "route_post_detail: %s %s setup WNS %.1f ps, hold WNS %.1f ps" $label $corner \
@@ -8,15 +10,19 @@ proc route_hold_slack {label} {
 }
 
 # Extract the wires for both corners
+# extract_parasitics drops the router's patches from the database it runs on (8,285 M2 minimum
+# area markers in a trial), so the wires are extracted from a copy in a session of their own.
 # A SPEF read without a corner leaves the fast corner's hold several ps off sign-off's.
 proc route_extract {label} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set copy $::env(RESULTS_DIR)/5_2_route_$label.odb
   set spef $::env(RESULTS_DIR)/5_2_route_$label.spef
-  write_spef $spef
+  write_db $copy
+  exec env EXTRACT_DB=$copy EXTRACT_SPEF=$spef openroad -no_init -exit -threads $::env(NUM_CORES) \
+    [file join [file dirname $::route_post_detail] route_extract.tcl] >@ stdout 2>@ stderr
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+  file delete $copy
 }
 
 # Read the SDC on the built tree
