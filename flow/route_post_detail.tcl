@@ -30,6 +30,40 @@ set ::clock_tree_built 1
 source $::env(BACKEND_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Give cells the flavour that the eco stage gives them
+# flow/eco_fix.py puts the SRAM clock buffers on RVT and the drivers of nets of 100 pins or more
+# on SLVT. Repaired before the swap, run 12's SRAM inputs lost 4.3 ps of hold to the slower
+# SRAM clock and ended at +5.1 ps in sign-off.
+proc route_flavour {inst flavour} {
+  set name [[$inst getMaster] getName]
+  set twin [string range $name 0 [string last _ $name]]$flavour
+  if {$twin ne $name} {
+    set name [$inst getName]
+    if {[string first "\\" $name] < 0} {
+      set name [string map {[ \\[ ] \\]} $name]
+    }
+    replace_cell [get_cells $name] $twin
+    return 1
+  }
+  return 0
+}
+set block [ord::get_db_block]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[string match sram_clock_buffer_* [$inst getName]]} {
+    incr swapped [route_flavour $inst R]
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] < 100} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      incr swapped [route_flavour [$iterm getInst] SL]
+    }
+  }
+}
+puts "route_post_detail: $swapped cells given the eco stage's flavour"
 route_extract routed
 route_hold_slack routed
 
@@ -39,7 +73,6 @@ route_hold_slack routed
 # the router's session. A router started on a routed database routes every net again over the
 # old wires (777,023 markers halfway through a trial on run 07's database), while the router
 # that made the wires reroutes only the nets that changed.
-set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
