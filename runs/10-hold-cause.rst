@@ -6,7 +6,7 @@ This run asks how much delay each endpoint behind them needs without the
 repair margin, where that need comes from, and how far the slack moves from
 the stages where the flow repairs hold to the final layout. No design or
 flow input changed; the layout is run 07's, and the scripts are those of
-commit d077619.
+commit f4b7e39.
 
 The new check ``scripts/checks/hold_need.tcl`` (``make hold-need``) takes
 the classes of ``make hold-buffers`` and times, at FF with the sign-off

@@ -110,7 +110,7 @@ standard-cell area without the 20 SRAMs (5,618 um2).
      - 4,375 um2
      - ``09-drc-whole-die.rst``
    * - 10
-     - run 07's databases; scripts of d077619
+     - run 07's databases; scripts of f4b7e39
      - hold need at FF by hold buffer class, ``make hold-need``
      - as run 07
      - as run 07

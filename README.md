@@ -38,7 +38,7 @@ views are those of runs 07 and 08 (flow scripts of commit 9b06779). Later
 commits add run 09, the DRC reading of the same GDS over the whole die. They
 also write the timing models again from run 07's final files, calibrated
 over input slew and output load and with `VDD` and `VSS` as supply pins
-(commit f5126b8). No design or layout file has changed.
+(commit 2d52493). No design or layout file has changed.
 
 **RTL freeze** is declared at commit e4f3ecf. The outline, 278.64 x 69.66 um,
 is fixed.
@@ -71,7 +71,7 @@ figures.
 | Clock insertion delay (integration notes) | 350 ps slow, 200 ps fast | max 300.4 / mean 255.8 ps slow, max 198.3 / mean 168.6 ps fast | run 07, own check `clock_tree` |
 | Clock skew | none | 65.8 ps (sign-off), port skew 42.1 ps, clock pin slew 34.2 ps | run 07, sign-off clocks |
 | Abstract against GDS | match | outline, 1,317 pin shapes and every other M1 to M7 shape under obstructions | run 07, own check `abstract_gds` |
-| Timing models against the block | at most 3 ps optimistic | at most 0.6 ps optimistic in any port group with `BUFx2`, `BUFx4` and `BUFx8` drivers on the data inputs and 2, 5 and 15 fF loads, 2.4 ps with a `BUFx2` on the clock pins, at SS and FF | run 07's final files, models of commit f5126b8, own check `model_compare` |
+| Timing models against the block | at most 3 ps optimistic | at most 0.6 ps optimistic in any port group with `BUFx2`, `BUFx4` and `BUFx8` drivers on the data inputs and 2, 5 and 15 fF loads, 2.4 ps with a `BUFx2` on the clock pins, at SS and FF | run 07's final files, models of commit 2d52493, own check `model_compare` |
 | Size | 48,000 cells planned | 25,337 at synthesis, 34,386 placed (plan corrected) | run 07 |
 
 ### Closed
