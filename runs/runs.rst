@@ -119,3 +119,23 @@ standard-cell area without the 20 SRAMs (5,618 um2).
      - as run 07
      - 4,375 um2
      - ``10-hold-cause.rst``
+   * - 11
+     - run 07's placement; back-end trials
+     - clock tree stage (five trials), global route; routed hold repair on run 07's routed database
+     - +5.8 ps (trial A, clock tree stage)
+     - 0
+     - +12.0 ps (trial A, clock tree stage)
+     - 0
+     - not routed
+     - 4,028.0 um2 (trial A, clock tree stage)
+     - ``11-hold-repair-trials.rst``
+   * - 12
+     - RTL e4f3ecf, flow dab9b18
+     - routed, ECO stage, GDS; sign-off groups of the layout, SIGNOFF FAIL (routing, drc, lvs)
+     - +33.7 ps (sign-off, SS)
+     - 0
+     - +5.1 ps (sign-off, FF)
+     - 0
+     - 9,617 V1.M2.EN.2 and 8 corner-spacing markers in the run's 40 windows
+     - 4,073.3 um2
+     - ``12-first-release-1.1-run.rst``
