@@ -139,3 +139,13 @@ standard-cell area without the 20 SRAMs (5,618 um2).
      - 9,617 V1.M2.EN.2 and 8 corner-spacing markers in the run's 40 windows
      - 4,073.3 um2
      - ``12-first-release-1.1-run.rst``
+   * - 13
+     - RTL e4f3ecf, flow ca6aac8
+     - routed, ECO stage, GDS; sign-off groups of the layout, all 21 pass
+     - +31.0 ps (sign-off, SS)
+     - 0
+     - +7.6 ps (sign-off, FF)
+     - 0
+     - 0 judged markers in the run's 40 windows; 0 router markers
+     - 4,076.6 um2
+     - ``13-release-1.1-candidate.rst``

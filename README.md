@@ -19,29 +19,53 @@ design of run 02, coloured by unit, is in `doc/layout.png` (`make picture`).
 
 ## Status
 
-The design is **signed off**: `make signoff SIGNOFF_RECORD=--record` on run 07
-(`runs/07-signoff-pass.rst`) gave **SIGNOFF PASS** with an empty pending list,
-and every own check passed on the final layout and failed on its bad inputs.
-A full rebuild from a clean checkout (run 08,
-`runs/08-clean-checkout-release.rst`) repeated run 07 exactly: the same DEF
-and views, and a GDS that differs only in its time stamp. Its
-`make signoff` gave **SIGNOFF PASS** with the `record` check comparing its
-figures with `runs/signoff.csv`, and every own check passed. On the same
-build, `signoff run signoff/correlator.toml --release` gave **SIGNOFF PASS**
-with nothing open.
-Each sign-off drc run reads 40 of the die's 196 windows; run 09
-(`runs/09-drc-whole-die.rst`) ran the drc check with 42 more seeds on run
-07's GDS and read every window, with no marker of a judged rule.
+**Release 1.0** is tag `v1.0` (commit 384ea08) and is **signed off**:
+`make signoff SIGNOFF_RECORD=--record` on run 07 (`runs/07-signoff-pass.rst`)
+gave **SIGNOFF PASS** with an empty pending list and every own check passing,
+a full rebuild from a clean checkout repeated it exactly (run 08,
+`runs/08-clean-checkout-release.rst`) and passed `signoff run --release`, and
+run 09 (`runs/09-drc-whole-die.rst`) read every window of its GDS with sign-off
+drc. Release 1.0 is built from its tag: the flow on main now makes another
+layout.
 
-**Release 1.0** is tag `v1.0` (commit 384ea08). Its design, layout and
-views are those of runs 07 and 08 (flow scripts of commit 9b06779). Later
-commits add run 09, the DRC reading of the same GDS over the whole die. They
-also write the timing models again from run 07's final files, calibrated
-over input slew and output load and with `VDD` and `VSS` as supply pins
-(commit 2d52493). No design or layout file has changed.
+**Release 1.1 is in progress on main and is not signed off.** It takes the
+hold repair and area of release 1.0 back on the frozen RTL and outline, and
+fixes the findings of the release 1.0 review (rows H1 to H5 of the design
+review). Main's back end repairs hold to 12 ps with the kit's RVT hold cells
+at the clock tree and global route stages and to 10 ps on the routed,
+extracted wires inside the router's session, splits nets of many loads as
+trees, and takes out the delay buffers ahead of the clock gates. Run 10
+(`runs/10-hold-cause.rst`) found what the hold buffers of release 1.0 were
+for, run 11 (`runs/11-hold-repair-trials.rst`) records the trials, and run 12
+(`runs/12-first-release-1.1-run.rst`) is the first layout of this flow.
+Run 13 (`runs/13-release-1.1-candidate.rst`, flow of commit ca6aac8) is the
+current layout: every sign-off group of the layout passes on it, and it meets
+the hold buffer, area, power and setup targets of release 1.1, but not the
+hold and fast insertion targets. Its routed picture is
+`doc/layout_routed_run13.png`.
+The committed views and `runs/signoff.csv` are still release 1.0's; the
+timing models in `views/` were written again from run 07's final files with
+the new calibration (commit 2d52493). `make signoff` on main builds the
+current layout, whose views differ from the committed ones, so its `rebuilt`
+check fails until the views of the release 1.1 layout are committed.
 
-**RTL freeze** is declared at commit e4f3ecf. The outline, 278.64 x 69.66 um,
-is fixed.
+### Targets of release 1.1
+
+These targets are the project's, not the specification's limits. Each
+figure names its run; run 12 is the first layout of the release 1.1 flow and
+run 13 the current one.
+
+| Figure | Release 1.0 (run 07) | Release 1.1 target | Release 1.1 work | Run |
+|---|---|---|---|---|
+| Hold buffers (`make hold-buffers`) | 5,998 | at most 2,000 | 1,597 | run 13, own check |
+| Standard-cell area (sign-off `cell_area_um2`) | 4,375 um2 | at most 4,100 um2 | 4,076.6 um2 | run 13, sign-off |
+| Logic power on the workload (`power_mw` minus `macro_power_mw`) | 18.2 mW | at most 17.3 mW | 17.1 mW (47.48 minus 30.39) | run 13, sign-off power |
+| Clock insertion maximum FF / SS (own `clock_tree`) | 198.3 / 300.4 ps | at most 190 / 340 ps | 198.9 / 301.0 ps (missed at FF) | run 13, own check |
+| Hold WNS at FF, both modes | +10.4 ps | at least +10 ps | +7.6 ps (missed) | run 13, sign-off |
+| Setup WNS at SS, `func` / `shift` | +37.4 / +180.6 ps | at least +30 / +150 ps | +31.0 / +185.1 ps | run 13, sign-off |
+| Every other row of the table below | within its limit | within its limit | every sign-off group of the layout passes; views, bench and whole-die DRC not run | run 13, sign-off groups |
+
+### Targets of release 1.0
 
 The figures below come from run 07: RTL of commit e4f3ecf, flow scripts and
 sign-off configuration of commit 9b06779, pending list and `runs/signoff.csv`
@@ -110,11 +134,33 @@ figures.
   the block, each with bad inputs in `tests/cases/`.
 - `make signoff`: the sign-off run and the own checks, each own check also on
   its bad input. `runs/signoff.csv` holds run 07's figures.
+- Release 1.1 work on main: the hold need check (`make hold-need`, run 10);
+  the back end's hold repair with the kit's hold cells and a routed repair;
+  the fanout split as trees, which took the SRAM write group from +69.0 to
+  +143.2 ps of setup (run 12); timing models that follow input slew and
+  output load, with supply pins, checked at drivers and loads that their
+  calibration does not use; the whole-die DRC reading without the
+  flow-deck stand-in, each seed folder tabulated and removed (rows H1 to H5
+  of the design review).
 
 ### Open
 
-- Margins are thin: clock insertion 198.3 ps at FF against 200 ps, and hold
-  +10.4 ps at FF.
+- Release 1.1 is not signed off. Its current layout (run 13) passes every
+  sign-off group of the layout, but `make views`, `make signoff` with the
+  own checks, `runs/signoff.csv`, the clean-checkout rebuild, `signoff run
+  --release`, the whole-die DRC reading of its GDS (`make drc-seeds
+  drc-windows`, with seeds chosen for that GDS) and the tag are still to do.
+  The views in `views/` and the integration notes' figures are release 1.0's.
+- Hold at FF is +7.6 ps (run 13) against the release 1.1 target of +10 ps.
+  The routed repair reaches 10 ps on its own extraction, and the reroute of
+  its new cells moves some endpoints back (runs 12 and 13).
+- Clock insertion at FF is 198.9 ps (run 13) against the release 1.1 target
+  of 190 ps and the integration notes' 200 ps. Four tree trials missed it
+  (runs 11 and 13); several branches end within a few ps of the maximum.
+  Setup at SS is +31.0 ps, 1 ps over the release 1.1 target.
+- The routed hold repair runs in the router's session because a router
+  started on a routed database routes every net again; the repair therefore
+  sits in the route stage, not in the `eco` stage.
 - The timing models follow the slew of the data pins but not that of the
   clock pins, which the calibration drives with the `BUFx4` alone. With a
   `BUFx2` on the clock pins they are up to 2.4 ps optimistic, close to the
@@ -123,11 +169,9 @@ figures.
   layers V1 to V6. The abstract's obstructions end at x = 277.56 um, 1.08 um
   short of the east edge. The GDS has no metal in that strip, and the east
   edge carries no pins.
-- Scan links between flip-flops on one leaf still carry hold buffers (5,998
-  in all): the repair margin, not skew, sets them.
-- The seeds of `scripts/checks/drc.mk` read every window of run 07's GDS
-  only: the draws follow the layout, so a new GDS needs its seeds chosen
-  again.
+- The drc seed list of `scripts/checks/drc.mk` reads every window of run
+  07's GDS only: the draws follow the layout, so a new GDS needs its seeds
+  chosen again.
 
 ## Using the repository
 
