@@ -331,5 +331,5 @@ their plusargs (see the README for the list).
        the cells, most of them set by the 20 ps repair margin (run 10).
      - Repair to 12 ps on estimated wires with the kit's hold cells, and to
        10 ps on the routed, extracted layout inside the router's session.
-     - Runs 10 to 12; ``make hold-buffers`` and ``hold-need`` on the final
+     - Runs 10 to 13; ``make hold-buffers`` and ``hold-need`` on the final
        layout.
