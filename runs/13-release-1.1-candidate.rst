@@ -148,8 +148,14 @@ step.
 What went unchecked
 -------------------
 
-- ``make views``, ``make signoff`` and the own checks on their bad inputs
-  were not run on this layout, and its views are not committed.
+- ``make views`` failed on this layout in its calibration's residual check:
+  three hold values with the ``BUFx3`` calibration driver came out 1.13 to
+  1.14 ps below the block (``postcard1_data[88]``, ``reg_wdata[0]``,
+  ``scan_in[0]``), pessimistic, against a tolerance of 1 ps either way.
+  The calibration keeps the larger constraint where two drivers give nearly
+  the same slew, which leaves such pessimistic residuals. No view of this
+  layout was written, and ``make signoff`` and the own checks on their bad
+  inputs were not run.
 - The bench, coverage, mutant and goals groups were not run again; RTL is
   that of run 07.
 - Only the run's 40 drc windows were read, not the whole die.

@@ -151,6 +151,10 @@ figures.
   --release`, the whole-die DRC reading of its GDS (`make drc-seeds
   drc-windows`, with seeds chosen for that GDS) and the tag are still to do.
   The views in `views/` and the integration notes' figures are release 1.0's.
+- `make views` fails on run 13's layout: three hold values of the timing
+  models' calibration lie 1.13 to 1.14 ps below the block (pessimistic),
+  against the residual tolerance of 1 ps. The calibration keeps the larger
+  constraint where two drivers give nearly the same slew.
 - Hold at FF is +7.6 ps (run 13) against the release 1.1 target of +10 ps.
   The routed repair reaches 10 ps on its own extraction, and the reroute of
   its new cells moves some endpoints back (runs 12 and 13).
