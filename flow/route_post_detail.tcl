@@ -73,46 +73,66 @@ route_hold_slack routed
 # the router's session. A router started on a routed database routes every net again over the
 # old wires (777,023 markers halfway through a trial on run 07's database), while the router
 # that made the wires reroutes only the nets that changed.
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-}
-global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
-
-# Legalize the new cells alone
-set added {}
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend added $inst
+# Rerouting the repaired nets moves their neighbours' wires: in run 13 one round reached
+# +10.2 ps on the extracted wires and +7.6 ps once the 54 new cells were routed. A round is
+# repeated on the new extraction while the fast hold WNS stays under the target, up to
+# ROUTE_HOLD_ROUNDS rounds; each later round changes only the few endpoints still short. The
+# repair margin stands 1 ps over the target for the reroute of the round's own cells.
+proc route_hold_round {round} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
   }
-}
-puts "route_post_detail: [llength $added] hold cells added"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_route -end_incremental
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
 
-# Route the changed nets
-set arguments ""
-append_env_var arguments dbProcessNode -db_process_node 1
-append_env_var arguments OR_SEED -or_seed 1
-append_env_var arguments OR_K -or_k 1
-append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_hold_drc.rpt {*}$arguments -verbose 1
+  # Legalize the new cells alone
+  set added {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend added $inst
+    }
+  }
+  puts "route_post_detail: round $round, [llength $added] hold cells added"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_route -end_incremental
 
-# Time the result on the new wires
-route_extract repaired
-route_hold_slack repaired
+  # Route the changed nets
+  set arguments ""
+  append_env_var arguments dbProcessNode -db_process_node 1
+  append_env_var arguments OR_SEED -or_seed 1
+  append_env_var arguments OR_K -or_k 1
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_hold_drc_$round.rpt {*}$arguments -verbose 1
+
+  # Time the result on the new wires
+  route_extract repaired_$round
+  route_hold_slack "round $round"
+}
+
+set fast [lindex $::env(CORNERS) end]
+set round 0
+while {[sta::worst_slack -min -corner $fast] < $::env(ROUTE_HOLD_TARGET)} {
+  if {$round == $::env(ROUTE_HOLD_ROUNDS)} {
+    puts "route_post_detail: hold WNS still under $::env(ROUTE_HOLD_TARGET) ps after $round rounds"
+    break
+  }
+  incr round
+  route_hold_round $round
+}
+puts "route_post_detail: $round rounds of hold repair"
