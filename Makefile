@@ -38,7 +38,8 @@ ci: bench place early floorplan-check floorplan-check-test
 # if any did. SIGNOFF_RECORD=--record adds the run's figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
 SIGNOFF_OWN := checks scan-shift-final floorplan-check-final check-abstract check-models \
-  checks-selftest scan-shift-test floorplan-check-test check-abstract-test check-models-test
+  checks-selftest scan-shift-test floorplan-check-test check-abstract-test check-models-test \
+  views-residual-test
 signoff: final views
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/correlator || status=1; \

@@ -71,7 +71,7 @@ ROUTE_INPUTS := $(FLOW_STAMPS)/cts.sha256 $(ROUTE_SETTINGS_FILE) \
 ECO_INPUTS := $(FLOW_STAMPS)/route.sha256 $(FLOW_PROJECT)/flow/pdn_eco.tcl $(FLOW_PROJECT)/flow/eco_fix.py
 FINAL_INPUTS := $(FLOW_STAMPS)/eco.sha256 $(addprefix $(FLOW_PROJECT)/flow/,final_pre_report.tcl final_picture.tcl def_tails.py)
 
-.PHONY: scan cts route eco final views scan-shift scan-shift-final floorplan-check-final scan-shift-test clock-tree-report
+.PHONY: scan cts route eco final views views-residual-test scan-shift scan-shift-final floorplan-check-final scan-shift-test clock-tree-report
 
 # Stitch the chains on the placed database
 SCAN_LOG := $(BACKEND_LOGS)/3_6_scan_stitch.log
@@ -211,7 +211,7 @@ define views_calibrate
 	$(call views_slacks,$(1),$(2),top,top_raw,$(call views_top,$(1),$(2),$(VIEWS_CALIBRATION)/correlator_$(1)_raw.lib,))
 	python3 $(FLOW_PROJECT)/flow/calibrate_model.py shift --model $(VIEWS_CALIBRATION)/correlator_$(1)_raw.lib \
 	  --block $(VIEWS_CALIBRATION)/block.$(1).txt --top $(VIEWS_CALIBRATION)/top_raw.$(1).txt \
-	  --table $(VIEWS_CALIBRATION)/shift.$(1).csv --keep $(VIEWS_MODEL_KEEP) --limit $(VIEWS_SHIFT_LIMIT) \
+	  --table $(VIEWS_CALIBRATION)/shift.$(1).csv --merged $(VIEWS_CALIBRATION)/merged.$(1).csv --keep $(VIEWS_MODEL_KEEP) --limit $(VIEWS_SHIFT_LIMIT) \
 	  --drivers $(VIEWS_CALIBRATION_DRIVERS) --loads $(VIEWS_CALIBRATION_LOADS) \
 	  --supply-lib $(VIEWS_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(2)_nldm_220122.lib.gz \
 	  --late $(VIEWS_BUILD)/correlator_$(1).lib --late-name correlator_$(1) \
@@ -219,7 +219,7 @@ define views_calibrate
 	$(call views_slacks,$(1),$(2),top,top,$(call views_top,$(1),$(2),$(VIEWS_BUILD)/correlator_$(1).lib,$(VIEWS_BUILD)/correlator_$(1)_early.lib))
 	python3 $(FLOW_PROJECT)/flow/calibrate_model.py residual --model $(VIEWS_BUILD)/correlator_$(1).lib \
 	  --block $(VIEWS_CALIBRATION)/block.$(1).txt --top $(VIEWS_CALIBRATION)/top.$(1).txt \
-	  --table $(VIEWS_CALIBRATION)/residual.$(1).csv --keep $(VIEWS_MODEL_KEEP) --tolerance $(VIEWS_RESIDUAL_LIMIT) \
+	  --table $(VIEWS_CALIBRATION)/residual.$(1).csv --merged $(VIEWS_CALIBRATION)/merged.$(1).csv --keep $(VIEWS_MODEL_KEEP) --tolerance $(VIEWS_RESIDUAL_LIMIT) \
 	  --drivers $(VIEWS_CALIBRATION_DRIVERS) --loads $(VIEWS_CALIBRATION_LOADS)
 endef
 
@@ -254,6 +254,54 @@ views: $(VIEWS_AFTER)
 	$(call views_sdc,func,$(VIEWS_FUNC_SDC))
 	$(call views_sdc,shift,$(VIEWS_SHIFT_SDC))
 	@echo "views: written to $(VIEWS_BUILD)"
+
+# The residual check on bad inputs, from the slow calibration of the last views
+# Each case must fail with its message: no merged points listed, the list missing, and a top whose
+# slack at each merged point over the tolerance is raised by twice its excess, which turns the
+# allowed pessimistic residual into an optimistic one. The first and last need such a point.
+VIEWS_RESIDUAL_TEST := $(VIEWS_CALIBRATION)/test
+views_residual = python3 $(FLOW_PROJECT)/flow/calibrate_model.py residual --model $(VIEWS_BUILD)/correlator_slow.lib \
+  --keep $(VIEWS_MODEL_KEEP) --tolerance $(VIEWS_RESIDUAL_LIMIT) \
+  --drivers $(VIEWS_CALIBRATION_DRIVERS) --loads $(VIEWS_CALIBRATION_LOADS) --table $(VIEWS_RESIDUAL_TEST)/residual.csv
+
+# $(1) case name, $(2) expected message (grep -E), $(3) arguments
+define views_residual_fails
+	@if $(views_residual) $(3) > $(VIEWS_RESIDUAL_TEST)/$(1).log 2>&1; then \
+	  tail -3 $(VIEWS_RESIDUAL_TEST)/$(1).log; echo "views-residual-test: FAIL $(1) passed on its bad input"; exit 1; \
+	elif ! grep -Eq '$(2)' $(VIEWS_RESIDUAL_TEST)/$(1).log; then \
+	  tail -3 $(VIEWS_RESIDUAL_TEST)/$(1).log; echo "views-residual-test: FAIL $(1) failed without '$(2)'"; exit 1; \
+	else \
+	  grep -E -m 1 '$(2)' $(VIEWS_RESIDUAL_TEST)/$(1).log; echo "views-residual-test: $(1) fails as it should"; \
+	fi
+endef
+
+views-residual-test:
+	@for file in $(VIEWS_BUILD)/correlator_slow.lib $(VIEWS_CALIBRATION)/block.slow.txt \
+	  $(VIEWS_CALIBRATION)/top.slow.txt $(VIEWS_CALIBRATION)/merged.slow.csv; do \
+	  test -f $$file || { echo "views-residual-test: FAIL no $$file, run make views"; exit 1; }; \
+	done
+	@mkdir -p $(VIEWS_RESIDUAL_TEST)
+	@awk -F, -v limit=$(VIEWS_RESIDUAL_LIMIT) 'NR > 1 && $$5 > limit' $(VIEWS_CALIBRATION)/merged.slow.csv | grep -q . || \
+	  { echo "views-residual-test: FAIL no merged point with an excess over $(VIEWS_RESIDUAL_LIMIT) ps to test on"; exit 1; }
+	@echo "views-residual-test: the calibration at hand must pass"
+	@$(views_residual) --block $(VIEWS_CALIBRATION)/block.slow.txt --top $(VIEWS_CALIBRATION)/top.slow.txt \
+	  --merged $(VIEWS_CALIBRATION)/merged.slow.csv > $(VIEWS_RESIDUAL_TEST)/good.log 2>&1 || \
+	  { tail -5 $(VIEWS_RESIDUAL_TEST)/good.log; echo "views-residual-test: FAIL the calibration at hand"; exit 1; }
+	head -1 $(VIEWS_CALIBRATION)/merged.slow.csv > $(VIEWS_RESIDUAL_TEST)/none.csv
+	$(call views_residual_fails,none,FAIL [0-9]+ residuals beyond,--block $(VIEWS_CALIBRATION)/block.slow.txt \
+	  --top $(VIEWS_CALIBRATION)/top.slow.txt --merged $(VIEWS_RESIDUAL_TEST)/none.csv)
+	$(call views_residual_fails,missing,cannot read the merged points,--block $(VIEWS_CALIBRATION)/block.slow.txt \
+	  --top $(VIEWS_CALIBRATION)/top.slow.txt --merged $(VIEWS_RESIDUAL_TEST)/absent.csv)
+	awk -v limit=$(VIEWS_RESIDUAL_LIMIT) 'FNR == NR { split($$0, f, ","); \
+	    if (FNR > 1 && f[5] > limit) raise[f[1] " " f[2] " " f[3] " " f[4]] = 2 * f[5]; next } \
+	  $$1 == "port" && $$3 == "input" { \
+	    key = $$2 " " $$4 " " $$5; \
+	    if ((key " rise") in raise) $$6 += raise[key " rise"]; \
+	    if ((key " fall") in raise) $$7 += raise[key " fall"] } { print }' \
+	  $(VIEWS_CALIBRATION)/merged.slow.csv $(VIEWS_CALIBRATION)/top.slow.txt > $(VIEWS_RESIDUAL_TEST)/top_raised.txt
+	$(call views_residual_fails,raised,FAIL [0-9]+ residuals beyond,--block $(VIEWS_CALIBRATION)/block.slow.txt \
+	  --top $(VIEWS_RESIDUAL_TEST)/top_raised.txt --merged $(VIEWS_CALIBRATION)/merged.slow.csv)
+	@echo "views-residual-test: every bad input was rejected"
 
 # Shift a pattern through every chain of the stitched netlist
 SCAN_SHIFT := python3 $(FLOW_PROJECT)/scripts/checks/scan_shift.py \

@@ -318,7 +318,8 @@ def supply_edits(lines, library, pins, supplies, cell_lib):
 
 
 def constraint_table(lines, table, points, where):
-    """Replacement lines of a scalar constraint table as a table over the data pin's slew"""
+    """Replacement lines of a scalar constraint table as a table over the data pin's slew, and the
+    points merged into another, as (condition, excess over its own shift)"""
     if table["template"] != "scalar" or table["index"] is not None:
         raise Failure(f"{where} is a {table['template']} table, not a scalar one")
     base = numbers(lines[table["values"]], where)
@@ -326,12 +327,15 @@ def constraint_table(lines, table, points, where):
         raise Failure(f"{where} has {len(base)} values in a scalar table")
 
     # Sort by slew and keep the larger constraint of points at one slew, the pessimistic one
-    merged = []
-    for slew, shift in sorted(points):
-        if merged and slew - merged[-1][0] < SLEW_RESOLUTION:
-            merged[-1] = (merged[-1][0], max(merged[-1][1], shift))
+    groups = []
+    for slew, shift, condition in sorted(points):
+        if groups and slew - groups[-1][0][0] < SLEW_RESOLUTION:
+            groups[-1].append((slew, shift, condition))
         else:
-            merged.append((slew, shift))
+            groups.append([(slew, shift, condition)])
+    merged = [(group[0][0], max(shift for _, shift, _ in group)) for group in groups]
+    excess = [(condition, kept - shift) for group, (_, kept) in zip(groups, merged) if len(group) > 1
+              for _, shift, condition in group]
     if len(merged) < 2:
         raise Failure(f"{where}: the calibration drivers give fewer than two slews")
     indent = re.match(r"^\s*", lines[table["values"]]).group(0)
@@ -339,7 +343,7 @@ def constraint_table(lines, table, points, where):
     index = ", ".join(f"{slew:.4f}" for slew, _ in merged)
     values = ", ".join(f"{base[0] + shift:.5f}" for _, shift in merged)
     return {table["open"]: [open_line],
-            table["values"]: [f'{indent}index_1("{index}");', f'{indent}values("{values}");']}, len(points) - len(merged)
+            table["values"]: [f'{indent}index_1("{index}");', f'{indent}values("{values}");']}, excess
 
 
 def interpolate(index, values, point):
@@ -405,7 +409,7 @@ def shift(args):
     shared = supply_edits(lines, library, pins, supplies, args.supply_lib)
     late = dict(shared)
     early = dict(shared)
-    merged = 0
+    merged = []
     for port, (_, conditions) in checks.items():
         for timing in pins[port]["timings"]:
             if timing["type"] in INPUT_TYPES:
@@ -414,13 +418,13 @@ def shift(args):
                     if kind not in timing["tables"]:
                         raise Failure(f"{port} {timing['type']} has no {kind} table")
                     side = 0 if edge == "rise" else 1
-                    points = [(slews[(port, CHECK_BOUNDS[check], driver)][side], amounts[(port, check, driver, edge)])
-                              for driver in conditions]
-                    replaced, count = constraint_table(lines, timing["tables"][kind], points,
-                                                       f"{port} {timing['type']} {kind}")
+                    points = [(slews[(port, CHECK_BOUNDS[check], driver)][side], amounts[(port, check, driver, edge)],
+                               driver) for driver in conditions]
+                    replaced, excess = constraint_table(lines, timing["tables"][kind], points,
+                                                        f"{port} {timing['type']} {kind}")
                     late.update(replaced)
                     early.update(replaced)
-                    merged += count
+                    merged.extend((port, check, driver, edge, amount) for driver, amount in excess)
             elif timing["type"] == "rising_edge":
                 # OpenSTA adds the output pin's own capacitance to the load of its table, so the
                 # points lie at the set loads plus that capacitance.
@@ -437,8 +441,14 @@ def shift(args):
                     early.update(delay_table(lines, timing["tables"][kind], totals,
                                              [-amounts[(port, "min", condition, edge)] for condition in conditions],
                                              where))
-    if merged:
-        say(f"{merged} driver points fell on the slew of another driver and were merged")
+    # The merged points are pessimistic by the excess of the constraint kept over their own, and
+    # the residual check allows them that much
+    with open(args.merged, "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["port", "check", "condition", "edge", "excess_ps"])
+        for port, check, condition, edge, amount in merged:
+            writer.writerow([port, check, condition, edge, f"{amount:.4f}"])
+    say(f"{len(merged)} driver points fell on the slew of another driver and were merged, listed in {args.merged}")
 
     # Template of the setup and hold tables at each driver's median slew, each table giving its own
     cell_line = library["cell"]
@@ -457,16 +467,58 @@ def shift(args):
     write_model(args.early, lines, library, args.early_name, early)
 
 
+def read_merged(path):
+    """Excess of each merged point: {(port, check, condition, edge): ps}"""
+    try:
+        with open(path, newline="") as handle:
+            rows = list(csv.reader(handle))
+    except OSError as error:
+        raise Failure(f"cannot read the merged points: {error}")
+    if not rows or rows[0] != ["port", "check", "condition", "edge", "excess_ps"]:
+        raise Failure(f"{path} has no header of merged points")
+    excess = {}
+    for number, row in enumerate(rows[1:], start=2):
+        if len(row) != 5:
+            raise Failure(f"{path} line {number}: {len(row)} fields, not 5")
+        try:
+            amount = float(row[4])
+        except ValueError:
+            raise Failure(f"{path} line {number}: excess {row[4]!r} is no number")
+        if amount < 0:
+            raise Failure(f"{path} line {number}: negative excess {amount}")
+        excess[tuple(row[:4])] = amount
+    return excess
+
+
 def residual(args):
     _, _, pins = read_liberty(args.model)
     _, block, top, _, checks = plan(pins, args.block, args.top, args.keep, args.drivers, args.loads)
+    excess = read_merged(args.merged)
     rows = differences(block, top, checks)
     write_table(args.table, rows, "residual_ps")
     summarize(rows, "residual")
-    off = [row for row in rows if abs(row[6]) > args.tolerance]
+    # A point merged into another at the same slew keeps the larger constraint, so its slack may
+    # read low by the excess, never high
+    off = []
+    allowed = 0
+    for row in rows:
+        port, check, condition, edge, _, _, difference = row
+        if abs(difference) <= args.tolerance:
+            continue
+        extra = excess.get((port, check, condition, edge))
+        if extra is not None and difference < 0 and -difference <= extra + args.tolerance:
+            allowed += 1
+            continue
+        off.append(row)
+    calibrated = {row[:4] for row in rows}
+    unknown = [key for key in excess if key not in calibrated]
+    if unknown:
+        raise Failure(f"{len(unknown)} merged points are not calibrated, first {' '.join(unknown[0])}")
+    say(f"{allowed} pessimistic residuals of merged points within their excess, of {len(excess)} merged points")
     for port, check, condition, edge, low, high, difference in off[:10]:
         say(f"FAIL {port} {check} {edge} with {condition}: residual {difference:+.2f} ps "
-            f"(block {low:.1f} ps, top {high:.1f} ps)")
+            f"(block {low:.1f} ps, top {high:.1f} ps, merge excess "
+            f"{excess.get((port, check, condition, edge), 0):.2f} ps)")
     if off:
         raise Failure(f"{len(off)} residuals beyond {args.tolerance:g} ps")
 
@@ -483,6 +535,7 @@ def main():
         sub.add_argument("--keep", nargs="*", default=[])
         sub.add_argument("--drivers", nargs="+", required=True)
         sub.add_argument("--loads", nargs="+", required=True)
+        sub.add_argument("--merged", required=True)
     shift_command = commands.choices["shift"]
     shift_command.add_argument("--late", required=True)
     shift_command.add_argument("--early", required=True)
