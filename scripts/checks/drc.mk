@@ -15,7 +15,50 @@ DRC_RUN_FOLDER ?= $(CHECKS_PROJECT)/build/signoff/correlator
 DRC_JOBS ?= 4
 DRC_TABLES = $(addsuffix .json,$(addprefix $(DRC_SEED_PREFIX),$(DRC_SEEDS)))
 
-.PHONY: drc-seeds drc-windows drc-windows-test
+.PHONY: drc-seeds drc-windows drc-windows-test drc-draws drc-cover
+
+# Seed look-ups: which windows a seed draws on the GDS at hand. Each look-up starts a sign-off drc
+# run with the seed in its own folder, stops it once its DRC_WINDOWS window files are cut and
+# stable, places each window on the die's grid (drc_draws.py place) and removes the folder. A
+# look-up judges nothing. drc-cover then picks, from the look-ups of DRC_DRAW_SEEDS, seeds that
+# read every window that the run of make signoff did not.
+DRC_WINDOWS ?= 40
+DRC_DRAW_SEEDS ?= $(DRC_SEEDS)
+DRC_DRAW_PREFIX ?= $(CHECKS_PROJECT)/build/signoff/drc_draw
+DRC_DRAW_JOBS ?= 4
+DRC_DRAW_WAIT ?= 600
+# Draws follow the layout: each table names the GDS it was drawn on by its hash
+DRC_GDS ?= $(CHECKS_PROJECT)/build/final/correlator.gds
+drc_gds_hash = $$(sha256sum $(DRC_GDS) | cut -c1-16)
+
+drc-draws:
+	@mkdir -p $(dir $(DRC_DRAW_PREFIX))
+	@test -f $(DRC_GDS) || { echo "drc-draws: FAIL no $(DRC_GDS)"; exit 1; }
+	@hash=$(drc_gds_hash); echo $(DRC_DRAW_SEEDS) | tr ' ' '\n' | xargs -P $(DRC_DRAW_JOBS) -I{} sh -c '\
+	  seed={}; out=$(DRC_DRAW_PREFIX)$$seed; table=$$out.json; \
+	  if grep -q "\"gds\": \"'$$hash'\"" $$table 2>/dev/null; then echo "drc-draws: seed $$seed: table at hand"; exit 0; fi; \
+	  rm -rf $$out; mkdir -p $$out; \
+	  setsid $(or $(SIGNOFF),signoff) run $(CHECKS_PROJECT)/signoff/correlator.toml --only drc --seed $$seed -j 1 \
+	    --out $$out > $$out.log 2>&1 & pid=$$!; \
+	  waited=0; last=; \
+	  while :; do \
+	    sleep 5; waited=$$((waited + 5)); \
+	    now=$$(ls -l $$out/drc/window*.gds 2>/dev/null | awk "{ n++; s += \$$5 } END { print n + 0, s + 0 }"); \
+	    if [ "$${now%% *}" -ge $(DRC_WINDOWS) ] && [ "$$now" = "$$last" ]; then break; fi; \
+	    last=$$now; \
+	    if ! kill -0 $$pid 2>/dev/null || [ $$waited -ge $(DRC_DRAW_WAIT) ]; then \
+	      kill -- -$$pid 2>/dev/null; echo "drc-draws: seed $$seed: FAIL window files not cut ($$now)"; exit 1; \
+	    fi; \
+	  done; \
+	  kill -- -$$pid 2>/dev/null; wait $$pid 2>/dev/null; \
+	  $(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/drc_draws.py place $$out --seed $$seed --windows $(DRC_WINDOWS) \
+	    --gds '$$hash' --out $$table.partial && mv $$table.partial $$table && rm -rf $$out' || \
+	  { echo "drc-draws: FAIL, see above"; exit 1; }
+
+drc-cover:
+	$(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/drc_windows.py --table $(DRC_DRAW_PREFIX)_run.json $(DRC_RUN_FOLDER)
+	$(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/drc_draws.py cover --gds $(drc_gds_hash) --read $(DRC_DRAW_PREFIX)_run.json \
+	  --draws $(addsuffix .json,$(addprefix $(DRC_DRAW_PREFIX),$(DRC_DRAW_SEEDS)))
 
 drc-seeds:
 	@status=0; for seed in $(DRC_SEEDS); do \
@@ -34,7 +77,8 @@ drc-seeds:
 drc-windows:
 	$(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/drc_windows.py $(DRC_RUN_FOLDER) $(DRC_TABLES)
 
-# A window whose vias cover two squares alike can't be placed, and a cut table can't be read
+# A window whose vias cover two squares alike can't be placed, and a cut table can't be read; a
+# cover that leaves windows unread fails, and so does one with a draw of another GDS
 drc-windows-test:
 	@mkdir -p $(CHECKS_BUILD)/selftest
 	$(call checks_expect_fail,drc_windows,window0: its vias cover 400 bins of one square and 400 of another,\
@@ -43,3 +87,10 @@ drc-windows-test:
 	  $(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/drc_windows.py $(CHECKS_BUILD)/selftest/split_window)
 	$(call checks_expect_fail,drc_windows_table,cut_table.json: unreadable table,\
 	  $(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/drc_windows.py $(CHECKS_CASES)/../drc/cut_table.json)
+	$(call checks_expect_fail,drc_cover_gap,6 windows drawn by no candidate: 190-195,\
+	  $(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/drc_draws.py cover --gds 0123456789abcdef \
+	  --read $(CHECKS_CASES)/../drc/cover_read.json --draws $(CHECKS_CASES)/../drc/cover_draw1.json)
+	$(call checks_expect_fail,drc_cover_other_gds,drawn on GDS fedcba9876543210,\
+	  $(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/drc_draws.py cover --gds 0123456789abcdef \
+	  --read $(CHECKS_CASES)/../drc/cover_read.json \
+	  --draws $(CHECKS_CASES)/../drc/cover_draw1.json $(CHECKS_CASES)/../drc/cover_draw2.json)
