@@ -333,3 +333,18 @@ their plusargs (see the README for the list).
        10 ps on the routed, extracted layout inside the router's session.
      - Runs 10 to 13; ``make hold-buffers`` and ``hold-need`` on the final
        layout.
+   * - H6
+     - low
+     - Found by ``make views`` on the run 13 layout: where two calibration
+       drivers give the same input slew (within 0.05 ps), the model keeps
+       the larger of their two constraints. The other driver's slack then
+       reads low by the difference. On run 13 this was three hold values,
+       1.13 to 1.14 ps under the block's, and the 1 ps residual check
+       failed.
+     - The shift step lists each merged point with the amount by which the
+       kept constraint exceeds its own. The residual check allows that
+       amount on the pessimistic side only, and holds every other value to
+       1 ps.
+     - ``make views``; ``views-residual-test``, which must fail with no list,
+       with the list missing, and with a top whose slack at each merged
+       point is raised past the excess.

@@ -197,7 +197,7 @@ on the placed database and the floorplan check.
 | `make floorplan-check` | outline, SRAM row, keep-outs, pin sides and layers, routing layers |
 | `make checks` | own checks on the final files: layers, strap share, Vt share, clock tree, X after reset |
 | `make checks-selftest` | each own check on its bad input, where it must fail |
-| `make views` | every hand-off view from the final layout into `build/views`; the integration notes list them |
+| `make views` | every hand-off view from the final layout into `build/views`; the integration notes list them. `views-residual-test` runs the calibration's residual check on bad inputs |
 | `make check-abstract check-models` | the abstract against the GDS, the timing models against the block; `-test` targets run them on bad inputs |
 | `make pin-map` | the pin table of the integration notes, from `views/correlator.lef` |
 | `make model` | the Murphi models (outside CI) |
@@ -207,7 +207,8 @@ on the placed database and the floorplan check.
 | `make hold-need` | the hold delay that each endpoint behind hold buffers needs at FF, its parts, and its slack at the clock tree and global route stages; `hold-need-test` runs it on bad inputs |
 | `make signoff` | every stage to GDS, the full sign-off run and the own checks; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv` |
 | `make release` | the sign-off run with the release bars, on the full build |
-| `make drc-seeds drc-windows` | sign-off drc with each seed of `scripts/checks/drc.mk`, each in its own folder, which is tabulated and removed; then the windows read and the markers by rule over the run's folder and the tables. `drc-windows-test` runs the tabulator on two bad inputs |
+| `make drc-seeds drc-windows` | sign-off drc with each seed of `scripts/checks/drc.mk`, each in its own folder, which is tabulated and removed; then the windows read and the markers by rule over the run's folder and the tables. `drc-windows-test` runs the tabulator and the seed cover on bad inputs |
+| `make drc-draws drc-cover` | seed look-ups: each starts sign-off drc with a seed, stops it once its windows are cut and places them on the die's grid, judging nothing; then the seeds that read every window that the run of `make signoff` did not |
 
 ## Layout
 
