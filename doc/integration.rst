@@ -7,8 +7,8 @@ its postcard pins on the north edge, its export pins on the south edge, and
 clock, resets, register port and scan on the west edge. Signals use M2 to M7,
 and nothing of the block is above M7.
 
-The figures in these notes come from run 07 (``runs/07-signoff-pass.rst``) unless a
-table names another source.
+The figures in these notes come from run 14 (``runs/14-release-1.1.rst``), the
+layout of release 1.1, unless a table names another source.
 
 Pins
 ----
@@ -38,13 +38,13 @@ at the fast corner.
      - Mean arrival at the port registers, FF
      - Largest insertion delay, SS / FF
    * - ``clk``
-     - 255.8 ps
-     - 168.6 ps
-     - 300.4 / 198.3 ps
+     - 250.4 ps
+     - 164.8 ps
+     - 301.0 / 198.9 ps
    * - ``reg_clk``
-     - 112.7 ps
-     - 70.9 ps
-     - 122.9 / 76.5 ps
+     - 112.6 ps
+     - 70.8 ps
+     - 123.2 / 76.2 ps
 
 The mean arrivals are those that ``make views`` reports while it writes the
 SDC (``write_sdc_view``), and the largest insertion delays come from the
@@ -80,10 +80,8 @@ Views
 ``make views`` writes every view from the final database and its extracted
 parasitics into ``build/views``. The abstract and the four timing models are
 also committed in ``views/``, and sign-off holds the committed copies equal to
-the ones just built. The committed views come from run 07's final files.
-Run 08 rebuilt the views of release 1.0 byte for byte from a clean checkout.
-The timing models have since been written again from the same files, with
-the calibration below.
+the ones just built. The committed views come from run 14's final files,
+the layout of release 1.1. Release 1.0's views are those of its tag.
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +158,7 @@ in place of the ``BUFx4``, and then takes the top's budgets from the block's
 clock arrivals under the same driver. The check fails if a model is more
 than 3 ps optimistic in any port group under any of these conditions, or if
 a model lacks the supply pins. The tables give the model's slack minus the
-block's for each group on run 07's layout, so a positive value is
+block's for each group on run 14's layout, so a positive value is
 optimistic.
 
 .. list-table::
@@ -176,68 +174,68 @@ optimistic.
      - ``BUFx8``, FF
    * - Postcard inputs
      - setup
-     - +0.6
+     - -0.1
      - +0.0
-     - +0.1
-     - +0.1
+     - +0.2
+     - -0.1
      - +0.0
      - +0.4
    * - Postcard inputs
      - hold
+     - +0.7
      - +0.0
+     - -0.7
+     - -0.2
      - +0.0
-     - -0.8
-     - +0.0
-     - +0.0
-     - -0.3
+     - -0.7
    * - ``export_tready``
      - setup
      - +0.6
      - +0.0
      - +0.1
-     - +0.2
+     - +0.1
      - +0.0
      - +0.2
    * - ``export_tready``
      - hold
-     - -0.2
-     - +0.0
      - -0.1
      - +0.0
+     - -0.1
+     - -0.1
      - +0.0
      - -0.2
    * - Register port inputs
      - setup
      - -0.1
      - +0.0
-     - +0.0
-     - +0.0
-     - +0.0
-     - +0.0
-   * - Register port inputs
-     - hold
-     - +0.3
-     - +0.0
-     - -0.6
      - +0.1
-     - +0.0
+     - -0.1
+     - -0.0
+     - -0.0
+   * - Register port inputs
+     - hold
+     - +0.6
+     - -0.0
+     - -0.6
      - -0.2
+     - +0.0
+     - -0.7
    * - Scan inputs
      - setup
-     - -0.2
-     - +0.0
-     - +0.0
      - -0.1
+     - +0.0
+     - +0.0
+     - -0.0
      - +0.0
      - +0.0
    * - Scan inputs
      - hold
+     - +0.7
+     - -0.0
+     - -0.6
      - -0.1
      - +0.0
      - -0.4
-     - +0.0
-     - +0.0
-     - -0.2
 
 .. list-table::
    :header-rows: 1
@@ -254,34 +252,34 @@ optimistic.
      - max
      - +0.0
      - +0.0
+     - +0.1
      - +0.0
      - +0.0
-     - +0.0
-     - +0.0
+     - +0.3
    * - Export outputs
      - min
+     - -0.0
+     - -0.0
+     - -0.0
+     - -0.0
      - +0.0
-     - +0.0
-     - +0.0
-     - +0.0
-     - +0.0
-     - +0.0
+     - -0.0
    * - Register port outputs
      - max
      - +0.0
      - +0.0
      - +0.0
      - +0.0
-     - +0.0
+     - -0.0
      - +0.0
    * - Register port outputs
      - min
+     - -0.0
      - +0.0
+     - -0.0
+     - -0.0
      - +0.0
-     - +0.0
-     - +0.0
-     - +0.0
-     - +0.0
+     - -0.0
    * - Scan outputs
      - max
      - +0.0
@@ -292,17 +290,17 @@ optimistic.
      - +0.0
    * - Scan outputs
      - min
-     - +0.0
-     - +0.0
+     - -0.0
+     - -0.0
      - +0.2
-     - +0.0
+     - -0.0
      - +0.0
      - +0.2
 
 The models follow the slew of the data pins but not that of the clock pins,
 which the calibration drives with the ``BUFx4`` alone. A clock pin slew away
-from the ``BUFx4``'s (47.3 ps on ``clk`` at SS, 21.8 ps at FF) therefore
-costs accuracy, up to 2.4 ps with a ``BUFx2`` on run 07's layout. Keep the
+from the ``BUFx4``'s (47.3 ps on ``clk`` at SS, 21.8 ps at FF, run 07)
+therefore costs accuracy, up to 2.4 ps with a ``BUFx2`` on run 14's layout. Keep the
 slew at the clock pins near the ``BUFx4``'s, or allow a margin of that size.
 
 .. list-table::
@@ -316,28 +314,28 @@ slew at the clock pins near the ``BUFx4``'s, or allow a margin of that size.
      - ``BUFx8`` on the clock pins, FF
    * - Postcard inputs
      - setup
-     - -1.5
-     - +0.8
-     - +0.5
-     - -0.3
+     - -1.6
+     - +0.9
+     - +0.4
+     - -0.2
    * - Postcard inputs
      - hold
      - +2.4
-     - -1.2
-     - -0.3
-     - +0.2
+     - -1.5
+     - -0.2
+     - +0.1
    * - ``export_tready``
      - setup
-     - -1.5
-     - +0.8
-     - +0.5
-     - -0.3
+     - -1.6
+     - +0.9
+     - +0.4
+     - -0.2
    * - ``export_tready``
      - hold
      - +2.4
-     - -1.2
-     - -0.3
-     - +0.2
+     - -1.4
+     - -0.2
+     - +0.1
    * - Register port inputs
      - setup
      - -0.7
@@ -352,28 +350,28 @@ slew at the clock pins near the ``BUFx4``'s, or allow a margin of that size.
      - -0.5
    * - Scan inputs
      - setup
-     - -1.5
-     - +0.8
-     - +0.5
-     - -0.3
+     - -1.6
+     - +0.9
+     - +0.4
+     - -0.2
    * - Scan inputs
      - hold
      - +2.4
-     - -1.2
-     - -0.3
-     - +0.2
+     - -1.5
+     - -0.2
+     - +0.1
    * - Export outputs
      - max
      - +2.4
-     - -1.2
-     - -0.3
-     - +0.2
+     - -1.4
+     - -0.2
+     - +0.1
    * - Export outputs
      - min
-     - -1.5
-     - +0.8
-     - +0.5
-     - -0.3
+     - -1.6
+     - +0.9
+     - +0.4
+     - -0.2
    * - Register port outputs
      - max
      - +2.1
@@ -389,15 +387,15 @@ slew at the clock pins near the ``BUFx4``'s, or allow a margin of that size.
    * - Scan outputs
      - max
      - +2.4
-     - -1.2
-     - -0.3
-     - +0.2
+     - -1.5
+     - -0.2
+     - +0.1
    * - Scan outputs
      - min
-     - -1.5
-     - +0.8
-     - +0.5
-     - -0.3
+     - -1.6
+     - +0.9
+     - +0.4
+     - -0.2
 
 Before this calibration, each pin took one shift at the ``BUFx4`` and 5 fF.
 On run 07's layout those models were up to 3.5 ps optimistic in the postcard
@@ -421,9 +419,9 @@ budget must leave the block its 3%. Each SRAM is taken at 1.5 mW.
    * - Figure
      - Value
    * - Static IR drop, from the pins, SRAMs at 1.5 mW
-     - 2.77% (19.4 mV)
+     - 2.76% (19.3 mV)
    * - Power on the workload, TT
-     - 48.6 mW (SRAMs 30.4 mW, clock 5.4 mW, leakage 0.08 mW)
+     - 47.5 mW (SRAMs 30.4 mW, clock 5.4 mW, leakage 0.08 mW)
 
 Resets and start-up
 -------------------
@@ -496,8 +494,8 @@ inverts its data.
      - inverted
 
 To shift, hold ``scan_en`` at 1 and run both clocks at 10 ns or slower. In
-that mode (``shift``) the block has +180.6 ps of setup slack at SS and
-+10.4 ps of hold slack at FF (sign-off, run 07). ``scan_en`` is also the
+that mode (``shift``) the block has +184.9 ps of setup slack at SS and
++10.8 ps of hold slack at FF (sign-off, run 14). ``scan_en`` is also the
 test enable of every clock gate, so the gated branches clock while it is high.
 In functional operation ``scan_en`` must be held at 0. It is timed against
 ``clk`` with the 300 ps budget above, and reaches the ``reg_clk`` registers

@@ -149,3 +149,13 @@ standard-cell area without the 20 SRAMs (5,618 um2).
      - 0 judged markers in the run's 40 windows; 0 router markers
      - 4,076.6 um2
      - ``13-release-1.1-candidate.rst``
+   * - 14
+     - RTL e4f3ecf, flow be8faf5, views bb49ab1, record aa48edb
+     - routed, ECO stage, GDS; ``make views``; ``make signoff SIGNOFF_RECORD=--record``, SIGNOFF PASS
+     - +30.8 ps (sign-off, SS)
+     - 0
+     - +10.8 ps (sign-off, FF)
+     - 0
+     - 0 judged markers in the run's 40 windows; 0 router markers
+     - 4,078.6 um2
+     - ``14-release-1.1.rst``
