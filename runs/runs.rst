@@ -159,3 +159,13 @@ standard-cell area without the 20 SRAMs (5,618 um2).
      - 0 judged markers in the run's 40 windows; 0 router markers
      - 4,078.6 um2
      - ``14-release-1.1.rst``
+   * - 15
+     - clean checkout of 42fc534, then aa48edb
+     - full rebuild, ``make signoff`` and ``signoff run --release``, both SIGNOFF PASS
+     - +30.9 ps (sign-off, SS)
+     - 0
+     - +11.0 ps (sign-off, FF)
+     - 0
+     - 0 judged markers in the run's 40 windows; 0 router markers
+     - 4,078.6 um2
+     - ``15-clean-checkout-release.rst``
