@@ -330,8 +330,10 @@ their plusargs (see the README for the list).
      - Found in the review of release 1.0: 5,998 hold buffers, a sixth of
        the cells, most of them set by the 20 ps repair margin (run 10).
      - Repair to 12 ps on estimated wires with the kit's hold cells, and to
-       10 ps on the routed, extracted layout inside the router's session.
-     - Runs 10 to 13; ``make hold-buffers`` and ``hold-need`` on the final
+       11 ps on the routed, extracted layout inside the router's session, in
+       rounds until the fast hold WNS is at least 10 ps.
+     - Runs 10 to 14 (run 14: 1,616 hold buffers, hold +10.8 ps at
+       sign-off); ``make hold-buffers`` and ``hold-need`` on the final
        layout.
    * - H6
      - low

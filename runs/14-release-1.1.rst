@@ -209,7 +209,8 @@ check, and the new check allows them. Every other residual is within
 The abstract is the same file as release 1.0's. ``make check-models``
 found the models at most 0.7 ps optimistic with ``BUFx2``, ``BUFx4`` and
 ``BUFx8`` drivers and 2, 5 and 15 fF loads, and 2.4 ps with a ``BUFx2``
-on the clock pins. The integration notes give the tables.
+on the clock pins. The integration notes give the tables. ``make pin-map``
+on the committed abstract wrote ``doc/pin_map.rst`` unchanged.
 
 What went unchecked or missed
 -----------------------------
@@ -221,5 +222,5 @@ What went unchecked or missed
 - The drc check of this run read its 40 windows. The whole die of this GDS
   is read with seeds in run 16.
 - Main's flow routes with 7 threads. The clean checkout of run 15 routed the
-  same placement to a layout that differs in a few hundred DEF lines, so
-  the router's result is not repeatable exactly across builds.
+  same placement to a DEF that differs in 3,782 lines, so the router's
+  result is not repeated exactly from build to build.
