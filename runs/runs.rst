@@ -169,3 +169,13 @@ standard-cell area without the 20 SRAMs (5,618 um2).
      - 0 judged markers in the run's 40 windows; 0 router markers
      - 4,078.6 um2
      - ``15-clean-checkout-release.rst``
+   * - 16
+     - run 14's GDS; scripts of the commit that adds this row
+     - sign-off drc with 42 seeds chosen by ``make drc-draws drc-cover``, ``make drc-windows``
+     - as run 14
+     - as run 14
+     - as run 14
+     - as run 14
+     - all 196 windows read by sign-off drc, 0 judged markers in every run
+     - 4,078.6 um2
+     - ``16-drc-whole-die.rst``

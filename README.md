@@ -29,8 +29,9 @@ aa48edb) and its views are in `views/` (commit bb49ab1). A full rebuild from a
 clean checkout (run 15, `runs/15-clean-checkout-release.rst`) passed `make
 signoff`, whose record check compared it with run 14, and `signoff run
 --release`.
-The whole-die DRC reading of run 14's GDS with seeds (run 16) is not yet
-complete; see the open list.
+Run 16 (`runs/16-drc-whole-die.rst`) read every window of run 14's GDS with
+sign-off drc: the run's draw and 42 seeds, each run passing with no marker
+of a judged rule.
 
 Release 1.1 takes back the hold repair and area of release 1.0: 1,616 hold
 buffers in place of 5,998, and 4,078.6 um2 of standard cells in place of
@@ -84,7 +85,7 @@ names another source.
 | Slew, capacitance | Liberty limits | worst slew 231.6 ps SS against 320 ps, worst load 16.98 fF against 23.04 fF | worst slew 226.6 ps SS against 320 ps, worst load 15.08 fF against 23.04 fF | sign-off electrical |
 | Starting utilization | 50% | 49.7% at the floorplan; 54.1% routed | 49.7% at the floorplan; 52.5% routed | own floorplan check; sign-off |
 | Outline | 4:1, at most 19,411 um2 | 278.64 x 69.66 um, 19,410 um2 | 278.64 x 69.66 um, 19,410 um2 | sign-off goals |
-| DRC | none | 0 markers of judged rules in the run's 40 windows; all 196 windows read with 42 seeds, each run with 0 judged markers (run 09) | 0 markers of judged rules in the run's 40 windows; the whole-die reading with 42 seeds is not complete (open) | sign-off drc |
+| DRC | none | 0 markers of judged rules in the run's 40 windows; all 196 windows read with 42 seeds, each run with 0 judged markers (run 09) | 0 markers of judged rules in the run's 40 windows; all 196 windows read with 42 seeds, each run with 0 judged markers (run 16) | sign-off drc |
 | SLVT share of cells | at most 35% | 13.11% | 14.92% | own check `vt_share` |
 | Routing layers | M1 to M7 | nothing above M7 in GDS, DEF and abstract | nothing above M7 in GDS, DEF and abstract | own checks `top_layer`, `abstract_gds` |
 | M6 strap share | at most 20% of tracks | 14.40% | 14.40% | own check `strap_share` |
@@ -138,13 +139,12 @@ names another source.
   its bad input. `runs/signoff.csv` holds run 14's figures.
 - DRC over the whole die by sign-off drc with seeds: seed look-ups
   (`make drc-draws drc-cover`), each seed run in its own output folder and
-  tabulated (`make drc-seeds drc-windows`); run 09 read all 196 windows of
-  release 1.0's GDS.
+  tabulated (`make drc-seeds drc-windows`). Run 09 read all 196 windows of
+  release 1.0's GDS and run 16 all 196 of release 1.1's, with no marker of
+  a judged rule.
 
 ### Open
 
-- The whole-die DRC reading of release 1.1's GDS (run 16: the run's draw
-  and 42 seeds chosen by `make drc-draws drc-cover`) is not complete.
 - Clock insertion at FF is 198.9 ps against the release 1.1 target of
   190 ps (within the integration notes' 200 ps). Four tree trials missed it
   (runs 11 and 13, the tree of runs 13 and 14). Several branches end within
