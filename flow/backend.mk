@@ -31,6 +31,7 @@ BACKEND_SETTINGS := \
   CTS_BUF_DISTANCE=40 \
   SCAN_CHAINS=$(SCAN_BUILD)/chains.txt \
   SCAN_CHAINS_CTS=$(SCAN_BUILD)/chains_cts.txt \
+  SPARE_CLOCK_ROOM=10 \
   SKIP_CTS_REPAIR_TIMING=1
 
 # Routing
@@ -63,7 +64,16 @@ BACKEND_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Mak
   DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk BUILD_DIR=$(abspath $(BUILD)) \
   WORK_HOME=$(FLOW_BUILD) DONT_USE_CELLS="$(BACKEND_DONT_USE)" $(BACKEND_SETTINGS)
 
-SCAN_INPUTS := $(FLOW_STAMPS)/place.sha256 $(FLOW_PROJECT)/flow/scan_stitch.tcl
+# Spare cells
+# Clusters are planned on 2.5 um bins to reach every logic cell within 20 um, 5 um inside the
+# 25 um rule. The spares take 100 um2 (2.5% of release 1.1's cell area) with 40 flip-flops, and
+# a spare flip-flop joins a leaf whose latest sink is 10 ps or more ahead of the tree's latest.
+SPARE_SETTINGS := SPARE_RADIUS=20 SPARE_BIN=2.5 SPARE_AREA=100 SPARE_FLOPS=40 SPARE_FLOP_NEAR=7.5 SPARE_FLOP_REACH=32.5
+SPARE_SETTINGS_FILE := $(FLOW_STAMPS)/spare.settings
+$(shell mkdir -p $(FLOW_STAMPS) && echo '$(SPARE_SETTINGS)' | cmp -s - $(SPARE_SETTINGS_FILE) || \
+  echo '$(SPARE_SETTINGS)' > $(SPARE_SETTINGS_FILE))
+
+SCAN_INPUTS := $(FLOW_STAMPS)/place.sha256 $(SPARE_SETTINGS_FILE) $(addprefix $(FLOW_PROJECT)/flow/,scan_stitch.tcl spares.tcl)
 CTS_INPUTS := $(FLOW_STAMPS)/scan.sha256 $(FLOW_PROJECT)/constraints/func.sdc \
   $(addprefix $(FLOW_PROJECT)/flow/,cts_pre.tcl cts_post.tcl cts_wire_rc.tcl scan_restitch.tcl) $(BACKEND_SETTINGS_FILE)
 ROUTE_INPUTS := $(FLOW_STAMPS)/cts.sha256 $(ROUTE_SETTINGS_FILE) \
@@ -76,7 +86,7 @@ FINAL_INPUTS := $(FLOW_STAMPS)/eco.sha256 $(addprefix $(FLOW_PROJECT)/flow/,fina
 # Stitch the chains on the placed database
 SCAN_LOG := $(BACKEND_LOGS)/3_6_scan_stitch.log
 SCAN_RUN := mkdir -p $(BACKEND_RESULTS) $(BACKEND_LOGS) $(SCAN_BUILD) && \
-  SCAN_PLACED_DB=$(FLOW_RESULTS)/3_place.odb SCAN_STITCHED_DB=$(BACKEND_RESULTS)/3_place.odb \
+  $(SPARE_SETTINGS) SPARE_RECORD=$(SCAN_BUILD)/spares.tsv SCAN_PLACED_DB=$(FLOW_RESULTS)/3_place.odb SCAN_STITCHED_DB=$(BACKEND_RESULTS)/3_place.odb \
   SCAN_CHAINS=$(SCAN_BUILD)/chains.txt SCAN_NETLIST=$(SCAN_BUILD)/correlator_scan.v \
   openroad -no_init -exit -threads $(BACKEND_THREADS) $(FLOW_PROJECT)/flow/scan_stitch.tcl > $(SCAN_LOG) 2>&1 && \
   grep -E '^scan_stitch:|^\[(WARNING|ERROR)' $(SCAN_LOG) && \

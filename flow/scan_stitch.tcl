@@ -80,6 +80,9 @@ proc is_scan_flop {inst} {
   return [expr {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL" && [$master findMTerm QN] ne "NULL"}]
 }
 
+# Add the spare cells ahead of the chains, so that their flip-flops are stitched too
+source [file join [file dirname [info script]] spares.tcl]
+
 # Check that every register is a scan flip-flop
 set flops {}
 set plain {}
