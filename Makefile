@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/correlator.toml
 export TMPDIR ?= /tmp
 
-.PHONY: all ci bench early signoff release picture pin-map
+.PHONY: all ci bench early signoff release picture picture-spares pin-map
 
 all: place
 
@@ -16,6 +16,7 @@ all: place
 -include scripts/checks/abstract.mk
 -include scripts/checks/models.mk
 -include scripts/checks/drc.mk
+-include scripts/checks/digest.mk
 
 # bench, lock and design rules, coverage and mutants on the RTL
 bench:
@@ -37,9 +38,9 @@ ci: bench place early floorplan-check floorplan-check-test
 # checks on the same layout, and each own check on its bad input, where it must fail. Every part runs even when an earlier one fails, and the target fails
 # if any did. SIGNOFF_RECORD=--record adds the run's figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
-SIGNOFF_OWN := checks scan-shift-final floorplan-check-final check-abstract check-models \
+SIGNOFF_OWN := checks scan-shift-final floorplan-check-final check-abstract check-models base-digest \
   checks-selftest scan-shift-test floorplan-check-test check-abstract-test check-models-test \
-  views-residual-test
+  views-residual-test base-digest-test
 signoff: final views
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/correlator || status=1; \
@@ -52,6 +53,11 @@ signoff: final views
 # Release: the release bars on the full build, nothing may be open
 release: final views
 	$(SIGNOFF) run $(CONFIG) --release -j 8 --out $(BUILD)/signoff/release
+
+# layout picture with the spare cells marked and their clusters framed
+SPARES_PICTURE_ODB ?= $(FINAL_BUILD)/correlator.odb
+picture-spares:
+	openroad -python -exit -threads 2 flow/picture.py --odb $(SPARES_PICTURE_ODB) --png doc/layout_spares.png --width 2400 --spares
 
 # Pin map of the integration notes, from the committed abstract
 pin-map:

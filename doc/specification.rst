@@ -570,6 +570,139 @@ own lane, on M5 and M7. Export pins sit on the south edge over the middle 60%.
 Clock, resets, register port and scan sit on the west edge. No signal pin is
 above M7.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 the block carries spare cells, so that a late change of
+function can be made in the metal layers alone. The gates are the kinds that
+the synthesized logic uses most, at the drive strength and flavour that it
+uses most. Each cluster holds one or more gate sets and its tie cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In the synthesized netlist
+     - In a gate set
+     - In the block
+   * - Inverter
+     - ``INVx1_ASAP7_75t_R``
+     - 3,648 (3,386 of this cell)
+     - 2
+     - 120
+   * - 2-input NAND
+     - ``NAND2x1_ASAP7_75t_R``
+     - 1,870 (1,825)
+     - 2
+     - 120
+   * - 2-input NOR
+     - ``NOR2x1_ASAP7_75t_R``
+     - 524 (428)
+     - 1
+     - 60
+   * - AOI22
+     - ``AOI22x1_ASAP7_75t_R``
+     - 65 (56)
+     - 1
+     - 60
+   * - OAI22
+     - ``OAI22x1_ASAP7_75t_R``
+     - 91 (82)
+     - 1
+     - 60
+   * - 2-input XNOR
+     - ``XNOR2x2_ASAP7_75t_R``
+     - 2,315 (1,269)
+     - 1
+     - 60
+   * - AO21
+     - ``AO21x1_ASAP7_75t_R``
+     - 2,338 (1,977)
+     - 1
+     - 60
+   * - OA211
+     - ``OA211x2_ASAP7_75t_R``
+     - 1,633 (1,326)
+     - 1
+     - 60
+   * - Buffer
+     - ``BUFx4f_ASAP7_75t_R``
+     - 1,743 buffers
+     - 1
+     - 60
+   * - Hold cell
+     - ``HB4xp67_ASAP7_75t_R``
+     - 1,607 after hold repair (release 1.1)
+     - 2
+     - 120
+   * - Scan flip-flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 4,226 after the scan swap
+     - none
+     - 40
+   * - Tie low
+     - ``TIELOx1_ASAP7_75t_L``
+     - one for each 16 tied inputs
+     -
+     - 120
+   * - Tie high
+     - ``TIEHIx1_ASAP7_75t_L``
+     - one in each cluster
+     -
+     - 33
+
+The 973 spare cells take 100.9 um2, which is 2.5% of release 1.1's 4,078.6
+um2 of standard cells. The AO21 and OA211 join the required kinds because they
+are the most used complex gates. An AOI22 or OAI22 with one input of each pair
+tied high serves as a further NOR2, and an OA211 or AO21 with a tied input as
+an AND2 or OR2.
+
+The clusters follow the density of the logic, not a grid. The scan stage
+counts the placed cells on 2.5 um bins and takes cluster centres one at a
+time, each where it reaches the most cells not yet reached within 20 um, until
+every cell is reached. That gives 33 clusters, 5 um inside the 25 um rule to
+allow for the bins and for legalization. Each cluster holds one gate set, and
+sets are added to the cluster with the most cells per set until the spares
+reach 100 um2. The dense clusters in the lanes and the shared column hold
+three or four sets, and the sparse ones among the SRAMs and at the corners one.
+
+Spare flip-flops stand apart from the gate clusters, near the registers of
+their clock that are not behind a clock gate, because those registers have the
+tree leaves that a spare joins. For each clock the registers are covered as
+above, first from sites within 7.5 um of an ungated register and then from
+sites within 32.5 um for the registers that the first sites leave out. That
+gives 23 sites for ``clk`` and 2 for ``reg_clk``, both of the latter in the
+west strip beside a ``clk`` site. The rest of the 40 flip-flops go two to a
+site at most, to the sites with the most registers in reach. Each site belongs
+to its nearest gate cluster.
+
+Every input of a spare gate is tied low through a tie cell of its cluster,
+with 16 inputs at most on each tie cell, and every output is left open. The
+gates, the tie cells and the tie nets are ``dont_touch``. A spare flip-flop has
+only its D input tied. Its SI and QN are stitched into the chain of its clock
+with the other flip-flops, its SE takes the scan enable net of its nearest
+flip-flop, and its clock pin is held off the net while the tree is built. After
+the tree it joins the leaf of its own clock's ungated tree whose nearest
+register is nearest to it. Only a leaf with room is taken: its latest sink is
+at least 10 ps ahead of the tree's latest at the fast corner, it drives fewer
+sinks than the fullest leaf, and it has fewer than two spares. The spares
+therefore never set the insertion delay of 200 ps at FF and 350 ps at SS that
+the integration notes promise.
+
+Each spare is legalized with every other cell locked and then fixed where it
+lands, and no later repair, resize or buffering step moves it. The scan stage
+writes the places to ``build/scan/spares.tsv``, and ``make check-spares``
+compares the final layout with that record.
+
+To make a change in the metal layers, you take the nearest spares of the
+kinds that the new logic needs, free their inputs from the tie nets and wire
+them and their outputs into the logic. A new register uses a spare flip-flop
+of its clock. Its clock and its place in the scan chain are already in the
+layout, so neither the tree nor the chains change. Hold on a new path is
+repaired with the spare hold cells alone, since the base layers cannot take a
+new cell.
+
 Power grid
 ----------
 

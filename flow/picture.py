@@ -18,6 +18,7 @@ OTHER = (120, 120, 120)
 MACRO = (170, 170, 170)
 MACRO_EDGE = (60, 60, 60)
 PIN_SIDE = (200, 60, 60)
+SPARE = (230, 0, 200)
 STRAP = (225, 230, 245)
 BACKGROUND = (255, 255, 255)
 
@@ -39,6 +40,7 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=1200)
+    parser.add_argument("--spares", action="store_true", help="mark the spare cells and frame their clusters")
     args = parser.parse_args()
 
     db = odb.dbDatabase.create()
@@ -83,6 +85,30 @@ def main():
                 colour = unit_colour
                 break
         fill(inst.getBBox(), colour)
+
+    # mark the spare cells and frame each cluster
+    if args.spares:
+        clusters = {}
+        for inst in block.getInsts():
+            name = inst.getName()
+            if not name.startswith("spare_"):
+                continue
+            fill(inst.getBBox(), SPARE)
+            if "_flop_" in name:
+                continue
+            box = inst.getBBox()
+            cluster = name.split("_")[1]
+            low_x, low_y, high_x, high_y = clusters.get(cluster, (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+            clusters[cluster] = (min(low_x, box.xMin()), min(low_y, box.yMin()), max(high_x, box.xMax()), max(high_y, box.yMax()))
+        margin = int(1.0 / scale)
+        for low_x, low_y, high_x, high_y in clusters.values():
+            box = odb.Rect(low_x - margin, low_y - margin, high_x + margin, high_y + margin)
+            for side in (odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMin() + margin),
+                         odb.Rect(box.xMin(), box.yMax() - margin, box.xMax(), box.yMax()),
+                         odb.Rect(box.xMin(), box.yMin(), box.xMin() + margin, box.yMax()),
+                         odb.Rect(box.xMax() - margin, box.yMin(), box.xMax(), box.yMax())):
+                fill(side, SPARE)
+        print(f"picture: {len(clusters)} spare clusters framed")
 
     # draw the SRAMs with their pin side marked
     for inst in block.getInsts():

@@ -1,0 +1,2 @@
+module correlator ();
+endmodule
