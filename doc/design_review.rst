@@ -350,3 +350,57 @@ their plusargs (see the README for the list).
      - ``make views``; ``views-residual-test``, which must fail with no list,
        with the list missing, and with a top whose slack at each merged
        point is raised past the excess.
+   * - SP1
+     - high
+     - Found in the review of the spare-cell plan: spare flip-flops built
+       into the tree as ordinary sinks push the fast insertion delay past
+       200 ps (198.9 ps in release 1.1, with branches within a few ps of
+       it). At about 1.9 uW each in the tree and the clock pin, 100 of them
+       would use the 0.21 mW left under the logic power target.
+     - 40 spare flip-flops, 64 at most. Their clock pins are held off the
+       tree while it is built and join leaves with at least 10 ps of room at
+       the fast corner afterwards. The limits of 200 and 350 ps stay hard.
+     - Own ``clock_tree`` check and sign-off ``power`` on the release 1.2
+       layout.
+   * - SP2
+     - high
+     - Found in the review of the spare-cell plan: a rule that ties every
+       spare input and forbids any change stops scan stitching (a tied scan
+       enable or clock) and the tree builder (a ``dont_touch`` flip-flop
+       gives ODB-0370), and the own check would fail every spare
+       flip-flop.
+     - Separate rules for gates and flip-flops. A spare flip-flop has only D
+       tied, is stitched and clocked like any other, and is held in place by
+       a fixed placement status instead of ``dont_touch``.
+     - ``make check-spares`` with its bad inputs; ``make scan-shift-final``
+       through chains that hold the spares.
+   * - SP3
+     - medium
+     - Found in the review of the spare-cell plan: spares near the register
+       port on ``reg_clk`` alone would leave a new status bit in the ``clk``
+       control registers with only a ``reg_clk`` spare at hand, which would
+       make an unsynchronized crossing.
+     - The distance rule holds for each clock, and the west strip holds
+       spare flip-flops of both clocks.
+     - ``make check-spares``, distance rule for each clock.
+   * - SP4
+     - high
+     - Found in the review of the spare-cell plan: with the base layers
+       frozen, only spare cells can add hold delay. Routed hold at the fast
+       corner starts at +0.4 ps before repair, so a change with no spare
+       hold cells cannot meet hold.
+     - Two spare hold cells of the repair's own kind (``HB4xp67``) in each
+       gate set, 120 in all. Release 1.3 repairs hold from them alone.
+     - Release 1.3 hold at the fast corner with sign-off ``frozen``
+       passing.
+   * - SP5
+     - high
+     - Found in the review of the spare-cell plan: a router started on a
+       routed database reroutes every net (777,023 markers in a trial), and
+       running the route stage again adds hold cells, which changes the base
+       layers.
+     - The change is a scripted ``eco`` stage of its own that reroutes only
+       the changed nets and holds the other wires, and gives the count of
+       rerouted nets with the reason for each.
+     - Release 1.3 record; sign-off ``frozen`` (``base_layers``,
+       ``nets_rerouted``).

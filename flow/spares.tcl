@@ -87,7 +87,18 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "spares: $logic_total logic cells in [array size logic] bins of $::env(SPARE_BIN) um"
+
+# Count each signal port as a cell too
+# Timing repair after this stage puts input buffers and hold cells at the ports, on the north
+# edge among the SRAMs, where the placed logic is sparse.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set box [$bterm getBBox]
+  lassign [spare_bin_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] column row
+  incr logic($column,$row)
+  incr logic_total
+}
+puts "spares: $logic_total logic cells and ports in [array size logic] bins of $::env(SPARE_BIN) um"
 
 # Keep cluster centres off the macros and their halos
 set macro_boxes {}
@@ -455,6 +466,20 @@ foreach item $spare_flops {
   [$inst findITerm SE] connect $best
 }
 
+# Connect the supplies before dont_touch keeps global_connect off the spares
+foreach item $spares {
+  set inst [lindex $item 0]
+  set touch [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getSigType]
+    if {$pin in {POWER GROUND}} {
+      $iterm connect [$block findNet [expr {$pin eq "POWER" ? "VDD" : "VSS"}]]
+    }
+  }
+  $inst setDoNotTouch $touch
+}
+
 # Legalize the spares alone and fix them where they land
 set locked {}
 foreach inst [$block getInsts] {
@@ -494,8 +519,12 @@ puts "spares: [join [lmap {key value} $kinds {string cat $value " " $key}] {, }]
 set index 0
 foreach cluster $clusters count $sets flop_clocks $cluster_flops {
   lassign [bin_centre {*}$cluster] x y
+  set flop_counts [dict create]
+  foreach flop $flop_clocks {
+    dict incr flop_counts [lindex $flop 0]
+  }
   puts [format "spares: cluster %2d at (%6.1f, %5.1f) um, %5d cells nearest, %d sets, flip-flops: %s" $index \
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [lindex $share $index] $count \
-    [expr {[llength $flop_clocks] ? [join $flop_clocks { }] : "none"}]]
+    [expr {[dict size $flop_counts] ? [join [lmap {key value} $flop_counts {string cat $value " " $key}] {, }] : "none"}]]
   incr index
 }
