@@ -16,6 +16,10 @@ CHECKS_NETLIST ?= $(CHECKS_FINAL)/correlator.v
 CHECKS_SPEF_SLOW ?= $(CHECKS_FINAL)/correlator.spef
 CHECKS_SPEF_FAST ?= $(CHECKS_FINAL)/correlator.spef
 
+# Scan stage records: the spares it made, the chain order after the clock tree
+CHECKS_SPARE_RECORD ?= $(CHECKS_PROJECT)/build/scan/spares.tsv
+CHECKS_SCAN_CHAINS ?= $(CHECKS_PROJECT)/build/scan/chains_cts.txt
+
 # Kit and cut-stack platform
 CHECKS_KIT ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 CHECKS_PLATFORM ?= $(CHECKS_PROJECT)/build/platform
@@ -32,9 +36,10 @@ CHECKS_LATENCY_FAST ?= 200
 CHECKS_CLOCK_TREE ?= built
 CHECKS_MODES ?= func=$(CHECKS_PROJECT)/constraints/func.sdc shift=$(CHECKS_PROJECT)/constraints/shift.sdc
 
-.PHONY: checks check-top-layer check-strap-share check-vt-share check-clock-tree check-xstate checks-selftest
+.PHONY: checks check-top-layer check-strap-share check-vt-share check-clock-tree check-xstate check-spares \
+  checks-selftest check-spares-test
 
-checks: check-top-layer check-strap-share check-vt-share check-clock-tree check-xstate
+checks: check-top-layer check-strap-share check-vt-share check-clock-tree check-xstate check-spares
 
 check-top-layer:
 	$(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/top_layer.py --gds $(CHECKS_GDS) --def $(CHECKS_DEF) \
@@ -63,6 +68,12 @@ check-clock-tree:
 check-xstate:
 	$(CHECKS_SCRIPTS)/xstate.sh --root $(CHECKS_PROJECT) --netlist $(CHECKS_NETLIST) --lib-dir $(CHECKS_LIB_DIR) \
 	  --out $(CHECKS_BUILD)/xstate
+
+# Spare cells: kinds, area, ties, open outputs, clock leaves, chains, fixed places, distance
+checks_spares_inputs = --odb $(CHECKS_ODB) --record $(CHECKS_SPARE_RECORD) --chains $(CHECKS_SCAN_CHAINS)
+
+check-spares:
+	openroad -python -exit -threads 4 $(CHECKS_SCRIPTS)/spares.py $(checks_spares_inputs)
 
 checks_comma := ,
 
@@ -106,7 +117,29 @@ checks-selftest:
 	  patch -s -p1 -d $(CHECKS_BUILD)/selftest/rtl_copy < $(CHECKS_CASES)/xstate_no_valid_reset.patch && \
 	  $(CHECKS_SCRIPTS)/xstate.sh --root $(CHECKS_PROJECT) --rtl-root $(CHECKS_BUILD)/selftest/rtl_copy \
 	  --out $(CHECKS_BUILD)/selftest/xstate)
+	$(checks_spares_cases)
 	@echo "checks-selftest: every check fails on its bad input"
+
+# Each spare rule on the final database with a fault planted for it, and the check without its record
+checks_spares_plant = openroad -python -exit -threads 4 $(CHECKS_PROJECT)/tests/cases/spares/plant.py $(checks_spares_inputs)
+define checks_spares_cases
+	$(call checks_expect_fail,spares_kinds,spares: FAIL kinds: no spare oai22,$(checks_spares_plant) --rule kinds)
+	$(call checks_expect_fail,spares_area,spares: FAIL area:,$(checks_spares_plant) --rule area)
+	$(call checks_expect_fail,spares_ties,spares: FAIL ties:,$(checks_spares_plant) --rule ties)
+	$(call checks_expect_fail,spares_open_outputs,spares: FAIL open_outputs:,$(checks_spares_plant) --rule open_outputs)
+	$(call checks_expect_fail,spares_clock_leaves,spares: FAIL clock_leaves:,$(checks_spares_plant) --rule clock_leaves)
+	$(call checks_expect_fail,spares_chains,spares: FAIL chains:,$(checks_spares_plant) --rule chains)
+	$(call checks_expect_fail,spares_fixed,spares: FAIL fixed:,$(checks_spares_plant) --rule fixed)
+	$(call checks_expect_fail,spares_distance,spares: FAIL distance:,$(checks_spares_plant) --rule distance)
+	$(call checks_expect_fail,spares_no_record,spares: FAIL read: cannot read,\
+	  openroad -python -exit -threads 4 $(CHECKS_SCRIPTS)/spares.py --odb $(CHECKS_ODB) \
+	  --record $(CHECKS_BUILD)/selftest/missing.tsv --chains $(CHECKS_SCAN_CHAINS))
+endef
+
+check-spares-test:
+	@mkdir -p $(CHECKS_BUILD)/selftest
+	$(checks_spares_cases)
+	@echo "check-spares-test: each spare rule fails on its planted fault"
 
 # Timing exceptions: the endpoints that each one covers in each mode, on the final layout at SS
 EXCEPTIONS_BUILD ?= $(CHECKS_PROJECT)/build/exceptions
@@ -185,7 +218,6 @@ timing-groups-test:
 
 # Hold buffers by the endpoint that they delay, and the clock leaves of the scan links they sit on, at FF
 CHECKS_HOLD_SDC ?= $(subst $(checks_comma), ,$(patsubst func=%,%,$(filter func=%,$(CHECKS_MODES))))
-CHECKS_SCAN_CHAINS ?= $(CHECKS_PROJECT)/build/scan/chains_cts.txt
 
 .PHONY: hold-buffers
 

@@ -195,8 +195,9 @@ on the placed database and the floorplan check.
 | `make platform synth floorplan place` | the flow, stage by stage, each redone when its inputs' content changes |
 | `make early` | `signoff run --early` on the placed database |
 | `make floorplan-check` | outline, SRAM row, keep-outs, pin sides and layers, routing layers |
-| `make checks` | own checks on the final files: layers, strap share, Vt share, clock tree, X after reset |
+| `make checks` | own checks on the final files: layers, strap share, Vt share, clock tree, X after reset, spare cells |
 | `make checks-selftest` | each own check on its bad input, where it must fail |
+| `make check-spares` | the spare cells of the final layout against the scan stage's record: kinds, area, ties, open outputs, clock leaves, scan chains, fixed places, and the reach of every logic cell; `check-spares-test` plants a fault for each rule |
 | `make views` | every hand-off view from the final layout into `build/views`; the integration notes list them. `views-residual-test` runs the calibration's residual check on bad inputs |
 | `make check-abstract check-models` | the abstract against the GDS, the timing models against the block; `-test` targets run them on bad inputs |
 | `make pin-map` | the pin table of the integration notes, from `views/correlator.lef` |
