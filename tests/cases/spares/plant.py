@@ -1,0 +1,216 @@
+"""Spare rules on planted faults"""
+
+import pathlib
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3] / "scripts" / "checks"))
+
+import odb  # noqa: E402
+import spares  # noqa: E402
+
+
+def say(message):
+    print(f"plant: {message}", flush=True)
+
+
+class Unplantable(Exception):
+    pass
+
+
+def spare_insts(block):
+    found = {}
+    for inst in block.getInsts():
+        match = spares.SPARE_NAME.match(inst.getName())
+        if match:
+            kind = "flop" if match.group(2) else match.group(3)
+            found[inst.getName()] = (inst, int(match.group(1)), kind, match.group(2))
+    if not found:
+        raise Unplantable("the database holds no spare")
+    return found
+
+
+def first(found, kind, clock=None, skip=0):
+    names = sorted(name for name, item in found.items() if item[2] == kind and (clock is None or item[3] == clock))
+    if len(names) <= skip:
+        raise Unplantable(f"fewer than {skip + 1} spares {kind} {clock or ''}")
+    return found[names[skip]][0]
+
+
+def logic_net(block, prefix):
+    """Output net of a logic cell whose master begins with prefix, with loads"""
+    for inst in block.getInsts():
+        if inst.getName().startswith("spare_") or not inst.getMaster().getName().startswith(prefix):
+            continue
+        for iterm in spares.signal_outputs(inst):
+            net = iterm.getNet()
+            if net is not None and len(net.getITerms()) > 1 and net.getSigType() == "SIGNAL":
+                return net
+    raise Unplantable(f"no logic net driven by a {prefix} cell")
+
+
+def destroy(inst):
+    """Destroy a spare; odb refuses while it or one of its nets is dont_touch"""
+    inst.setDoNotTouch(False)
+    for iterm in inst.getITerms():
+        if iterm.getNet() is not None:
+            iterm.getNet().setDoNotTouch(False)
+    odb.dbInst.destroy(inst)
+
+
+def create(block, master_name, name, near):
+    master = block.getDb().findMaster(master_name)
+    inst = odb.dbInst.create(block, master, name)
+    x, y = near.getLocation()
+    inst.setLocation(x, y)
+    inst.setPlacementStatus("PLACED")
+    return inst
+
+
+# Destroy every spare of one kind
+def plant_kinds(block, record, args):
+    found = spare_insts(block)
+    victims = [item[0] for item in found.values() if item[2] == "oai22"]
+    for inst in victims:
+        destroy(inst)
+    say(f"destroyed all {len(victims)} spares oai22")
+    return ["no spare oai22"]
+
+
+# Add flip-flops past the count, then buffers past the area
+def plant_area(block, record, args):
+    found = spare_insts(block)
+    dbu = block.getDbUnitsPerMicron()
+    near = first(found, "inv")
+    flops = sum(1 for item in found.values() if item[2] == "flop")
+    area = sum(item[0].getMaster().getWidth() * item[0].getMaster().getHeight() for item in found.values()) / dbu / dbu
+    added = 0
+    while flops <= args.flops:
+        inst = create(block, spares.MASTERS["flop"], f"spare_00_flop_clk_{900 + added}", near)
+        area += inst.getMaster().getWidth() * inst.getMaster().getHeight() / dbu / dbu
+        flops += 1
+        added += 1
+    while area <= args.area_max:
+        inst = create(block, spares.MASTERS["buf"], f"spare_00_buf_{900 + added}", near)
+        area += inst.getMaster().getWidth() * inst.getMaster().getHeight() / dbu / dbu
+        added += 1
+    say(f"added {added} spares beside {near.getName()}: {flops} flip-flops, {area:.1f} um2")
+    return ["more than", "outside"]
+
+
+# Drive one spare gate input from logic
+def plant_ties(block, record, args):
+    inst = first(spare_insts(block), "nand2")
+    net = logic_net(block, "NAND2")
+    iterm = inst.findITerm("A")
+    inst.setDoNotTouch(False)
+    iterm.getNet().setDoNotTouch(False)
+    iterm.disconnect()
+    iterm.connect(net)
+    inst.setDoNotTouch(True)
+    say(f"{inst.getName()}/A moved onto logic net {net.getName()}")
+    return [f"{inst.getName()}/A"]
+
+
+# Drive a logic net from one spare gate output
+def plant_open_outputs(block, record, args):
+    inst = first(spare_insts(block), "inv")
+    net = logic_net(block, "INV")
+    inst.setDoNotTouch(False)
+    inst.findITerm("Y").connect(net)
+    inst.setDoNotTouch(True)
+    say(f"{inst.getName()}/Y connected to logic net {net.getName()}")
+    return [f"{inst.getName()}/Y"]
+
+
+# Clock one spare flip-flop from its port, another from a clock gate
+def plant_clock_leaves(block, record, args):
+    found = spare_insts(block)
+    direct = first(found, "flop", "clk")
+    gated = first(found, "flop", "clk", skip=1)
+    memo = {}
+    gate = None
+    for inst in block.getInsts():
+        if inst.getMaster().getName().startswith("ICG"):
+            output = inst.findITerm("GCLK").getNet()
+            if output is not None and spares.clock_source(inst.findITerm("CLK").getNet(), memo) == "clk":
+                gate = inst
+                break
+    if gate is None:
+        raise Unplantable("no clock gate on clk")
+    for inst, net in ((direct, block.findBTerm("clk").getNet()), (gated, gate.findITerm("GCLK").getNet())):
+        iterm = inst.findITerm("CLK")
+        iterm.disconnect()
+        iterm.connect(net)
+        say(f"{inst.getName()}/CLK moved onto {net.getName()}")
+    return [direct.getName(), gated.getName()]
+
+
+# Open one spare flip-flop's SI
+def plant_chains(block, record, args):
+    inst = first(spare_insts(block), "flop", "clk", skip=2)
+    inst.findITerm("SI").disconnect()
+    say(f"{inst.getName()}/SI disconnected")
+    return [f"{inst.getName()} SI"]
+
+
+# Move one spare 1 um and release it
+def plant_fixed(block, record, args):
+    inst = first(spare_insts(block), "xnor2")
+    x, y = inst.getLocation()
+    inst.setPlacementStatus("PLACED")
+    inst.setLocation(x + block.getDbUnitsPerMicron(), y)
+    say(f"{inst.getName()} moved 1 um east and PLACED")
+    return [f"{inst.getName()} is at", f"{inst.getName()} is PLACED"]
+
+
+# Destroy the first cluster whose loss leaves logic out of reach
+def plant_distance(block, record, args):
+    found = spare_insts(block)
+    dbu = block.getDbUnitsPerMicron()
+    cells, registers = spares.logic_cells(block)
+    points = [(name, *spares.centre(item[0]), item[2], item[3]) for name, item in found.items()]
+    for cluster in sorted({item[1] for item in found.values()}):
+        left = [point for point in points if found[point[0]][1] != cluster]
+        result = spares.reach(cells, registers, left, args.distance, dbu, kinds=("xnor2",))
+        if result["xnor2"][3]:
+            victims = [item[0] for item in found.values() if item[1] == cluster]
+            for inst in victims:
+                destroy(inst)
+            say(f"destroyed the {len(victims)} spares of cluster {cluster}, "
+                f"{len(result['xnor2'][3])} logic cells lose their spare xnor2")
+            farthest = max(result["xnor2"][3], key=lambda item: item[1])[0][0]
+            return [f"from a spare xnor2, the farthest {farthest} at"]
+    raise Unplantable("no single cluster leaves logic out of reach")
+
+
+PLANTS = {rule: globals()[f"plant_{rule}"] for rule in spares.RULES}
+
+
+def main():
+    parser = spares.arguments()
+    parser.add_argument("--rule", required=True, choices=spares.RULES)
+    args = parser.parse_args()
+    report = spares.Report()
+    try:
+        db, block, record, chains = spares.read_inputs(args, report)
+        marks = PLANTS[args.rule](block, record, args)
+    except (spares.Unreadable, Unplantable) as error:
+        say(f"cannot plant the {args.rule} fault: {error}")
+        sys.exit(2)
+
+    # Check the database with its fault
+    failed = spares.check(block, record, chains, args, report)
+    others = [rule for rule in spares.RULES if rule in failed and rule != args.rule]
+    if args.rule not in failed:
+        say(f"the {args.rule} rule passed with its fault planted")
+        sys.exit(0)
+    unnamed = [mark for mark in marks if not any(mark in message for message in report.misses[args.rule])]
+    if unnamed:
+        say(f"the {args.rule} rule failed, but no miss says {', '.join(repr(mark) for mark in unnamed)}")
+        sys.exit(0)
+    say(f"{args.rule} fails on its planted fault; other rules failing: {', '.join(others) or 'none'}")
+    sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
