@@ -90,6 +90,8 @@ def plant_area(block, record, args):
         flops += 1
         added += 1
     while area <= args.area_max:
+        if added > 10000:
+            raise Unplantable(f"{args.area_max:g} um2 takes more than 10000 spares")
         inst = create(block, spares.MASTERS["buf"], f"spare_00_buf_{900 + added}", near)
         area += inst.getMaster().getWidth() * inst.getMaster().getHeight() / dbu / dbu
         added += 1
