@@ -83,7 +83,7 @@ class Spare:
 
 def centre(inst):
     box = inst.getBBox()
-    return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+    return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
 
 
 def load(path):
@@ -685,16 +685,16 @@ def check_distance(cells, registers, spares, limit, dbu, report):
         if worst < 0:
             report.fail("distance", f"{counted(count, noun)}, no {what}")
             continue
-        report.say(f"distance: {key:12} {counted(count, noun):>18}, largest {worst / dbu:5.1f} um, "
+        report.say(f"distance: {key:12} {counted(count, noun):>18}, largest {worst / dbu:7.3f} um, "
                    f"{cell[0]} at ({cell[1] / dbu:.1f}, {cell[2] / dbu:.1f}) from {spare[0]}")
         figures.append(f"{key} {worst / dbu:.1f}")
         if beyond:
             beyond.sort(key=lambda item: -item[1])
             report.fail("distance", f"{counted(len(beyond), noun)} farther than {limit:g} um from a {what}, "
-                        f"the farthest {beyond[0][0][0]} at {beyond[0][1] / dbu:.1f} um")
+                        f"the farthest {beyond[0][0][0]} at {beyond[0][1] / dbu:.3f} um")
             for far, distance, nearest in beyond[:5]:
                 report.say(f"distance: {key} {far[0]} at ({far[1] / dbu:.1f}, {far[2] / dbu:.1f}) um, "
-                           f"{distance / dbu:.1f} um from {nearest[0]}")
+                           f"{distance / dbu:.3f} um from {nearest[0]}")
     report.close("distance", f"largest distances within {limit:g} um: " + ", ".join(figures))
 
 
