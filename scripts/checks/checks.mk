@@ -127,6 +127,7 @@ define checks_spares_cases
 	$(call checks_expect_fail,spares_area,spares: FAIL area:,$(checks_spares_plant) --rule area)
 	$(call checks_expect_fail,spares_ties,spares: FAIL ties:,$(checks_spares_plant) --rule ties)
 	$(call checks_expect_fail,spares_open_outputs,spares: FAIL open_outputs:,$(checks_spares_plant) --rule open_outputs)
+	$(call checks_expect_fail,spares_supplies,spares: FAIL supplies:,$(checks_spares_plant) --rule supplies)
 	$(call checks_expect_fail,spares_clock_leaves,spares: FAIL clock_leaves:,$(checks_spares_plant) --rule clock_leaves)
 	$(call checks_expect_fail,spares_chains,spares: FAIL chains:,$(checks_spares_plant) --rule chains)
 	$(call checks_expect_fail,spares_fixed,spares: FAIL fixed:,$(checks_spares_plant) --rule fixed)

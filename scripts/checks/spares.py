@@ -10,7 +10,7 @@ import traceback
 
 import odb
 
-RULES = ("kinds", "area", "ties", "open_outputs", "clock_leaves", "chains", "fixed", "distance")
+RULES = ("kinds", "area", "ties", "open_outputs", "supplies", "clock_leaves", "chains", "fixed", "distance")
 MASTERS = {
     "inv": "INVx1_ASAP7_75t_R",
     "nand2": "NAND2x1_ASAP7_75t_R",
@@ -356,6 +356,22 @@ def check_open_outputs(spares, report):
                 report.fail("open_outputs", f"{pin(iterm)} drives {net.getName()} with {len(others)} other pins: "
                             + ", ".join(others[:4]))
     report.close("open_outputs", f"{outputs} gate outputs open")
+
+
+# Check that every spare is on the supplies
+def check_supplies(spares, report):
+    pins = 0
+    for spare in spares:
+        for iterm in spare.inst.getITerms():
+            kind = iterm.getMTerm().getSigType()
+            if kind not in ("POWER", "GROUND"):
+                continue
+            pins += 1
+            net = iterm.getNet()
+            want = "VDD" if kind == "POWER" else "VSS"
+            if net is None or net.getName() != want:
+                report.fail("supplies", f"{pin(iterm)} is on {net.getName() if net else 'no net'}, not {want}")
+    report.close("supplies", f"{pins} supply pins on VDD and VSS")
 
 
 def free_root(driver, leaf, clock):
@@ -708,6 +724,7 @@ def check(block, record, chains, limits, report):
     check_area(spares, dbu, limits, report)
     check_ties(spares, report)
     check_open_outputs(spares, report)
+    check_supplies(spares, report)
     check_clock_leaves(spares, record, report)
     check_chains(spares, record, chains, report)
     check_fixed(spares, record, dbu, report)

@@ -124,6 +124,18 @@ def plant_open_outputs(block, record, args):
     return [f"{inst.getName()}/Y"]
 
 
+# Take one spare gate off VDD
+def plant_supplies(block, record, args):
+    inst = first(spare_insts(block), "nand2")
+    inst.setDoNotTouch(False)
+    for iterm in inst.getITerms():
+        if iterm.getMTerm().getSigType() == "POWER":
+            iterm.disconnect()
+    inst.setDoNotTouch(True)
+    say(f"{inst.getName()} taken off VDD")
+    return [inst.getName()]
+
+
 # Clock one spare flip-flop from its port, another from a clock gate
 def plant_clock_leaves(block, record, args):
     found = spare_insts(block)
