@@ -660,8 +660,8 @@ an AND2 or OR2.
 
 The clusters follow the density of the logic, not a grid. The scan stage
 counts the placed cells on 2.5 um bins and takes cluster centres one at a
-time, each where it reaches the most cells not yet reached within 20 um, until
-every cell is reached. That gives 33 clusters, 5 um inside the 25 um rule to
+time, each where it reaches the most cells not yet reached within 17.5 um, until
+every cell is reached. That gives 44 clusters, 7.5 um inside the 25 um rule to
 allow for the bins and for legalization. Each cluster holds one gate set, and
 sets are added to the cluster with the most cells per set until the spares
 reach 100 um2. The dense clusters in the lanes and the shared column hold

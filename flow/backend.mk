@@ -65,10 +65,11 @@ BACKEND_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Mak
   WORK_HOME=$(FLOW_BUILD) DONT_USE_CELLS="$(BACKEND_DONT_USE)" $(BACKEND_SETTINGS)
 
 # Spare cells
-# Clusters are planned on 2.5 um bins to reach every logic cell within 20 um, 5 um inside the
-# 25 um rule. The spares take 100 um2 (2.5% of release 1.1's cell area) with 40 flip-flops, and
+# Clusters are planned on 2.5 um bins to reach every logic cell and port within 17.5 um, 7.5 um
+# inside the 25 um rule: at 20 um a hold cell that the clock tree stage put in a gap west of
+# lane 0 lay 26.1 um from the nearest spare OA211. The spares take 100 um2 (2.5% of release 1.1's cell area) with 40 flip-flops, and
 # a spare flip-flop joins a leaf whose latest sink is 10 ps or more ahead of the tree's latest.
-SPARE_SETTINGS := SPARE_RADIUS=20 SPARE_BIN=2.5 SPARE_AREA=100 SPARE_FLOPS=40 SPARE_FLOP_NEAR=7.5 SPARE_FLOP_REACH=32.5
+SPARE_SETTINGS := SPARE_RADIUS=17.5 SPARE_BIN=2.5 SPARE_AREA=100 SPARE_FLOPS=40 SPARE_FLOP_NEAR=7.5 SPARE_FLOP_REACH=32.5
 SPARE_SETTINGS_FILE := $(FLOW_STAMPS)/spare.settings
 $(shell mkdir -p $(FLOW_STAMPS) && echo '$(SPARE_SETTINGS)' | cmp -s - $(SPARE_SETTINGS_FILE) || \
   echo '$(SPARE_SETTINGS)' > $(SPARE_SETTINGS_FILE))
