@@ -250,61 +250,77 @@ detailed_placement
 
 # Hang each spare flip-flop on the leaf of its clock's free tree with room whose nearest register
 # is nearest the spare
-# A leaf has room when its latest sink is SPARE_CLOCK_ROOM ps or more ahead of the tree's latest
-# at the fast corner and it drives fewer sinks than the fullest leaf. A leaf takes two spares at
-# most.
-estimate_parasitics -placement
-set leaf_latest [dict create]
-set leaf_sinks [dict create]
-set tree_latest 0.0
-foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input"] {
-  if {![get_property $pin is_register_clock]} continue
-  set net [get_nets -of_objects $pin]
-  if {$net eq "" || $net eq "NULL"} continue
-  set net [get_full_name $net]
-  set arrival [get_property $pin arrival_min_rise]
-  if {![dict exists $leaf_latest $net] || [dict get $leaf_latest $net] < $arrival} {
-    dict set leaf_latest $net $arrival
+# A leaf has room when its latest sink, plus SPARE_WIRE_DELAY ps for each um from it to the
+# spare, is SPARE_CLOCK_ROOM ps or more ahead of the tree's latest at the fast corner, and when it
+# drives fewer sinks than the fullest leaf. A leaf takes two spares at most. The arrivals are
+# then timed again, and a spare within half the room of the tree's latest moves to its next
+# leaf, three times at most.
+proc clock_sinks {} {
+  set ::leaf_latest [dict create]
+  set ::leaf_sinks [dict create]
+  set ::spare_arrival [dict create]
+  set ::tree_latest 0.0
+  estimate_parasitics -placement
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input"] {
+    if {![get_property $pin is_register_clock]} continue
+    set net [get_nets -of_objects $pin]
+    if {$net eq "" || $net eq "NULL"} continue
+    set net [get_full_name $net]
+    set arrival [get_property $pin arrival_min_rise]
+    if {[string match spare_* [get_full_name $pin]]} {
+      dict set ::spare_arrival [get_full_name [get_cells -of_objects $pin]] $arrival
+      continue
+    }
+    if {![dict exists $::leaf_latest $net] || [dict get $::leaf_latest $net] < $arrival} {
+      dict set ::leaf_latest $net $arrival
+    }
+    dict incr ::leaf_sinks $net
+    set ::tree_latest [expr {max($::tree_latest, $arrival)}]
   }
-  dict incr leaf_sinks $net
-  set tree_latest [expr {max($tree_latest, $arrival)}]
 }
-set fullest [tcl::mathfunc::max {*}[dict values $leaf_sinks]]
-puts [format "cts_post: tree's latest sink %.1f ps, fullest leaf %d sinks" $tree_latest $fullest]
-set spare_leaves [dict create]
-set hung 0
-foreach item $::spare_clock_pins {
-  lassign $item inst_name clock
+
+proc free_leaves {clock} {
+  if {[info exists ::free_leaves($clock)]} {
+    return $::free_leaves($clock)
+  }
+  set ::free_leaves($clock) {}
+  foreach leaf [lindex [clock_tree_nets [[[ord::get_db_block] findBTerm $clock] getNet]] 1] {
+    set driver [driver_of $leaf]
+    if {$driver eq "NULL" || [string match sram_clock_* [$driver getName]]} continue
+    set sinks {}
+    foreach iterm [$leaf getITerms] {
+      set sink [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || [is_clock_buffer $sink] || [string match spare_* [$sink getName]] || \
+        [string match ICG* [[$sink getMaster] getName]]} continue
+      lappend sinks [centre [$sink getBBox]]
+    }
+    lappend ::free_leaves($clock) [list $leaf $sinks]
+  }
+  return $::free_leaves($clock)
+}
+
+proc hang_spare {inst_name clock} {
+  set block [ord::get_db_block]
   set inst [$block findInst $inst_name]
   lassign [centre [$inst getBBox]] x y
-  if {![info exists free_leaves($clock)]} {
-    set free_leaves($clock) {}
-    foreach leaf [lindex [clock_tree_nets [[$block findBTerm $clock] getNet]] 1] {
-      set driver [driver_of $leaf]
-      if {$driver eq "NULL" || [string match sram_clock_* [$driver getName]]} continue
-      set sinks {}
-      foreach iterm [$leaf getITerms] {
-        set sink [$iterm getInst]
-        if {[$iterm getIoType] ne "INPUT" || [is_clock_buffer $sink] || [string match ICG* [[$sink getMaster] getName]]} continue
-        lappend sinks [centre [$sink getBBox]]
-      }
-      lappend free_leaves($clock) [list $leaf $sinks]
-    }
-  }
   set candidates {}
-  foreach leaf_item $free_leaves($clock) {
+  foreach leaf_item [free_leaves $clock] {
     lassign $leaf_item leaf sinks
     set name [$leaf getName]
-    if {![dict exists $leaf_latest $name]} continue
-    if {[dict get $leaf_latest $name] > $tree_latest - $::env(SPARE_CLOCK_ROOM)} continue
-    if {[dict get $leaf_sinks $name] >= $fullest} continue
-    if {[dict exists $spare_leaves $name] && [dict get $spare_leaves $name] >= 2} continue
+    if {![dict exists $::leaf_latest $name]} continue
+    if {[dict get $::leaf_sinks $name] >= $::fullest} continue
+    if {[dict exists $::spare_leaves $name] && [llength [dict get $::spare_leaves $name]] >= 2} continue
+    if {[dict exists $::spare_tried $inst_name] && $name in [dict get $::spare_tried $inst_name]} continue
     set nearest {}
     foreach sink $sinks {
       lappend nearest [expr {abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y)}]
     }
-    if {[llength $nearest]} {
-      lappend candidates [list [tcl::mathfunc::min {*}$nearest] $leaf]
+    if {![llength $nearest]} continue
+    set distance [tcl::mathfunc::min {*}$nearest]
+    set arrival [expr {[dict get $::leaf_latest $name] + \
+      $::env(SPARE_WIRE_DELAY) * $distance / [$block getDbUnitsPerMicron]}]
+    if {$arrival <= $::tree_latest - $::env(SPARE_CLOCK_ROOM)} {
+      lappend candidates [list $distance $leaf]
     }
   }
   if {![llength $candidates]} {
@@ -312,11 +328,47 @@ foreach item $::spare_clock_pins {
   }
   lassign [lindex [lsort -integer -index 0 $candidates] 0] distance leaf
   [$inst findITerm CLK] connect $leaf
-  dict incr spare_leaves [$leaf getName]
-  incr hung
-  puts [format "cts_post: %s hung on %s, %.1f um from its nearest register" $inst_name [$leaf getName] [expr {double($distance) / [$block getDbUnitsPerMicron]}]]
+  dict lappend ::spare_leaves [$leaf getName] $inst_name
+  dict lappend ::spare_tried $inst_name [$leaf getName]
+  puts [format "cts_post: %s hung on %s, %.1f um from its nearest register" $inst_name [$leaf getName] \
+    [expr {double($distance) / [$block getDbUnitsPerMicron]}]]
 }
-puts "cts_post: $hung spare flip-flops hung on [dict size $spare_leaves] leaves"
+
+clock_sinks
+set ::fullest [tcl::mathfunc::max {*}[dict values $::leaf_sinks]]
+puts [format "cts_post: tree's latest sink %.1f ps, fullest leaf %d sinks" $::tree_latest $::fullest]
+set ::spare_leaves [dict create]
+set ::spare_tried [dict create]
+foreach item $::spare_clock_pins {
+  hang_spare {*}$item
+}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  clock_sinks
+  set late {}
+  dict for {name arrival} $::spare_arrival {
+    if {$arrival > $::tree_latest - $::env(SPARE_CLOCK_ROOM) / 2.0} {
+      lappend late $name
+    }
+  }
+  puts [format "cts_post: pass %d, latest spare %.1f ps, tree's latest %.1f ps, %d spares late" $pass \
+    [tcl::mathfunc::max {*}[dict values $::spare_arrival]] $::tree_latest [llength $late]]
+  if {![llength $late]} break
+  foreach name $late {
+    set iterm [[$block findInst $name] findITerm CLK]
+    set leaf [[$iterm getNet] getName]
+    dict set ::spare_leaves $leaf [lsearch -all -inline -not -exact [dict get $::spare_leaves $leaf] $name]
+    $iterm disconnect
+    foreach item $::spare_clock_pins {
+      if {[lindex $item 0] eq $name} {
+        hang_spare {*}$item
+      }
+    }
+  }
+}
+if {[llength $late]} {
+  utl::error FLW 967 "cts_post: [llength $late] spare flip-flops still within [expr {$::env(SPARE_CLOCK_ROOM) / 2.0}] ps of the tree's latest sink"
+}
+puts "cts_post: [llength $::spare_clock_pins] spare flip-flops hung on [dict size $::spare_leaves] leaves"
 
 # Order the scan chains by leaf
 source [file join [file dirname [info script]] scan_restitch.tcl]
