@@ -83,7 +83,7 @@ ROUTE_INPUTS := $(FLOW_STAMPS)/cts.sha256 $(ROUTE_SETTINGS_FILE) \
 ECO_INPUTS := $(FLOW_STAMPS)/route.sha256 $(FLOW_PROJECT)/flow/pdn_eco.tcl $(FLOW_PROJECT)/flow/eco_fix.py
 FINAL_INPUTS := $(FLOW_STAMPS)/eco.sha256 $(addprefix $(FLOW_PROJECT)/flow/,final_pre_report.tcl final_picture.tcl def_tails.py)
 
-.PHONY: scan cts route eco final views views-residual-test scan-shift scan-shift-final floorplan-check-final scan-shift-test clock-tree-report
+.PHONY: scan cts route eco final views views-write views-residual-test scan-shift scan-shift-final floorplan-check-final scan-shift-test clock-tree-report
 
 # Stitch the chains on the placed database
 SCAN_LOG := $(BACKEND_LOGS)/3_6_scan_stitch.log
@@ -245,7 +245,20 @@ define views_sdc
 	@grep '^write_sdc_view:' $(VIEWS_BUILD)/sdc_$(1).log
 endef
 
+# Write the views again only when the final files, their scripts or their settings change
+VIEWS_SETTINGS_FILE := $(FLOW_STAMPS)/views.settings
+VIEWS_SETTINGS := $(VIEWS_BUILD) $(VIEWS_CALIBRATION_DRIVERS) $(VIEWS_CALIBRATION_LOADS) $(VIEWS_SHIFT_LIMIT) \
+  $(VIEWS_RESIDUAL_LIMIT) $(VIEWS_MODEL_KEEP)
+$(shell mkdir -p $(FLOW_STAMPS) && echo '$(VIEWS_SETTINGS)' | cmp -s - $(VIEWS_SETTINGS_FILE) || \
+  echo '$(VIEWS_SETTINGS)' > $(VIEWS_SETTINGS_FILE))
+VIEWS_INPUTS := $(VIEWS_SETTINGS_FILE) $(addprefix $(FINAL_BUILD)/correlator.,odb spef gds v) \
+  $(VIEWS_FUNC_SDC) $(VIEWS_SHIFT_SDC) $(VIEWS_TOP_SDC) \
+  $(addprefix $(FLOW_PROJECT)/flow/,write_views.tcl calibrate_model.tcl calibrate_model.py write_sdc_view.tcl)
+
 views: $(VIEWS_AFTER)
+	$(call flow_stage,views,$(VIEWS_INPUTS),$(VIEWS_BUILD)/correlator_fast_early.lib,$(MAKE) --no-print-directory views-write)
+
+views-write:
 	@mkdir -p $(VIEWS_BUILD)
 	@mkdir -p $(VIEWS_CALIBRATION)
 	@for command in set_driving_cell set_load; do \
