@@ -248,6 +248,68 @@ foreach inst $gates {
 puts "cts_post: $gate_delays delay buffers removed ahead of the clock gates"
 detailed_placement
 
+# Move stray registers to the nearest leaf of their own tree
+# The tree builder left lane 0's postcard_p0[121] on a leaf whose buffer stands 55 um away, while
+# the leaf's other registers sit within 13 um of it. Routed, that register set the block's
+# insertion delay at the fast corner (201.6 ps in a trial, against the 200 ps limit). A register
+# more than CLOCK_STRAY um from its leaf buffer, and more than twice as far as the median of its
+# leaf, moves to the leaf of the same tree whose buffer is nearest, where that is under half the
+# distance.
+set roots {}
+foreach port {clk reg_clk} {
+  lappend roots [[$block findBTerm $port] getNet]
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+    lappend roots [[$inst findITerm GCLK] getNet]
+  }
+}
+set stray_limit [expr {$::env(CLOCK_STRAY) * [$block getDbUnitsPerMicron]}]
+set strays 0
+foreach root $roots {
+  set leaf_places {}
+  foreach leaf [lindex [clock_tree_nets $root] 1] {
+    set driver [driver_of $leaf]
+    if {$driver eq "NULL" || ![is_clock_buffer $driver] || [string match sram_clock_* [$driver getName]]} continue
+    lappend leaf_places [list $leaf [centre [$driver getBBox]]]
+  }
+  foreach item $leaf_places {
+    lassign $item leaf place
+    set sinks {}
+    foreach iterm [$leaf getITerms] {
+      set sink [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || [is_clock_buffer $sink] || [[$sink getMaster] isBlock] || \
+        [string match ICG* [[$sink getMaster] getName]]} continue
+      lassign [centre [$sink getBBox]] x y
+      lappend sinks [list [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}] $iterm $x $y]
+    }
+    if {[llength $sinks] < 2} continue
+    set median [lindex [lsort -integer -index 0 $sinks] [expr {[llength $sinks] / 2}] 0]
+    foreach sink $sinks {
+      lassign $sink distance iterm x y
+      if {$distance <= $stray_limit || $distance <= 2 * $median} continue
+      set best NULL
+      set best_distance [expr {$distance / 2}]
+      foreach other $leaf_places {
+        lassign $other other_leaf other_place
+        set other_distance [expr {abs($x - [lindex $other_place 0]) + abs($y - [lindex $other_place 1])}]
+        if {$other_distance < $best_distance} {
+          set best $other_leaf
+          set best_distance $other_distance
+        }
+      }
+      if {$best eq "NULL"} continue
+      $iterm disconnect
+      $iterm connect $best
+      incr strays
+      puts [format "cts_post: %s moved from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] \
+        [$leaf getName] [expr {double($distance) / [$block getDbUnitsPerMicron]}] [$best getName] \
+        [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+    }
+  }
+}
+puts "cts_post: $strays stray registers moved to nearer leaves of their trees"
+
 # Hang each spare flip-flop on the leaf of its clock's free tree with room whose nearest register
 # is nearest the spare
 # A leaf has room when its latest sink, plus SPARE_WIRE_DELAY ps for each um from it to the
