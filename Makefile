@@ -11,6 +11,7 @@ all: place
 
 -include flow/flow.mk
 -include flow/backend.mk
+-include flow/eco.mk
 -include murphi/model.mk
 -include scripts/checks/checks.mk
 -include scripts/checks/abstract.mk

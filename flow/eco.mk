@@ -1,0 +1,89 @@
+# ECO route of a metal-only change on the routed layout
+
+ECO_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ECO_BUILD ?= $(abspath $(BUILD))/eco
+ECO_PLATFORM ?= $(abspath $(BUILD))/platform
+ECO_LEFS ?= $(addprefix $(ECO_PLATFORM)/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
+ECO_THREADS ?= 4
+ECO_LAYERS ?= M2-M7
+
+# The changed layout (.odb, or .def with the LEFs), the nets of the change, one a line with its
+# reason, and the DEF of the layout before the change, which the result is compared with
+ECO_IN ?=
+ECO_NETS ?=
+ECO_BEFORE ?=
+ECO_OUT ?= $(ECO_BUILD)/correlator
+
+.PHONY: eco-route eco-route-compare eco-route-views eco-route-demo eco-route-compare-test
+
+eco-route:
+	@mkdir -p $(ECO_BUILD)
+	ECO_ROUTE_IN=$(ECO_IN) ECO_ROUTE_NETS=$(ECO_NETS) ECO_ROUTE_LEFS="$(ECO_LEFS)" ECO_ROUTE_WORK=$(ECO_BUILD)/work \
+	  ECO_ROUTE_OUT_DEF=$(ECO_OUT).def ECO_ROUTE_OUT_DB=$(ECO_OUT).odb ECO_ROUTE_THREADS=$(ECO_THREADS) \
+	  ECO_ROUTE_LAYERS=$(ECO_LAYERS) \
+	  openroad -no_init -exit -threads $(ECO_THREADS) $(ECO_PROJECT)/flow/eco_route.tcl > $(ECO_BUILD)/eco_route.log 2>&1 || \
+	  { grep -E '^eco_route|ERROR' $(ECO_BUILD)/eco_route.log; tail -20 $(ECO_BUILD)/eco_route.log; exit 1; }
+	@grep -E '^eco_route' $(ECO_BUILD)/eco_route.log
+
+eco-route-compare:
+	python3 $(ECO_PROJECT)/flow/eco_route_compare.py --before $(ECO_BEFORE) --after $(ECO_OUT).def \
+	  --allow $(ECO_NETS) --report $(ECO_BUILD)/changed_nets.tsv
+
+# Extract the routed change and stream it to GDS the way the final stage does
+# flow/def_tails.py drops the wire tails that the GDS writer would read short, from the new wires
+# alone, since the release DEF has none left.
+ECO_RCX_RULES ?= $(ECO_PLATFORM)/asap7/rcx_patterns.rules
+ECO_GDS_FILES ?= $(addprefix $(ECO_PLATFORM)/asap7/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds \
+  asap7sc7p5t_28_SL_220121a.gds)
+eco-route-views:
+	EXTRACT_DB=$(ECO_OUT).odb EXTRACT_SPEF=$(ECO_OUT).spef RCX_RULES=$(ECO_RCX_RULES) \
+	  openroad -no_init -exit -threads $(ECO_THREADS) $(ECO_PROJECT)/flow/route_extract.tcl > $(ECO_BUILD)/extract.log 2>&1 || \
+	  { tail -20 $(ECO_BUILD)/extract.log; exit 1; }
+	@grep -E 'RCX-0045|RCX-0443' $(ECO_BUILD)/extract.log
+	cp $(ECO_OUT).def $(ECO_OUT).gds.def
+	python3 $(ECO_PROJECT)/flow/def_tails.py $(ECO_OUT).gds.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ECO_PLATFORM)/asap7/KLayout/asap7.lyt \
+	  --output $(ECO_BUILD)/klayout.lyt --lef-files $(ECO_LEFS) --reference-dir $(ECO_BUILD)
+	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=correlator -rd in_def=$(ECO_OUT).gds.def \
+	  -rd in_files="$(ECO_GDS_FILES)" -rd seal_file="" -rd out_file=$(ECO_OUT).gds \
+	  -rd tech_file=$(ECO_BUILD)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
+	@if grep -iE 'error|orphan cells:' $(ECO_BUILD)/gds.log; then echo "eco-route-views: FAIL see $(ECO_BUILD)/gds.log"; exit 1; fi
+	@grep -E 'No orphan|Elapsed' $(ECO_BUILD)/gds.log
+	@echo "eco-route-views: $(ECO_OUT).spef and $(ECO_OUT).gds written"
+
+# Trial change on a routed layout, routed and checked
+# A database gives its DEF before the change for the comparison. ECO_RELEASE_DEF, the release's
+# DEF, is compared with the DEF that is streamed to GDS, when it is given.
+ECO_DEMO_IN ?= $(FINAL_BUILD)/correlator.odb
+ECO_DEMO_SPARES ?= 0
+ECO_DEMO_GATES ?= 8
+ECO_DEMO_NEW_NETS ?= 2
+ECO_RELEASE_DEF ?=
+ECO_DEMO_CHANGED := $(ECO_BUILD)/changed$(suffix $(ECO_DEMO_IN))
+ECO_DEMO_BEFORE := $(if $(filter .odb,$(suffix $(ECO_DEMO_IN))),$(ECO_BUILD)/before.def,$(ECO_DEMO_IN))
+eco-route-demo:
+	@mkdir -p $(ECO_BUILD)
+	ECO_DEMO_IN=$(ECO_DEMO_IN) ECO_DEMO_LEFS="$(ECO_LEFS)" ECO_DEMO_BEFORE_DEF=$(ECO_DEMO_BEFORE) \
+	  ECO_DEMO_SPARES=$(ECO_DEMO_SPARES) ECO_DEMO_GATES=$(ECO_DEMO_GATES) ECO_DEMO_NEW_NETS=$(ECO_DEMO_NEW_NETS) \
+	  ECO_DEMO_OUT=$(ECO_DEMO_CHANGED) ECO_DEMO_NETS=$(ECO_BUILD)/changed_nets.txt \
+	  openroad -no_init -exit -threads $(ECO_THREADS) $(ECO_PROJECT)/flow/eco_change_demo.tcl > $(ECO_BUILD)/change.log 2>&1 || \
+	  { tail -20 $(ECO_BUILD)/change.log; exit 1; }
+	@grep '^eco_change_demo' $(ECO_BUILD)/change.log
+	$(MAKE) --no-print-directory eco-route ECO_IN=$(ECO_DEMO_CHANGED) ECO_NETS=$(ECO_BUILD)/changed_nets.txt
+	$(MAKE) --no-print-directory eco-route-compare ECO_BEFORE=$(ECO_DEMO_BEFORE) ECO_NETS=$(ECO_BUILD)/changed_nets.txt
+	$(MAKE) --no-print-directory eco-route-views
+	$(if $(ECO_RELEASE_DEF),python3 $(ECO_PROJECT)/flow/eco_route_compare.py --before $(ECO_RELEASE_DEF) \
+	  --after $(ECO_OUT).gds.def --allow $(ECO_BUILD)/changed_nets.txt)
+
+# The comparison must fail when a net outside the change has another wire
+eco-route-compare-test:
+	python3 $(ECO_PROJECT)/flow/eco_route_def.py tamper --start $(ECO_OUT).def --nets $(ECO_NETS) \
+	  --out $(ECO_BUILD)/tampered.def
+	@if python3 $(ECO_PROJECT)/flow/eco_route_compare.py --before $(ECO_BEFORE) --after $(ECO_BUILD)/tampered.def \
+	  --allow $(ECO_NETS) > $(ECO_BUILD)/tampered.log 2>&1; then \
+	  cat $(ECO_BUILD)/tampered.log; echo "eco-route-compare-test: FAIL the moved wire passed"; exit 1; \
+	fi
+	@grep -E 'FAIL NETS .*: wiring' $(ECO_BUILD)/tampered.log
+	@echo "eco-route-compare-test: the moved wire of a net outside the change was rejected"
