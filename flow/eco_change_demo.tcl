@@ -1,12 +1,8 @@
 # Trial metal-only change
 
-# Two kinds of change, for trying the ECO route; the function of the result means nothing.
-# With ECO_DEMO_SPARES set, that many spare gates in clusters spread over the die take each
-# input from its tie net to a logic net whose driver stands 10 to 30 um away, and drive a new
-# net to an input of a gate nearby. Without it, for a layout without spares, one input of
-# ECO_DEMO_GATES small gates moves to such a net, and ECO_DEMO_NEW_NETS open inverter outputs
-# get new nets to a gate nearby; in release 1.1 the only open inverter outputs are the clock
-# tree's dummy loads. Cells stay where they are.
+# The change is for trying the ECO route, and the function of the result means nothing. On a
+# layout without spares the new nets start at open inverter outputs, which in release 1.1 are
+# the clock tree's dummy loads alone. Cells stay where they are.
 
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -200,6 +196,8 @@ set core [$block getCoreArea]
 if {$spares > 0} {
 
   # Pick spare gates in clusters spread over the die, one a cluster
+  # Each input leaves its tie net for a logic net whose driver stands 10 to 30 um away, and the
+  # output drives a new net to a cell nearby.
   set candidates {}
   foreach inst [lsort -command by_name [$block getInsts]] {
     if {[regexp {^spare_(\d+)_(nand2|nor2|ao21|inv)_\d+$} [$inst getName] -> cluster kind]} {
@@ -259,7 +257,8 @@ if {$spares > 0} {
 } else {
 
   # Pick one gate in each column of the die, nearest the column's middle
-  # The distance aimed at grows from column to column, so the new wires have several lengths.
+  # One input of each moves to a net whose driver stands 10 to 30 um away; the distance aimed at
+  # grows from column to column, so the new wires have several lengths.
   set gate_count [setting ECO_DEMO_GATES]
   set width [expr {[$die dx] / $gate_count}]
   for {set column 0} {$column < $gate_count} {incr column} {
