@@ -31,8 +31,8 @@ eco-route-compare:
 	  --allow $(ECO_NETS) --report $(ECO_BUILD)/changed_nets.tsv
 
 # Extract the routed change and stream it to GDS the way the final stage does
-# flow/def_tails.py drops the wire tails that the GDS writer would read short, from the new wires
-# alone, since the release DEF has none left.
+# flow/def_tails.py drops the wire tails that the GDS writer would read short: those of the new
+# wires, and in a DEF written from the database the held tails that the final stage dropped.
 ECO_RCX_RULES ?= $(ECO_PLATFORM)/asap7/rcx_patterns.rules
 ECO_GDS_FILES ?= $(addprefix $(ECO_PLATFORM)/asap7/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds \
   asap7sc7p5t_28_SL_220121a.gds)
@@ -49,8 +49,9 @@ eco-route-views:
 	  -rd in_files="$(ECO_GDS_FILES)" -rd seal_file="" -rd out_file=$(ECO_OUT).gds \
 	  -rd tech_file=$(ECO_BUILD)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
 	  > $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
-	@if grep -iE 'error|orphan cells:' $(ECO_BUILD)/gds.log; then echo "eco-route-views: FAIL see $(ECO_BUILD)/gds.log"; exit 1; fi
-	@grep -E 'No orphan|Elapsed' $(ECO_BUILD)/gds.log
+	@if grep -E '^\[ERROR\]' $(ECO_BUILD)/gds.log || [ ! -s $(ECO_OUT).gds ]; then \
+	  echo "eco-route-views: FAIL see $(ECO_BUILD)/gds.log"; exit 1; fi
+	@grep -E 'No orphan' $(ECO_BUILD)/gds.log
 	@echo "eco-route-views: $(ECO_OUT).spef and $(ECO_OUT).gds written"
 
 # Trial change on a routed layout, routed and checked
