@@ -15,7 +15,7 @@ ECO_NETS ?=
 ECO_BEFORE ?=
 ECO_OUT ?= $(ECO_BUILD)/correlator
 
-.PHONY: eco-route eco-route-compare eco-route-views eco-route-demo eco-route-compare-test
+.PHONY: eco-route eco-route-compare eco-route-views eco-route-xor eco-route-demo eco-route-compare-test eco-route-xor-test
 
 eco-route:
 	@mkdir -p $(ECO_BUILD)
@@ -36,6 +36,18 @@ eco-route-compare:
 ECO_RCX_RULES ?= $(ECO_PLATFORM)/asap7/rcx_patterns.rules
 ECO_GDS_FILES ?= $(addprefix $(ECO_PLATFORM)/asap7/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds \
   asap7sc7p5t_28_SL_220121a.gds)
+# $(1) DEF, $(2) GDS, $(3) log
+define eco_stream
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ECO_PLATFORM)/asap7/KLayout/asap7.lyt \
+	  --output $(ECO_BUILD)/klayout.lyt --lef-files $(ECO_LEFS) --reference-dir $(ECO_BUILD)
+	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=correlator -rd in_def=$(1) \
+	  -rd in_files="$(ECO_GDS_FILES)" -rd seal_file="" -rd out_file=$(2) \
+	  -rd tech_file=$(ECO_BUILD)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+	@if grep -E '^\[ERROR\]' $(3) || [ ! -s $(2) ]; then echo "eco_stream: FAIL see $(3)"; exit 1; fi
+	@grep -E 'No orphan' $(3)
+endef
+
 eco-route-views:
 	EXTRACT_DB=$(ECO_OUT).odb EXTRACT_SPEF=$(ECO_OUT).spef RCX_RULES=$(ECO_RCX_RULES) \
 	  openroad -no_init -exit -threads $(ECO_THREADS) $(ECO_PROJECT)/flow/route_extract.tcl > $(ECO_BUILD)/extract.log 2>&1 || \
@@ -43,20 +55,37 @@ eco-route-views:
 	@grep -E 'RCX-0045|RCX-0443' $(ECO_BUILD)/extract.log
 	cp $(ECO_OUT).def $(ECO_OUT).gds.def
 	python3 $(ECO_PROJECT)/flow/def_tails.py $(ECO_OUT).gds.def
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ECO_PLATFORM)/asap7/KLayout/asap7.lyt \
-	  --output $(ECO_BUILD)/klayout.lyt --lef-files $(ECO_LEFS) --reference-dir $(ECO_BUILD)
-	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=correlator -rd in_def=$(ECO_OUT).gds.def \
-	  -rd in_files="$(ECO_GDS_FILES)" -rd seal_file="" -rd out_file=$(ECO_OUT).gds \
-	  -rd tech_file=$(ECO_BUILD)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
-	  > $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
-	@if grep -E '^\[ERROR\]' $(ECO_BUILD)/gds.log || [ ! -s $(ECO_OUT).gds ]; then \
-	  echo "eco-route-views: FAIL see $(ECO_BUILD)/gds.log"; exit 1; fi
-	@grep -E 'No orphan' $(ECO_BUILD)/gds.log
+	$(call eco_stream,$(ECO_OUT).gds.def,$(ECO_OUT).gds,$(ECO_BUILD)/gds.log)
 	@echo "eco-route-views: $(ECO_OUT).spef and $(ECO_OUT).gds written"
+
+# Compare the GDS with the release's: the XOR must lie on the change's wires
+ECO_RELEASE_GDS ?=
+ECO_XOR_MARGIN ?= 0.1
+eco-route-xor:
+	python3 $(ECO_PROJECT)/flow/eco_route_def.py centre-lines --defs $(ECO_BEFORE) $(ECO_OUT).def --nets $(ECO_NETS) \
+	  --out $(ECO_BUILD)/change_boxes.txt
+	klayout -zz -rd before=$(ECO_RELEASE_GDS) -rd after=$(ECO_OUT).gds -rd boxes=$(ECO_BUILD)/change_boxes.txt \
+	  -rd margin=$(ECO_XOR_MARGIN) -r $(ECO_PROJECT)/flow/eco_route_xor.py > $(ECO_BUILD)/xor.log 2>&1 || \
+	  { cat $(ECO_BUILD)/xor.log; exit 1; }
+	@grep '^eco_route_xor' $(ECO_BUILD)/xor.log
+
+# The XOR must fail on the GDS of a DEF where a net outside the change has another wire
+eco-route-xor-test:
+	python3 $(ECO_PROJECT)/flow/eco_route_def.py tamper --start $(ECO_OUT).gds.def --nets $(ECO_NETS) \
+	  --out $(ECO_BUILD)/tampered.def
+	$(call eco_stream,$(ECO_BUILD)/tampered.def,$(ECO_BUILD)/tampered.gds,$(ECO_BUILD)/tampered_gds.log)
+	@if klayout -zz -rd before=$(ECO_RELEASE_GDS) -rd after=$(ECO_BUILD)/tampered.gds \
+	  -rd boxes=$(ECO_BUILD)/change_boxes.txt -rd margin=$(ECO_XOR_MARGIN) -r $(ECO_PROJECT)/flow/eco_route_xor.py \
+	  > $(ECO_BUILD)/tampered_xor.log 2>&1; then \
+	  cat $(ECO_BUILD)/tampered_xor.log; echo "eco-route-xor-test: FAIL the moved wire passed"; exit 1; \
+	fi
+	@grep -E 'FAIL .* outside the change' $(ECO_BUILD)/tampered_xor.log
+	@echo "eco-route-xor-test: the moved wire of a net outside the change was found in the XOR"
 
 # Trial change on a routed layout, routed and checked
 # A database gives its DEF before the change for the comparison. ECO_RELEASE_DEF, the release's
-# DEF, is compared with the DEF that is streamed to GDS, when it is given.
+# DEF, is compared with the DEF that is streamed to GDS, and ECO_RELEASE_GDS with the GDS, when
+# they are given.
 ECO_DEMO_IN ?= $(FINAL_BUILD)/correlator.odb
 ECO_DEMO_SPARES ?= 0
 ECO_DEMO_GATES ?= 8
@@ -77,6 +106,8 @@ eco-route-demo:
 	$(MAKE) --no-print-directory eco-route-views
 	$(if $(ECO_RELEASE_DEF),python3 $(ECO_PROJECT)/flow/eco_route_compare.py --before $(ECO_RELEASE_DEF) \
 	  --after $(ECO_OUT).gds.def --allow $(ECO_BUILD)/changed_nets.txt)
+	$(if $(ECO_RELEASE_GDS),$(MAKE) --no-print-directory eco-route-xor ECO_BEFORE=$(ECO_DEMO_BEFORE) \
+	  ECO_NETS=$(ECO_BUILD)/changed_nets.txt)
 
 # The comparison must fail when a net outside the change has another wire
 eco-route-compare-test:

@@ -134,6 +134,37 @@ def splice(args):
     say(f"{len(listed)} nets spliced into {args.out}, {len(added)} vias added")
 
 
+def centre_lines(args):
+    """Write the centre lines, vias and patches of the change's nets in both DEFs, as boxes in DEF units"""
+    listed = read_nets(args.nets)
+    point = re.compile(r"\(\s*(\*|-?\d+)\s+(\*|-?\d+)(?:\s+-?\d+)?\s*\)")
+    count = 0
+    with open(args.out, "w") as handle:
+        for path in args.defs:
+            nets = statements(open(path).read(), "NETS")
+            for name in listed:
+                match = ROUTING.search(nets.get(name, ""))
+                if not match:
+                    continue
+                for piece in re.split(r"\bNEW\b", nets[name][match.end():]):
+                    previous = None
+                    for x, y in point.findall(piece.split("RECT")[0]):
+                        x = previous[0] if x == "*" else int(x)
+                        y = previous[1] if y == "*" else int(y)
+                        if previous:
+                            handle.write(f"{min(x, previous[0])} {min(y, previous[1])} "
+                                         f"{max(x, previous[0])} {max(y, previous[1])}\n")
+                        else:
+                            handle.write(f"{x} {y} {x} {y}\n")
+                        previous = (x, y)
+                        count += 1
+                    for found in PATCH.findall("NEW " + piece):
+                        x, y, left, bottom, right, top = (int(value) for value in found[1:])
+                        handle.write(f"{x + left} {y + bottom} {x + right} {y + top}\n")
+                        count += 1
+    say(f"{count} boxes of the change's nets in {args.out}")
+
+
 def tamper(args):
     """Move the first wire point of the first routed net outside the change by one M2 track"""
     listed = read_nets(args.nets)
@@ -167,6 +198,11 @@ def main():
     mode.add_argument("--nets", required=True)
     mode.add_argument("--out", required=True)
     mode.set_defaults(run=splice)
+    mode = modes.add_parser("centre-lines")
+    mode.add_argument("--defs", nargs="+", required=True)
+    mode.add_argument("--nets", required=True)
+    mode.add_argument("--out", required=True)
+    mode.set_defaults(run=centre_lines)
     mode = modes.add_parser("tamper")
     mode.add_argument("--start", required=True)
     mode.add_argument("--nets", required=True)
