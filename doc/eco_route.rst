@@ -32,12 +32,17 @@ and run::
    make eco-route ECO_IN=changed.odb ECO_NETS=changed_nets.txt ECO_OUT=build/eco/correlator
    make eco-route-compare ECO_BEFORE=before.def ECO_NETS=changed_nets.txt ECO_OUT=build/eco/correlator
    make eco-route-views ECO_OUT=build/eco/correlator
+   make eco-route-xor ECO_BEFORE=before.def ECO_NETS=changed_nets.txt ECO_OUT=build/eco/correlator \
+     ECO_RELEASE_GDS=build/final/correlator.gds
 
 ``eco-route`` writes ``correlator.def`` and ``correlator.odb``;
 ``eco-route-compare`` compares the DEF with the DEF of the layout before the
 change; ``eco-route-views`` extracts the result with the platform's RC rules
 (``flow/route_extract.tcl``) and streams it to GDS with KLayout's
-``def2stream.py`` after ``flow/def_tails.py``, as the final stage does.
+``def2stream.py`` after ``flow/def_tails.py``, as the final stage does;
+``eco-route-xor`` XORs that GDS with the release's, layer by layer, and fails
+on any polygon of the XOR farther than 0.1 um from the centre lines, vias and
+patches of the listed nets' wires before and after the change.
 ``ECO_PLATFORM`` names the cut-stack platform, ``build/platform`` unless
 given, and ``ECO_THREADS`` the threads, 4.
 
@@ -47,8 +52,8 @@ gates in clusters spread over the die, each input from its tie net to a
 logic net whose driver stands 10 to 30 um away, and gives each output a new
 net to a cell nearby; without spares, one input of ``ECO_DEMO_GATES`` small
 gates moves, and ``ECO_DEMO_NEW_NETS`` open inverter outputs get new nets.
-``make eco-route-compare-test`` moves one wire of a net outside the change
-and sees the comparison fail.
+``make eco-route-compare-test`` and ``eco-route-xor-test`` move one wire of a
+net outside the change and see the comparison and the XOR fail.
 
 Method
 ------
@@ -151,7 +156,9 @@ The extraction of the database result ran on all 31,499 nets (312,291
 resistors against 312,067 on run 14's database); the 31,463 held nets that
 both SPEFs name have the same resistance, and 465 of them changed their
 capacitance by more than 1% through coupling to the new wires. KLayout
-streamed the DEF with no orphan cell.
+streamed the DEF with no orphan cell. Its XOR with run 14's GDS holds 2,084
+polygons on the 13 layers from M1 to M7, every one within 0.1 um of the 20
+nets' wires, and none on a base layer.
 
 The new wires of the 20 nets take 489 um (M2 157, M3 118, M4 144, M5 21, M6
 47 um) and 845 vias. The nets were routed whole, and against fixed wires they

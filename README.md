@@ -203,7 +203,7 @@ on the placed database and the floorplan check.
 | `make model` | the Murphi models (outside CI) |
 | `make scan cts route eco final` | the back end: scan, clock tree, routing, ECO stage, final views |
 | `make scan-shift-final` | scan shift simulation on the final netlist |
-| `make eco-route eco-route-compare eco-route-views` | a metal-only change: only the listed nets routed, every other net held as it was, the result compared net by net with the layout before the change, extracted and streamed to GDS (`doc/eco_route.rst`); `eco-route-demo` makes a trial change and `eco-route-compare-test` runs the comparison on a bad input |
+| `make eco-route eco-route-compare eco-route-views eco-route-xor` | a metal-only change: only the listed nets routed, every other net held as it was, the result compared net by net with the layout before the change, extracted, streamed to GDS and XORed with the release's GDS (`doc/eco_route.rst`); `eco-route-demo` makes a trial change, `eco-route-compare-test` and `eco-route-xor-test` run the checks on a bad input |
 | `make timing-groups hold-buffers exception-endpoints` | worst path of each timing group, hold buffers by endpoint, endpoints of each exception, on the final layout |
 | `make hold-need` | the hold delay that each endpoint behind hold buffers needs at FF, its parts, and its slack at the clock tree and global route stages; `hold-need-test` runs it on bad inputs |
 | `make signoff` | every stage to GDS, the full sign-off run and the own checks; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv` |
