@@ -10,8 +10,8 @@ nets of such a change and nothing else.
 A router started on the routed database routes every net again (777,023
 markers halfway through a trial on run 07's database), and the router's
 incremental mode moves the wires next to the changed nets and clock trunks
-even with the other nets' wires marked ``FIXED`` or ``dont_touch``. Both
-were tried again here on release 1.1 (see `The router on the whole
+even with the other nets' wires marked ``FIXED`` or ``dont_touch``. The
+incremental way was tried again on release 1.1 (see `The router on the whole
 database`_).
 
 Use
@@ -61,8 +61,9 @@ Method
 1. The database's DEF is written in a session of its own, and the routing
    session reads the LEFs and that DEF. A routing session that read the
    database routed the change and then crashed in the router's write-back of
-   the access points (``dbITerm::setAccessPoint``): the flow's hold cells and
-   fillers have none next to the routed cells' stored ones.
+   the access points (``dbITerm::setAccessPoint``): 51,133 of the database's
+   84,949 instances, the fillers among them, have no stored access points
+   next to the others' stored ones.
 2. The old wires of the listed nets are taken off, and the listed nets are
    routed globally. The other nets still have their wires, so the global
    router leaves them and counts their wires against each tile's capacity
@@ -76,10 +77,10 @@ Method
 4. A held net with a non-default rule gets its segments widened on each side
    by the rule's spacing less the layer's, in this session only. The router
    keeps a rule's spacing to the wires that it routes but not to special
-   nets: without the widening, 7 new wires of the trial passed clock wires at
-   the default spacing (24 nm on M4, where the rule asks for 48). With it,
-   none does; in run 14's own routing 13 pairs of its 276,150 signal
-   segments do.
+   nets: without the widening, the new wires of 4 of the trial's nets came
+   within the rule's spacing of clock wires in 7 places, at the default
+   spacing (24 nm on M4, where the rule asks for 48). With it, none does; in
+   run 14's own routing 13 pairs of its 276,150 signal segments do.
 5. ``detailed_route`` routes the listed nets with the flow's settings
    (``-droute_end_iter 64``, M2 to M7) and writes its violations with
    ``-output_drc``. The script fails on any violation, on a listed net of two
@@ -137,10 +138,9 @@ gain a pin, 10 that lose one and 2 new ones.
 Both inputs gave the 20 nets the same wires. The rest of the time is 6 to
 11 s to read and route globally, 16 to 19 s to hold the 31,479 other nets
 (663,083 boxes, 1,444 of them widened) and 11 to 16 s to splice, write and
-read back. The detailed router passes over the
-whole die twice (about 85 s each), and the time of a pass grows with the
-number of routing windows that the listed nets cross: two nets took 14 s a
-pass. Antennas: none on the 20 nets, in the routing session and in the
+read back. The detailed router passes over the whole die twice (about 85 s
+each), and the time of a pass grows with the number of routing windows that
+the listed nets cross: in a trial of two nets a pass took 14 s. Antennas: none on the 20 nets, in the routing session and in the
 written database.
 
 Both comparisons pass: ``SPECIALNETS`` 2 of 2 identical, ``NETS`` 31,479 of

@@ -34,9 +34,9 @@ set_thread_count $threads
 
 # Read the changed layout from its DEF
 # A session that reads the database routes the change and then crashes in the router's write-back
-# of the access points (dbITerm::setAccessPoint), since the database's instances carry access
-# points from the flow's route next to instances without; the DEF carries none, and the router
-# finds them all afresh.
+# of the access points (dbITerm::setAccessPoint): the database holds the flow's access points
+# for some instances and none for the others, the fillers among them. The DEF carries none, and
+# the router finds them all afresh.
 if {[file extension $input] eq ".odb"} {
   set start_def $work/eco_route_start.def
   exec openroad -no_init -exit -threads $threads << "read_db $input\nwrite_def $start_def\n" >@ stdout 2>@ stderr
@@ -101,10 +101,10 @@ close $handle
 
 # Widen the boxes of held nets that have a non-default rule
 # The router keeps a rule's spacing to the wires that it routes, not to a special net: in a
-# trial, 7 new wires passed clock wires at the default spacing (24 nm on M4, where the rule asks
-# for 48). A segment of such a net is drawn here wider on each side by the rule's spacing less
-# the layer's, so that a new wire keeps the rule's spacing to it; the wider boxes live in this
-# session alone.
+# trial, new wires came within the rule's spacing of clock wires in 7 places (24 nm on M4, where
+# the rule asks for 48). A segment of such a net is drawn here wider on each side by the rule's
+# spacing less the layer's, so that a new wire keeps the rule's spacing to it; the wider boxes
+# live in this session alone.
 proc guard {net layer} {
   set rule [$net getNonDefaultRule]
   if {$rule eq "NULL"} {
