@@ -165,6 +165,38 @@ The new wires of the 20 nets take 489 um (M2 157, M3 118, M4 144, M5 21, M6
 came out longer: the 10 nets that lost a pin went from 489 to 568 vias, and
 ``net5669``, which lost one of its 8 pins, from 46 to 105 vias, up to M7.
 
+Trial on release 1.2
+--------------------
+
+Release 1.2's routed layout (run 17, ``build/final`` of 14:48 on the day of
+the trial) has the spare cells. The trial change
+(``make eco-route-demo ECO_DEMO_SPARES=4``, database input) took four spare
+gates in four clusters from west to east, ``spare_04_nand2_1``,
+``spare_19_nor2_0``, ``spare_12_ao21_0`` and ``spare_10_inv_0``. Their 8
+inputs left their tie nets for logic nets whose drivers stand 10 to 30 um
+away, and each output drives a new net to the input of a cell nearby, which
+left its old net: 20 nets, 4 tie nets and 4 logic nets that lose pins, 8
+logic nets that gain one and 4 new nets. The gates lost their ``dont_touch``
+mark as they joined the logic; the tie nets keep theirs.
+
+The route left 62, 1, 1, 1 and then 0 violations in its passes and took
+215 s in all: 178 s of detailed route, 48 s of it pin access, and 26 s to
+read, route globally and hold the 31,670 other nets (672,917 boxes, 1,438 of
+them widened). No antenna on the 20 nets. The new wires take 404 um (M2 96,
+M3 150, M4 81, M5 16, M6 56, M7 1 um) and 503 vias; the tie nets that lost
+pins were routed again whole, three of them with more vias than before (33 to
+41, 22 to 26, 38 to 44) and one with fewer (26 to 17).
+
+The comparison with the DEF before the change and the one with the release
+DEF, after ``def_tails.py`` dropped no tail, both pass: ``NETS`` 31,672 of
+31,692 identical, ``SPECIALNETS`` 2 of 2, no via added, every other section
+whole. The written database reads back to the spliced DEF byte for byte. Its
+extraction names 31,630 nets against the release SPEF's 31,626, the 4 new
+ones more; the 31,610 held nets that both name have the same resistance, and
+336 changed their capacitance by more than 1%. The XOR of its GDS with the
+release GDS holds 1,313 polygons, every one within 0.1 um of the 20 nets'
+wires.
+
 The router on the whole database
 --------------------------------
 
@@ -209,5 +241,5 @@ Limits
   0 ohm on every via and gave net ``_00_`` 983 ohm against 1,349 ohm on the
   flow's database. Give the database as the input when the result is to be
   extracted for sign-off.
-* The run takes 5 to 6 minutes for 20 nets on this block, mostly the detailed
+* The run takes 4 to 6 minutes for 20 nets on this block, mostly the detailed
   router's two passes over the whole die.
