@@ -168,8 +168,8 @@ came out longer: the 10 nets that lost a pin went from 489 to 568 vias, and
 Trial on release 1.2
 --------------------
 
-Release 1.2's routed layout (run 17, ``build/final`` of 14:48 on the day of
-the trial) has the spare cells. The trial change
+Release 1.2's routed layout, the final files of run 17, has the spare
+cells. The trial change
 (``make eco-route-demo ECO_DEMO_SPARES=4``, database input) took four spare
 gates in four clusters from west to east, ``spare_04_nand2_1``,
 ``spare_19_nor2_0``, ``spare_12_ao21_0`` and ``spare_10_inv_0``. Their 8
@@ -177,7 +177,8 @@ inputs left their tie nets for logic nets whose drivers stand 10 to 30 um
 away, and each output drives a new net to the input of a cell nearby, which
 left its old net: 20 nets, 4 tie nets and 4 logic nets that lose pins, 8
 logic nets that gain one and 4 new nets. The gates lost their ``dont_touch``
-mark as they joined the logic; the tie nets keep theirs.
+mark as they joined the logic, and the written database keeps the mark on
+the other spares and on the tie nets.
 
 The route left 62, 1, 1, 1 and then 0 violations in its passes and took
 215 s in all: 178 s of detailed route, 48 s of it pin access, and 26 s to
