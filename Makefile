@@ -16,10 +16,12 @@ all: place
 -include scripts/checks/abstract.mk
 -include scripts/checks/models.mk
 -include scripts/checks/drc.mk
+-include eco/eco.mk
 
 # bench, lock and design rules, coverage and mutants on the RTL
+BENCH_JOBS ?= 8
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(BENCH_JOBS) --out $(BUILD)/signoff/bench
 
 # constraints and taps on the placed database
 early: place

@@ -1,0 +1,1 @@
+.files += ["rtl/missing.sv"]
