@@ -325,7 +325,7 @@ Registers
    * - 0x00
      - ``ID``
      - RO
-     - 0x4C544301
+     - 0x4C544302
      - Block identifier.
    * - 0x01
      - ``CONTROL``
@@ -354,10 +354,12 @@ Registers
      - ``[7:0]`` beats per batch; 0 acts as 256.
    * - 0x06
      - ``STATUS``
-     - RO
+     - RO, W1C
      - 
-     - ``[0]`` tables clearing (either lane), ``[24:16]`` records in the
-       buffer SRAMs (0 to 254), not counting those already read for a beat.
+     - ``[0]`` tables clearing (either lane), ``[1]`` DROPPED, a record was
+       dropped since the bit was last cleared (0 after reset, write 1 to
+       clear), ``[24:16]`` records in the buffer SRAMs (0 to 254), not
+       counting those already read for a beat.
    * - 0x07
      - ``EPOCH``
      - RO
@@ -399,12 +401,21 @@ Registers
      - 0
      - Records accepted on the export.
 
+Releases up to 1.2 read ``ID`` as 0x4C544301 and ``STATUS[1]`` as 0.
+
 RC counters are 32 bits wide and wrap. A write of any data clears the counter.
 A lane counter counts an event in the cycle of that event's pipeline stage:
 ``POSTCARDS`` at the input register, ``RECORDS`` and ``EVICTIONS`` at the
 decision. ``DROPS``, ``EXPORT_BEATS`` and ``EXPORT_RECORDS`` count one edge
 after the event, because ``export_tready`` arrives too late to reach the
 counters in the same cycle.
+
+DROPPED tells you whether any record was dropped since you last looked,
+without reading both ``DROPS`` counters. It becomes 1 at the edge at which
+either lane's ``DROPS`` counter counts, and stays 1 until you write
+``STATUS`` with data bit 1 set. A write with bit 1 clear leaves it as it is.
+Every other ``STATUS`` bit is read-only, and a write to ``STATUS`` changes
+nothing else.
 
 Collisions
 ~~~~~~~~~~
@@ -432,6 +443,17 @@ Collisions
        prescaler's low k bits, with the new k, are all ones.
    * - A record arrives at a full buffer in the cycle a read is issued
      - It uses a reserve slot and is kept.
+   * - A ``DROPS`` counter counts in the cycle in which DROPPED is cleared
+     - DROPPED stays 1, as the counter keeps that cycle's increment.
+   * - ``STATUS`` is read in the cycle in which DROPPED becomes 1
+     - The read returns DROPPED as 0. The read data is captured from the
+       registers on the edge that ends the access cycle, which is the edge
+       that sets DROPPED, as for a counter that increments while it is
+       read. The next read returns 1.
+   * - ``STATUS`` is written while ``rst_n`` is low
+     - No effect. An access made before the reset is undone by it, and one
+       requested during the reset is made after it, while the tables clear
+       and no record can be dropped. DROPPED reads 0 after the reset.
 
 Resets
 ------
@@ -450,14 +472,14 @@ inside the block is synchronous.
    * - ``rst_n`` alone
      - 4 ``clk`` cycles
      - Resets the lanes, the batch buffer, the export and the registers and
-       counters behind the register port, to the values above. Records in
-       flight or in the buffer are lost, and ``export_tvalid`` falls within
-       three ``clk`` cycles, even on a beat that has not been accepted.
-       After the reset the tables are cleared (see below). The register port
-       is not reset: a transfer whose access was made completes with its
-       data, no new access is made while the reset is asserted, and a request
-       raised during it is served once it ends. The table clear does not
-       hold the register port.
+       counters behind the register port, to the values above, and clears
+       DROPPED. Records in flight or in the buffer are lost, and
+       ``export_tvalid`` falls within three ``clk`` cycles, even on a beat
+       that has not been accepted. After the reset the tables are cleared
+       (see below). The register port is not reset: a transfer whose access
+       was made completes with its data, no new access is made while the
+       reset is asserted, and a request raised during it is served once it
+       ends. The table clear does not hold the register port.
    * - ``reg_rst_n`` alone
      - 5 ``reg_clk`` cycles
      - Resets the register port in both clock domains. ``reg_ack`` is low
@@ -473,7 +495,9 @@ inside the block is synchronous.
        ``reg_ack`` rise and fall while its ``reg_req`` is still high, and
        then a second acknowledge for the same request. Every acknowledge
        carries the data of an access made for the current request.
-       Registers, counters, postcards and the export are not affected.
+       A write of ``STATUS`` made again clears DROPPED again, together with
+       any drop since the first access. Registers, counters, DROPPED,
+       postcards and the export are not affected.
    * - both
      - both of the above
      - Each does what it does alone, in any order and overlap.

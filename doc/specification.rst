@@ -52,7 +52,7 @@ Units
      - four-phase handshake front end and its clock-domain crossing
    * - ``control_regs``
      - shared
-     - configuration, status, counters and the epoch
+     - configuration, status, the drop flag, counters and the epoch
    * - wrappers
      -
      - ``sram_1r1w_128x64``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
@@ -220,6 +220,29 @@ The core half of the handshake is reset by ``reg_rst_n`` synchronized into
 ``clk``, not by ``rst_n``. An access already made therefore completes with
 its data during a core reset, no new access is made while the core is in
 reset, and a request raised during the core reset is served once it ends.
+
+Drop flag
+~~~~~~~~~
+
+Release 1.3 adds DROPPED (``STATUS[1]``) and the ``ID`` value 0x4C544302.
+DROPPED is one flip-flop, ``dropped`` in ``control_regs``, on the ungated
+``clk`` and reset synchronously with the other registers there. It is set
+by ``lane0_drop | lane1_drop``, the same enables that make the two
+``DROPS`` counters count, and cleared by the write strobe to ``STATUS`` with
+``access_wdata[1]`` set. The set takes precedence, so a drop in the cycle of
+the clearing write is kept. The ``STATUS`` input of the read multiplexer
+takes the flag as bit 1, so a read sees it through the same read-hold
+register as every other field. No other logic changes, so that the
+metal-only change can map the flag onto a handful of spare cells.
+
+The RTL, reference model and bench of release 1.2 stay frozen in ``rtl/``,
+``model/`` and ``tb/``. The change is kept as ``eco/function.patch`` against
+them. ``make eco-sources`` applies it to a copy in ``build/eco/src``, and
+refuses a patch that does not apply exactly where it was made. ``make
+eco-bench`` runs the lock, design, bench, coverage and mutants checks of the
+sign-off on that copy (``signoff/correlator_eco.toml``), and ``make
+eco-faults`` plants the faults of the flag and ``ID`` that the bench must
+catch.
 
 Clocks and resets
 -----------------
@@ -441,6 +464,10 @@ sign-off times them. With the gate's clock arc read without its enable
 condition, the same script counts 394 and 33 in ``shift`` for these
 exceptions, and 1,848 in all. In ``func`` the two counts agree exception by
 exception.
+
+These counts are of the RTL of releases up to 1.2. In release 1.3 the D pin
+of ``dropped``, which a ``STATUS`` write clears, adds one endpoint to each
+``reg_clk`` to ``clk`` exception in each mode.
 
 Protocol models
 ---------------
