@@ -191,7 +191,8 @@ on the placed database and the floorplan check.
 
 | Target | What it does |
 |---|---|
-| `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
+| `make bench` | `signoff run --only lock,design,bench,coverage,mutants`; `BENCH_JOBS=4` runs it on four cores |
+| `make eco-sources eco-bench eco-faults` | release 1.3: the frozen sources with `eco/function.patch` in `build/eco/src`, then the same sign-off groups on them with `signoff/correlator_eco.toml`, then the planted faults of the new logic; `eco-sources-test` runs the patching on bad copies |
 | `make platform synth floorplan place` | the flow, stage by stage, each redone when its inputs' content changes |
 | `make early` | `signoff run --early` on the placed database |
 | `make floorplan-check` | outline, SRAM row, keep-outs, pin sides and layers, routing layers |
