@@ -1,6 +1,8 @@
 # Correlator sign-off configuration, release 1.3
 
 include = "signoff/correlator.limits.toml"
+# the block's name, so that lock holds this file to the locked limits of that name
+name = "correlator"
 design = "build/eco/src/design.json"
 patience = 4
 
