@@ -314,9 +314,11 @@ puts "cts_post: $strays stray registers moved to nearer leaves of their trees"
 # is nearest the spare
 # A leaf has room when its latest sink, plus SPARE_WIRE_DELAY ps for each um from it to the
 # spare, is SPARE_CLOCK_ROOM ps or more ahead of the tree's latest at the fast corner, and when it
-# drives fewer sinks than the fullest leaf. A leaf takes two spares at most. The arrivals are
-# then timed again, and a spare within half the room of the tree's latest moves to its next
-# leaf, three times at most.
+# drives fewer sinks than the fullest leaf. A leaf takes two spares at most, and only leaves
+# within SPARE_CLOCK_REACH um are taken: run 17 hung spares 100 um from their leaves, which broke
+# the 60 ps clock slew limit at TT. Where no leaf in reach has room, the spare takes the one that
+# it reaches earliest. The arrivals are then timed again, and a spare within SPARE_CLOCK_MARGIN
+# ps of the tree's latest moves to its next leaf, three times at most.
 proc clock_sinks {} {
   set ::leaf_latest [dict create]
   set ::leaf_sinks [dict create]
@@ -379,16 +381,26 @@ proc hang_spare {inst_name clock} {
     }
     if {![llength $nearest]} continue
     set distance [tcl::mathfunc::min {*}$nearest]
+    if {$distance > $::env(SPARE_CLOCK_REACH) * [$block getDbUnitsPerMicron]} continue
     set arrival [expr {[dict get $::leaf_latest $name] + \
       $::env(SPARE_WIRE_DELAY) * $distance / [$block getDbUnitsPerMicron]}]
-    if {$arrival <= $::tree_latest - $::env(SPARE_CLOCK_ROOM)} {
-      lappend candidates [list $distance $leaf]
+    lappend candidates [list $distance $leaf $arrival]
+  }
+  set roomy [lmap candidate $candidates {
+    expr {[lindex $candidate 2] <= $::tree_latest - $::env(SPARE_CLOCK_ROOM) ? $candidate : [continue]}
+  }]
+  if {[llength $roomy]} {
+    lassign [lindex [lsort -integer -index 0 $roomy] 0] distance leaf
+  } elseif {[llength $candidates]} {
+    lassign [lindex [lsort -real -index 2 $candidates] 0] distance leaf arrival
+    if {$arrival > $::tree_latest - $::env(SPARE_CLOCK_MARGIN)} {
+      utl::error FLW 968 "cts_post: no leaf of $clock within reach of $inst_name ends $::env(SPARE_CLOCK_MARGIN) ps ahead of the tree"
     }
+    puts [format "cts_post: %s has no leaf with full room within reach, takes the earliest (%.1f ps predicted)" \
+      $inst_name $arrival]
+  } else {
+    utl::error FLW 966 "cts_post: no leaf of $clock within $::env(SPARE_CLOCK_REACH) um of $inst_name"
   }
-  if {![llength $candidates]} {
-    utl::error FLW 966 "cts_post: no leaf of $clock with room for $inst_name"
-  }
-  lassign [lindex [lsort -integer -index 0 $candidates] 0] distance leaf
   [$inst findITerm CLK] connect $leaf
   dict lappend ::spare_leaves [$leaf getName] $inst_name
   dict lappend ::spare_tried $inst_name [$leaf getName]
@@ -408,7 +420,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   clock_sinks
   set late {}
   dict for {name arrival} $::spare_arrival {
-    if {$arrival > $::tree_latest - $::env(SPARE_CLOCK_ROOM) / 2.0} {
+    if {$arrival > $::tree_latest - $::env(SPARE_CLOCK_MARGIN)} {
       lappend late $name
     }
   }
@@ -428,7 +440,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
 }
 if {[llength $late]} {
-  utl::error FLW 967 "cts_post: [llength $late] spare flip-flops still within [expr {$::env(SPARE_CLOCK_ROOM) / 2.0}] ps of the tree's latest sink"
+  utl::error FLW 967 "cts_post: [llength $late] spare flip-flops still within $::env(SPARE_CLOCK_MARGIN) ps of the tree's latest sink"
 }
 puts "cts_post: [llength $::spare_clock_pins] spare flip-flops hung on [dict size $::spare_leaves] leaves"
 

@@ -26,8 +26,8 @@ def read_nets(path):
             line = line.strip()
             if not line or line.startswith("#"):
                 continue
-            name, _, reason = line.partition(" ")
-            nets[name] = reason.strip()
+            name, *reason = line.split(None, 1)
+            nets[name] = reason[0].strip() if reason else ""
     if not nets:
         raise DefError(f"{path} lists no nets")
     return nets
