@@ -314,7 +314,7 @@ puts "cts_post: $strays stray registers moved to nearer leaves of their trees"
 # is nearest the spare
 # A leaf has room when its latest sink, plus SPARE_WIRE_DELAY ps for each um from it to the
 # spare, is SPARE_CLOCK_ROOM ps or more ahead of the tree's latest at the fast corner, and when it
-# drives fewer sinks than the fullest leaf. A leaf takes SPARE_LEAF_SPARES spares at most, and only leaves
+# drives no more sinks than the fullest leaf of the tree as built. A leaf takes SPARE_LEAF_SPARES spares at most, and only leaves
 # within SPARE_CLOCK_REACH um are taken: run 17 hung spares 100 um from their leaves, which broke
 # the 60 ps clock slew limit at TT. Where no leaf in reach has room, the spare takes the one that
 # it reaches earliest. The arrivals are then timed again, and a spare within SPARE_CLOCK_MARGIN
@@ -372,7 +372,7 @@ proc hang_spare {inst_name clock} {
     lassign $leaf_item leaf sinks
     set name [$leaf getName]
     if {![dict exists $::leaf_latest $name]} continue
-    if {[dict get $::leaf_sinks $name] >= $::fullest} continue
+    if {[dict get $::leaf_sinks $name] > $::fullest} continue
     if {[dict exists $::spare_leaves $name] && [llength [dict get $::spare_leaves $name]] >= $::env(SPARE_LEAF_SPARES)} continue
     if {[dict exists $::spare_tried $inst_name] && $name in [dict get $::spare_tried $inst_name]} continue
     set nearest {}
