@@ -315,9 +315,9 @@ puts "cts_post: $strays stray registers moved to nearer leaves of their trees"
 # A leaf has room when its latest sink, plus SPARE_WIRE_DELAY ps for each um from it to the
 # spare, is SPARE_CLOCK_ROOM ps or more ahead of the tree's latest at the fast corner, and when it
 # drives no more sinks than the fullest leaf of the tree as built. A leaf takes SPARE_LEAF_SPARES spares at most, and only leaves
-# within SPARE_CLOCK_REACH um are taken: run 17 hung spares 100 um from their leaves, which broke
-# the 60 ps clock slew limit at TT. Where no leaf in reach has room, the spare takes the one that
-# it reaches earliest. The arrivals are then timed again, and a spare within SPARE_CLOCK_MARGIN
+# within SPARE_CLOCK_REACH um are taken, or half as far again where none is free: run 17 hung
+# spares 100 um from their leaves, which broke the 60 ps clock slew limit at TT. Where no leaf in
+# reach has room, the spare takes the one that it reaches earliest. The arrivals are then timed again, and a spare within SPARE_CLOCK_MARGIN
 # ps of the tree's latest moves to its next leaf, three times at most.
 proc clock_sinks {} {
   set ::leaf_latest [dict create]
@@ -363,7 +363,10 @@ proc free_leaves {clock} {
   return $::free_leaves($clock)
 }
 
-proc hang_spare {inst_name clock} {
+proc hang_spare {inst_name clock {reach 0}} {
+  if {$reach == 0} {
+    set reach $::env(SPARE_CLOCK_REACH)
+  }
   set block [ord::get_db_block]
   set inst [$block findInst $inst_name]
   lassign [centre [$inst getBBox]] x y
@@ -381,7 +384,7 @@ proc hang_spare {inst_name clock} {
     }
     if {![llength $nearest]} continue
     set distance [tcl::mathfunc::min {*}$nearest]
-    if {$distance > $::env(SPARE_CLOCK_REACH) * [$block getDbUnitsPerMicron]} continue
+    if {$distance > $reach * [$block getDbUnitsPerMicron]} continue
     set arrival [expr {[dict get $::leaf_latest $name] + \
       $::env(SPARE_WIRE_DELAY) * $distance / [$block getDbUnitsPerMicron]}]
     lappend candidates [list $distance $leaf $arrival]
@@ -398,8 +401,11 @@ proc hang_spare {inst_name clock} {
     }
     puts [format "cts_post: %s has no leaf with full room within reach, takes the earliest (%.1f ps predicted)" \
       $inst_name $arrival]
+  } elseif {$reach < 1.5 * $::env(SPARE_CLOCK_REACH)} {
+    puts "cts_post: $inst_name has no free leaf within $reach um, looks half as far again"
+    return [hang_spare $inst_name $clock [expr {1.5 * $::env(SPARE_CLOCK_REACH)}]]
   } else {
-    utl::error FLW 966 "cts_post: no leaf of $clock within $::env(SPARE_CLOCK_REACH) um of $inst_name"
+    utl::error FLW 966 "cts_post: no leaf of $clock within $reach um of $inst_name"
   }
   [$inst findITerm CLK] connect $leaf
   dict lappend ::spare_leaves [$leaf getName] $inst_name
