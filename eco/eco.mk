@@ -45,3 +45,37 @@ eco-sources-test:
 	$(call eco_expect_fail,missing_file,FAIL .*design.json names .*rtl/missing.sv,\
 	  jq -f $(ECO_CASES)/missing_file.jq design.json > $(ECO_TEST)/missing_file/design.json)
 	@echo "eco-sources-test: every bad copy was refused for its own reason"
+
+# Release 1.3 on release 1.2's final layout
+# The base is release 1.2's final database as make final rebuilds it from the frozen sources. The
+# change is mapped onto the spare cells by flow/eco_function.tcl, its nets are routed with every
+# other wire held (flow/eco_route.tcl), and the result is extracted and streamed.
+ECO13_BUILD ?= $(abspath $(BUILD))/eco13
+ECO13_START ?= $(FINAL_BUILD)/correlator.odb
+ECO13_BEFORE ?= $(FINAL_BUILD)/correlator.def
+
+.PHONY: eco13 eco13-patch eco13-route eco13-synth
+
+eco13-patch: final
+	@mkdir -p $(ECO13_BUILD)
+	ECO_START_DB=$(ECO13_START) ECO_NETS=$(ECO13_BUILD)/nets.tsv ECO_PATCHED_DB=$(ECO13_BUILD)/patched.odb \
+	  openroad -no_init -exit -threads 2 $(FLOW_PROJECT)/flow/eco_function.tcl > $(ECO13_BUILD)/function.log 2>&1 || \
+	  { tail -20 $(ECO13_BUILD)/function.log; exit 1; }
+	@grep -E '^eco_function: [0-9]+' $(ECO13_BUILD)/function.log
+
+eco13-route: eco13-patch
+	$(MAKE) --no-print-directory eco-route eco-route-compare eco-route-views ECO_BUILD=$(ECO13_BUILD)/route \
+	  ECO_IN=$(ECO13_BUILD)/patched.odb ECO_NETS=$(ECO13_BUILD)/nets.tsv ECO_BEFORE=$(ECO13_BEFORE) \
+	  ECO_OUT=$(ECO13_BUILD)/correlator
+	echo 'read_db $(ECO13_BUILD)/correlator.odb; write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $(ECO13_BUILD)/correlator.v' | \
+	  openroad -no_init -exit -threads 2 > $(ECO13_BUILD)/netlist.log 2>&1 || { tail -20 $(ECO13_BUILD)/netlist.log; exit 1; }
+
+# Synthesis of the changed RTL, for the equivalence check of the changed layout
+eco13-synth: eco-sources
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk \
+	  BUILD_DIR=$(abspath $(BUILD)) WORK_HOME=$(ECO13_BUILD)/flow NUM_CORES=8 DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	  VERILOG_FILES="$(addprefix $(FLOW_PROJECT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SOURCES)/design.json))" \
+	  synth
+	cp $(ECO13_BUILD)/flow/results/asap7/correlator/base/1_2_yosys.v $(ECO13_BUILD)/correlator.synth.v
+
+eco13: eco13-route eco13-synth

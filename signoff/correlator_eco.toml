@@ -154,3 +154,15 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/id_bit.patch"
 fails = "bench"
+
+# the changed layout, and the synthesis of the changed RTL
+[files]
+synth = "build/eco13/correlator.synth.v"
+odb = "build/eco13/correlator.odb"
+gds = "build/eco13/correlator.gds"
+
+# release 1.2's final database, rebuilt by make final from the frozen sources
+[frozen]
+start = "build/final/correlator.odb"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
+reason = "release 1.3 is a change in the metal layers alone on release 1.2's base layers"

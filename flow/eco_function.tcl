@@ -1,0 +1,181 @@
+# Release 1.3 change on the spare cells
+
+read_db $::env(ECO_START_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::eco_used [dict create]
+set ::eco_nets [dict create]
+
+proc eco_net {name} {
+  set net [[ord::get_db_block] findNet [string map {[ \\[ ] \\]} $name]]
+  if {$net eq "NULL"} {
+    utl::error FLW 990 "eco_function: no net $name"
+  }
+  return $net
+}
+
+proc eco_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc eco_note {net reason} {
+  dict lappend ::eco_nets [$net getName] $reason
+}
+
+# Take the nearest free spare of a kind, with its inputs off the tie nets
+proc eco_take {kinds near} {
+  lassign $near x y
+  set best NULL
+  set best_distance 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![regexp "^spare_\[0-9\]+_([join $kinds |])_\[0-9\]+\$" $name -> kind] || [dict exists $::eco_used $name]} continue
+    lassign [eco_centre $inst] inst_x inst_y
+    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    utl::error FLW 991 "eco_function: no free spare of [join $kinds {, }]"
+  }
+  regexp "^spare_\[0-9\]+_([join $kinds |])_\[0-9\]+\$" [$best getName] -> kind
+  dict set ::eco_used [$best getName] $kind
+  $best setDoNotTouch 0
+  foreach iterm [$best getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[string match spare_*_tielo_*_net [$net getName]]} {
+      eco_note $net "lost the input [[$iterm getMTerm] getName] of [$best getName]"
+      $net setDoNotTouch 0
+      $iterm disconnect
+      $net setDoNotTouch 1
+    }
+  }
+  puts [format "eco_function: %s taken as %s, %.1f um from its logic" [$best getName] $kind \
+    [expr {double($best_distance) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+  return $best
+}
+
+# Wire the nearest spare of the given kinds: its pins to nets, its output to a new net
+# Each kind comes with its own pins, so an OAI22 or AOI22 with a tied-high input in each pair
+# can stand in for a NOR2.
+proc eco_gate {choices near output} {
+  set inst [eco_take [dict keys $choices] $near]
+  set pins [dict get $choices [dict get $::eco_used [$inst getName]]]
+  dict for {pin net} $pins {
+    if {$net eq "high" || $net eq "low"} {
+      set net [eco_tie $net $inst]
+      $net setDoNotTouch 0
+      [$inst findITerm $pin] connect $net
+      $net setDoNotTouch 1
+    } else {
+      [$inst findITerm $pin] connect $net
+    }
+    eco_note $net "drives [$inst getName]/$pin"
+  }
+  set net [odb::dbNet_create [ord::get_db_block] "eco_$output"]
+  [$inst findITerm Y] connect $net
+  eco_note $net "new net from [$inst getName]/Y"
+  set ::eco_out($output) $net
+  return $net
+}
+
+# The cluster's tie net of a level
+proc eco_tie {level inst} {
+  regexp {^(spare_[0-9]+)_} [$inst getName] -> cluster
+  set kind [expr {$level eq "high" ? "tiehi" : "tielo"}]
+  set net [[ord::get_db_block] findNet "${cluster}_${kind}_0_net"]
+  if {$net eq "NULL"} {
+    utl::error FLW 992 "eco_function: no $kind net in $cluster"
+  }
+  return $net
+}
+
+proc eco_nor2 {near output a b} {
+  return [eco_gate [list nor2 [list A $a B $b] oai22 [list A1 $a A2 $b B1 high B2 high] \
+    aoi22 [list A1 $a A2 high B1 $b B2 high]] $near $output]
+}
+
+proc eco_and3 {near output a b c} {
+  return [eco_gate [list oa211 [list A1 $a A2 $a B $b C $c]] $near $output]
+}
+
+# Places of the logic that the change joins
+set strobe [$block findInst u_regs/_4191_]
+if {$strobe eq "NULL"} {
+  utl::error FLW 994 "eco_function: no write strobe gate u_regs/_4191_"
+}
+set decode_near [eco_centre $strobe]
+foreach bit {0 1} {
+  set hold_flop($bit) NULL
+  foreach iterm [[eco_net "read_data\[$bit\]"] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set hold_flop($bit) $iterm
+    }
+  }
+  if {$hold_flop($bit) eq "NULL"} {
+    utl::error FLW 995 "eco_function: read_data\[$bit\] has no load"
+  }
+}
+set read_near [eco_centre [$hold_flop(1) getInst]]
+
+# Address decodes of STATUS (0x06) and ID (0x00)
+foreach bit {0 1 2 3 4 5 6 7} {
+  set address($bit) [eco_net "access_address\[$bit\]"]
+}
+eco_nor2 $decode_near high76 $address(7) $address(6)
+eco_nor2 $decode_near high54 $address(5) $address(4)
+eco_nor2 $decode_near low30 $address(3) $address(0)
+eco_and3 $decode_near page $eco_out(high76) $eco_out(high54) $eco_out(low30)
+eco_and3 $decode_near is_status $address(2) $address(1) $eco_out(page)
+eco_nor2 $decode_near low21 $address(2) $address(1)
+eco_gate [list ao21 [list A1 $eco_out(low21) A2 $eco_out(page) B low]] $decode_near is_id
+
+# Clear on a write of STATUS with data bit 1
+eco_gate [list ao21 [list A1 $eco_out(is_status) A2 [eco_net "access_wdata\[1\]"] B low]] $decode_near status_bit1
+eco_and3 $decode_near clear [eco_net access] [eco_net access_write] $eco_out(status_bit1)
+
+# DROPPED register on a spare flip-flop of clk
+# SDFH has QN alone, so the register's state is the inverse of QN.
+set flop [eco_take flop_clk $decode_near]
+set state_n [[$flop findITerm QN] getNet]
+eco_note $state_n "QN of [$flop getName], now the DROPPED register"
+set flop_near [eco_centre $flop]
+eco_nor2 $flop_near no_drop [eco_net lane0_drop] [eco_net lane1_drop]
+eco_gate [list inv [list A $eco_out(no_drop)]] $flop_near drop
+eco_nor2 $flop_near kept $state_n $eco_out(clear)
+eco_gate [list oa211 [list A1 $eco_out(drop) A2 $eco_out(kept) B [eco_net core_reset_n] C high]] $flop_near dropped_next
+[$flop findITerm D] connect $eco_out(dropped_next)
+eco_note $eco_out(dropped_next) "drives [$flop getName]/D"
+
+# Read data: ID bit 0 now 0, ID bit 1 now 1, STATUS bit 1 is DROPPED
+eco_gate [list inv [list A $state_n]] $flop_near dropped
+eco_gate [list inv [list A [eco_net "read_data\[0\]"]]] $read_near read_bit0_n
+eco_nor2 $read_near read_bit0 $eco_out(read_bit0_n) $eco_out(is_id)
+eco_gate [list ao21 [list A1 $eco_out(is_status) A2 $eco_out(dropped) B [eco_net "read_data\[1\]"]]] $read_near status_bit1_read
+eco_gate [list ao21 [list A1 $eco_out(is_id) A2 high B $eco_out(status_bit1_read)]] $read_near read_bit1
+foreach bit {0 1} {
+  set load $hold_flop($bit)
+  eco_note [$load getNet] "lost the load [[$load getInst] getName]/[[$load getMTerm] getName]"
+  $load disconnect
+  $load connect $eco_out(read_bit$bit)
+  eco_note $eco_out(read_bit$bit) "drives [[$load getInst] getName]/[[$load getMTerm] getName]"
+}
+
+# Keep the used spares out of later repair
+foreach name [dict keys $eco_used] {
+  [$block findInst $name] setDoNotTouch 1
+}
+
+# Report the spares used and the nets to route
+puts "eco_function: [dict size $eco_used] spares used: [join [lsort [dict keys $eco_used]] {, }]"
+set out [open $::env(ECO_NETS) w]
+dict for {name reasons} $eco_nets {
+  puts $out "$name\t[join [lsort -unique $reasons] {; }]"
+}
+close $out
+puts "eco_function: [dict size $eco_nets] nets to route, listed in $::env(ECO_NETS)"
+write_db $::env(ECO_PATCHED_DB)
