@@ -179,3 +179,13 @@ standard-cell area without the 20 SRAMs (5,618 um2).
      - all 196 windows read by sign-off drc, 0 judged markers in every run
      - 4,078.6 um2
      - ``16-drc-whole-die.rst``
+   * - 17
+     - 7e7c2e5 (RTL e4f3ecf)
+     - release 1.2 trial with spare cells: full build, ``make check-spares``, sign-off run; clean-checkout base digests; release 1.3 trial change
+     - +38.4 ps (sign-off, SS)
+     - 0
+     - +11.3 ps (sign-off, FF)
+     - 0
+     - 0 judged markers in the run's 40 windows; 0 router markers
+     - 4,178.7 um2 (101.4 of spares)
+     - ``17-release-1.2-trial.rst``

@@ -20,6 +20,34 @@ them. The placed design of run 02, coloured by unit, is in `doc/layout.png`
 
 ## Status
 
+**Release 1.2** (spare cells, no change of function) is **in progress and not
+signed off**. The spare cells are built by the scan and clock tree stages and
+checked by `make check-spares`; the specification's floorplan section gives
+their design. Run 17 (`runs/17-release-1.2-trial.rst`, flow 7e7c2e5) is the
+first full build with them. `make check-spares` passed on it, a clean
+checkout rebuilt the same base layers (equal `make base-digest` digests), and
+a sign-off run passed every check except `clocks`, `rebuilt` and `record`.
+Two misses remain: the own `clock_tree` check read 201.6 ps at FF against the
+200 ps limit, on a register that the tree builder left 55 um from its leaf
+buffer, and sign-off `clocks` read 62.5 ps of clock slew at TT on two spare
+flip-flops hung about 100 um from their leaves. The flow now moves such stray
+registers to a nearer leaf of their tree and keeps spare flip-flops within 50
+to 75 um of their leaves (commit c4413a5 and after). Run 18, the build with
+those fixes, was routing when this was written; its sign-off, the views and
+record of release 1.2, a clean rebuild and the whole-die DRC are the next work.
+
+**Release 1.3** (the `STATUS[1]` `DROPPED` flag and `ID` 0x4C544302, made in
+the metal layers alone on release 1.2) is **in progress**. The change is
+written into the specification and the interface document; `eco/function.patch`
+changes the RTL, the reference model and the bench on a copy of the frozen
+sources, and `make eco-bench` passes bench, coverage (100% lines, 99.4%
+branches) and mutants (29 of 30, 18 of 20 in control) on the patched copy,
+with nine planted faults of the new logic each caught (`make eco-faults`). A
+trial on run 17's layout mapped the change onto 19 spare cells
+(`flow/eco_function.tcl`), routed its 48 nets with every other wire held
+(`make eco-route`), and passed sign-off `equiv`, `frozen` and `slack` with 0
+cells added, removed or moved.
+
 **Release 1.1** is tag `v1.1` and is **signed off**. It is built from RTL
 e4f3ecf (frozen since release 1.0) and the flow of commit be8faf5, on the
 same outline. `make signoff SIGNOFF_RECORD=--record` on run 14
@@ -48,6 +76,24 @@ design review, and H6 is the calibration finding of run 13.
 
 **Release 1.0** is tag `v1.0` (commit 384ea08) and is signed off (runs 07 to
 09). It is built from its tag.
+
+### Targets of release 1.2
+
+These targets are the project's. Run 17 is a trial build, not the release;
+its figures come from its own checks and its sign-off run
+(`runs/17-release-1.2-trial.rst`).
+
+| Figure | Release 1.1 (run 14) | Release 1.2 target | Run 17 (trial) | Source |
+|---|---|---|---|---|
+| Spare cell area | none | 82 to 122 um2, at most 64 flip-flops | 101.4 um2, 40 flip-flops | own check `check-spares` |
+| Largest distance from a logic cell to a spare of each gate kind, and from a register to a spare flip-flop of its clock | none | at most 25 um | 21.8 um; 19.4 um (`clk`), 9.7 um (`reg_clk`) | own check `check-spares` |
+| Clock insertion maximum FF / SS | 198.9 / 301.0 ps | at most 200 / 350 ps | 201.6 / 303.2 ps (**missed at FF**) | own check `clock_tree` |
+| Setup WNS at SS, `func` / `shift` | +30.8 / +184.9 ps | at least +30 / +150 ps | +38.4 / +187.0 ps | sign-off |
+| Hold WNS at FF, both modes | +10.8 ps | at least +10 ps | +11.3 ps | sign-off |
+| Hold buffers (`make hold-buffers`) | 1,616 | at most 2,000 | 1,599 | own check |
+| Standard-cell area less the spares | 4,078.6 um2 | at most 4,100 um2 | 4,077.3 um2 (4,178.7 minus 101.4) | sign-off |
+| Logic power on the workload | 17.09 mW | at most 17.3 mW | 17.18 mW (47.58 minus 30.39) | sign-off power |
+| Every other row of the table below | within its limit | within its limit | clock pin slew 62.5 ps at TT (**over 60 ps**); the rest within | sign-off |
 
 ### Targets of release 1.1
 
@@ -98,6 +144,22 @@ names another source.
 
 ### Closed
 
+- Spare cells (release 1.2 design): 984 cells, 101.4 um2, 40 scan
+  flip-flops in 44 clusters that follow the logic's density, every logic
+  cell within 21.8 um of a spare of each gate kind and every register within
+  19.4 um of a spare flip-flop of its clock (run 17, `make check-spares`,
+  which fails on a planted fault for each of its nine rules). The picture
+  `doc/layout_spares.png` (`make picture-spares`) marks them on run 17's
+  layout.
+- `make base-digest`: digests of the final DEF's components and of the final
+  netlist, compared with a release's by `BASE_DIGEST_EXPECT`, with its bad
+  inputs (`base-digest-test`).
+- Views are a stage of their own, written again only when their inputs
+  change.
+- The ECO route of a metal-only change (`doc/eco_route.rst`): only the
+  listed nets are routed, every other net is held as special wires, and the
+  result is compared net by net with the layout before the change.
+
 - Specification, interface, integration notes and design review (`doc/`),
   with the findings of the full passes (rows L1 to L7), of the release 1.0
   review (rows H1 to H5) and of run 13 (row H6), and a table of the 13
@@ -144,6 +206,16 @@ names another source.
   a judged rule.
 
 ### Open
+
+- Release 1.2 is not signed off: run 17 missed the 200 ps insertion limit at
+  FF (201.6 ps) and the 60 ps clock slew limit at TT (62.5 ps, two spare
+  flip-flops). Run 18 with the fixes had not finished. The views, pin map
+  and integration notes are still release 1.1's.
+- Four spare flip-flops of cluster 09, at the south edge under the export
+  logic, hang 39 to 69 um from their leaves in run 18's clock tree, because
+  the free leaves near them are among the tree's latest.
+- Release 1.3 has only a trial on run 17's layout; its own run, records,
+  views and integration notes depend on release 1.2.
 
 - Clock insertion at FF is 198.9 ps against the release 1.1 target of
   190 ps (within the integration notes' 200 ps). Four tree trials missed it
