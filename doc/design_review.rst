@@ -350,6 +350,17 @@ their plusargs (see the README for the list).
      - ``make views``; ``views-residual-test``, which must fail with no list,
        with the list missing, and with a top whose slack at each merged
        point is raised past the excess.
+   * - H7
+     - high
+     - Found by run 17: the tree builder put lane 0's ``postcard_p0[121]``
+       on a leaf whose buffer stands 55 um away, with the leaf's other
+       registers within 13 um of it. Routed, that register set the insertion
+       delay at the fast corner, 201.6 ps against the 200 ps limit (198.9 ps
+       on the same tree in run 14).
+     - After the tree, a register more than 30 um from its leaf buffer and
+       more than twice its leaf's median distance moves to the leaf of its
+       own tree whose buffer is under half as far.
+     - Own ``clock_tree`` check on run 18 and later layouts.
    * - SP1
      - high
      - Found in the review of the spare-cell plan: spare flip-flops built
@@ -404,3 +415,14 @@ their plusargs (see the README for the list).
        rerouted nets with the reason for each.
      - Release 1.3 record; sign-off ``frozen`` (``base_layers``,
        ``nets_rerouted``).
+   * - SP6
+     - medium
+     - Found by run 17: spare flip-flops at the south edge under the export
+       logic found no free leaf with room nearby and hung 96 to 101 um from
+       their leaves' registers. Their clock pin slew at TT was 62.5 ps
+       against 60 ps.
+     - A spare flip-flop takes only leaves within 50 um, or 75 um where none
+       is free, three spares a leaf at most; where no leaf in reach has
+       10 ps of room it takes the earliest, which must still end 3 ps ahead
+       of the tree's latest sink.
+     - Sign-off ``clocks`` on run 18 and later layouts.
