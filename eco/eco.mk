@@ -53,10 +53,12 @@ eco-sources-test:
 ECO13_BUILD ?= $(abspath $(BUILD))/eco13
 ECO13_START ?= $(FINAL_BUILD)/correlator.odb
 ECO13_BEFORE ?= $(FINAL_BUILD)/correlator.def
+# Set ECO13_AFTER empty to start from the final layout at hand without remaking it
+ECO13_AFTER ?= final
 
 .PHONY: eco13 eco13-patch eco13-route eco13-synth
 
-eco13-patch: final
+eco13-patch: $(ECO13_AFTER)
 	@mkdir -p $(ECO13_BUILD)
 	ECO_START_DB=$(ECO13_START) ECO_NETS=$(ECO13_BUILD)/nets.tsv ECO_PATCHED_DB=$(ECO13_BUILD)/patched.odb \
 	  openroad -no_init -exit -threads 2 $(FLOW_PROJECT)/flow/eco_function.tcl > $(ECO13_BUILD)/function.log 2>&1 || \
