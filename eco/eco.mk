@@ -56,7 +56,7 @@ ECO13_BEFORE ?= $(FINAL_BUILD)/correlator.def
 # Set ECO13_AFTER empty to start from the final layout at hand without remaking it
 ECO13_AFTER ?= final
 
-.PHONY: eco13 eco13-patch eco13-route eco13-synth
+.PHONY: eco13 eco13-patch eco13-route eco13-hold eco13-synth
 
 eco13-patch: $(ECO13_AFTER)
 	@mkdir -p $(ECO13_BUILD)
@@ -69,6 +69,27 @@ eco13-route: eco13-patch
 	$(MAKE) --no-print-directory eco-route eco-route-compare eco-route-views ECO_BUILD=$(ECO13_BUILD)/route \
 	  ECO_IN=$(ECO13_BUILD)/patched.odb ECO_NETS=$(ECO13_BUILD)/nets.tsv ECO_BEFORE=$(ECO13_BEFORE) \
 	  ECO_OUT=$(ECO13_BUILD)/correlator
+
+# Repair hold from the spare hold cells alone
+# The base layers take no new cell, so an endpoint of the change under the target at the fast
+# corner gets the nearest free spare HB4 ahead of it, and the nets of those cells are routed as
+# the change's were.
+ECO13_HOLD_TARGET ?= 10
+eco13-hold: eco13-route
+	ECO_HOLD_DB=$(ECO13_BUILD)/correlator.odb ECO_HOLD_SPEF=$(ECO13_BUILD)/correlator.spef \
+	  ECO_HOLD_LIBS="$(call views_libs,FF)" ECO_HOLD_SDC=$(FLOW_PROJECT)/constraints/func.sdc \
+	  ECO_HOLD_TARGET=$(ECO13_HOLD_TARGET) ECO_HOLD_NETS=$(ECO13_BUILD)/hold_nets.tsv ECO_HOLD_OUT=$(ECO13_BUILD)/held.odb \
+	  openroad -no_init -exit -threads 4 $(FLOW_PROJECT)/flow/eco_hold.tcl > $(ECO13_BUILD)/hold.log 2>&1 || \
+	  { tail -20 $(ECO13_BUILD)/hold.log; exit 1; }
+	@grep -E '^eco_hold' $(ECO13_BUILD)/hold.log
+	@if [ -s $(ECO13_BUILD)/hold_nets.tsv ]; then \
+	  cp $(ECO13_BUILD)/correlator.def $(ECO13_BUILD)/correlator_before_hold.def && \
+	  $(MAKE) --no-print-directory eco-route eco-route-compare eco-route-views ECO_BUILD=$(ECO13_BUILD)/hold_route \
+	    ECO_IN=$(ECO13_BUILD)/held.odb ECO_NETS=$(ECO13_BUILD)/hold_nets.tsv \
+	    ECO_BEFORE=$(ECO13_BUILD)/correlator_before_hold.def ECO_OUT=$(ECO13_BUILD)/correlator; \
+	else \
+	  echo "eco13-hold: every endpoint at or over $(ECO13_HOLD_TARGET) ps, nothing to route"; \
+	fi
 	echo 'read_db $(ECO13_BUILD)/correlator.odb; write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $(ECO13_BUILD)/correlator.v' | \
 	  openroad -no_init -exit -threads 2 > $(ECO13_BUILD)/netlist.log 2>&1 || { tail -20 $(ECO13_BUILD)/netlist.log; exit 1; }
 
@@ -80,4 +101,4 @@ eco13-synth: eco-sources
 	  synth
 	cp $(ECO13_BUILD)/flow/results/asap7/correlator/base/1_2_yosys.v $(ECO13_BUILD)/correlator.synth.v
 
-eco13: eco13-route eco13-synth
+eco13: eco13-hold eco13-synth

@@ -278,7 +278,7 @@ on the placed database and the floorplan check.
 | `make scan cts route eco final` | the back end: scan, clock tree, routing, ECO stage, final views |
 | `make scan-shift-final` | scan shift simulation on the final netlist |
 | `make eco-route eco-route-compare eco-route-views eco-route-xor` | a metal-only change: only the listed nets routed, every other net held as it was, the result compared net by net with the layout before the change, extracted, streamed to GDS and XORed with the release's GDS (`doc/eco_route.rst`); `eco-route-demo` makes a trial change, `eco-route-compare-test` and `eco-route-xor-test` run the checks on a bad input |
-| `make eco13` | release 1.3 on release 1.2's final layout: the change mapped onto the spare cells (`flow/eco_function.tcl`), its nets routed with every other wire held, extracted and streamed into `build/eco13`, and the changed RTL synthesized for the equivalence check of `signoff/correlator_eco.toml` |
+| `make eco13` | release 1.3 on release 1.2's final layout: the change mapped onto the spare cells (`flow/eco_function.tcl`), its nets routed with every other wire held, extracted and streamed into `build/eco13`, hold repaired from spare hold cells alone (`flow/eco_hold.tcl`, `ECO13_HOLD_TARGET`), and the changed RTL synthesized for the equivalence check of `signoff/correlator_eco.toml` |
 | `make base-digest` | digests of the final DEF's components and of the final netlist; `BASE_DIGEST_EXPECT` names a release's digest file to compare with, and `base-digest-test` runs the comparison on bad inputs |
 | `make picture-spares` | `doc/layout_spares.png`, the final layout with the spare cells marked and their clusters framed |
 | `make timing-groups hold-buffers exception-endpoints` | worst path of each timing group, hold buffers by endpoint, endpoints of each exception, on the final layout |
