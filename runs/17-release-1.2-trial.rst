@@ -22,7 +22,8 @@ clocks::
    spares: 2 sites hold a reg_clk flip-flop
    spares: 984 cells in 44 clusters, 101.4 um2, 40 flip-flops
 
-``make check-spares`` on the final layout passed every rule::
+``make check-spares`` on the final layout passed every rule, and
+``make check-spares-test`` saw each of its ten planted faults fail::
 
    spares: PASS kinds: 13 kinds on their masters, 120 inv, 120 nand2, 60 nor2, 60 aoi22, 60 oai22, 60 xnor2, 60 ao21, 60 oa211, 60 buf, 120 hold, 44 tiehi, 120 tielo, 40 flop
    spares: PASS area: 101.4 um2 in 984 spares (82 to 122), 40 flip-flops (at most 64)
@@ -177,8 +178,14 @@ synthesized the changed RTL. ``signoff run signoff/correlator_eco.toml
 
 with ``cells_added``, ``cells_removed``, ``cells_moved`` and
 ``cells_resized`` 0, ``nets_rerouted`` 48, setup +38.4 ps at SS and hold
-+11.3 ps at FF. No spare hold cell was needed. This is a trial on a layout
-that is not released; the other checks were not run on it.
++11.3 ps at FF. No spare hold cell was needed: ``make eco13-hold`` found no
+endpoint under 10 ps at the fast corner. With a forced target of 11.5 ps it
+put two spare hold cells ahead of the two endpoints under it, routed their
+six nets with every other net held (0 violations, ``eco-route-compare``
+PASS), and then found no endpoint under 11.5 ps. ``make eco13`` (commit
+fe6c783) ran the whole sequence again from run 17's layout with the same
+result. This is a trial on a layout that is not released; the other checks
+were not run on it.
 
 Not run or not met
 ------------------
