@@ -183,8 +183,8 @@ endpoint under 10 ps at the fast corner. With a forced target of 11.5 ps it
 put two spare hold cells ahead of the two endpoints under it, routed their
 six nets with every other net held (0 violations, ``eco-route-compare``
 PASS), and then found no endpoint under 11.5 ps. ``make eco13`` (commit
-fe6c783) ran the whole sequence again from run 17's layout with the same
-result. This is a trial on a layout that is not released; the other checks
+39fdc96) and ``make eco13-hold`` (commit fe6c783) ran the sequence again
+from run 17's layout with the same result. This is a trial on a layout that is not released; the other checks
 were not run on it.
 
 Not run or not met
