@@ -198,3 +198,21 @@ Not run or not met
 - Four spare flip-flops of cluster 09 hang 39 to 69 um from their leaves in
   run 18's clock tree stage, because the free leaves near the south edge
   under the export logic are the tree's latest.
+
+Run 18, first look
+------------------
+
+Run 18 is the same flow with the fixes above (commit 8954fe5, in a second
+checkout with its own build). Its route stage needed two rounds of hold
+repair (94 and 8 cells, fast hold WNS +11.1 ps on the router's extraction).
+The own checks that were run on its final layout before this record was
+written:
+
+- ``make check-spares``: every rule passes, 40 spare flip-flops on 24 free
+  leaves, at most 3 a leaf, the same distances as run 17.
+- Own ``clock_tree``: ``clk`` max 199.9 ps / mean 165.6 ps at FF and max
+  295.1 ps / mean 251.2 ps at SS, within the 200 and 350 ps limits, but
+  only 0.1 ps under the fast limit.
+- ``make base-digest``: components 85657 c13d2b23..., netlist 481b9cb5...
+
+Views, sign-off, the record, a clean rebuild and DRC were not run on run 18.

@@ -33,8 +33,11 @@ buffer, and sign-off `clocks` read 62.5 ps of clock slew at TT on two spare
 flip-flops hung about 100 um from their leaves. The flow now moves such stray
 registers to a nearer leaf of their tree and keeps spare flip-flops within 50
 to 75 um of their leaves (commit c4413a5 and after). Run 18, the build with
-those fixes, was routing when this was written; its sign-off, the views and
-record of release 1.2, a clean rebuild and the whole-die DRC are the next work.
+those fixes (commit 8954fe5), reached its final layout: `make check-spares`
+passes and the own `clock_tree` check reads 199.9 ps at FF and 295.1 ps at
+SS, within the limits but only 0.1 ps under 200 ps (first look in the run 17
+record). Its sign-off, the views and record of release 1.2, a clean rebuild
+and the whole-die DRC are the next work.
 
 **Release 1.3** (the `STATUS[1]` `DROPPED` flag and `ID` 0x4C544302, made in
 the metal layers alone on release 1.2) is **in progress**. The change is
@@ -209,7 +212,8 @@ names another source.
 
 - Release 1.2 is not signed off: run 17 missed the 200 ps insertion limit at
   FF (201.6 ps) and the 60 ps clock slew limit at TT (62.5 ps, two spare
-  flip-flops). Run 18 with the fixes had not finished. The views, pin map
+  flip-flops). Run 18 with the fixes reads 199.9 ps at FF, 0.1 ps inside
+  the limit, and has not been through sign-off. The views, pin map
   and integration notes are still release 1.1's.
 - Four spare flip-flops of cluster 09, at the south edge under the export
   logic, hang 39 to 69 um from their leaves in run 18's clock tree, because
