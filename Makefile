@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/correlator.toml
 export TMPDIR ?= /tmp
 
-.PHONY: all ci bench early signoff release picture picture-spares pin-map
+.PHONY: all ci bench early signoff release picture picture-spares pin-map model-shift model-shift-test
 
 all: place
 
@@ -43,7 +43,7 @@ ci: bench place early floorplan-check floorplan-check-test
 SIGNOFF_RECORD ?=
 SIGNOFF_OWN := checks scan-shift-final floorplan-check-final check-abstract check-models base-digest \
   checks-selftest scan-shift-test floorplan-check-test check-abstract-test check-models-test \
-  views-residual-test base-digest-test
+  views-residual-test base-digest-test model-shift-test
 signoff: final views
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/correlator || status=1; \
@@ -61,6 +61,28 @@ release: final views
 SPARES_PICTURE_ODB ?= $(FINAL_BUILD)/correlator.odb
 picture-spares:
 	openroad -python -exit -threads 2 flow/picture.py --odb $(SPARES_PICTURE_ODB) --png doc/layout_spares.png --width 2400 --spares
+
+# Shift of the committed timing models against those of an earlier release
+MODEL_SHIFT_BEFORE ?= v1.1
+MODEL_SHIFT_BUILD := $(BUILD)/model_shift
+model-shift:
+	@mkdir -p $(MODEL_SHIFT_BUILD)
+	@status=0; for model in slow slow_early fast fast_early; do \
+	  git show $(MODEL_SHIFT_BEFORE):views/correlator_$$model.lib > $(MODEL_SHIFT_BUILD)/$$model.lib || { status=1; continue; }; \
+	  echo "model-shift: $$model, $(MODEL_SHIFT_BEFORE) to views/"; \
+	  python3 scripts/docs/model_shift.py $(MODEL_SHIFT_BUILD)/$$model.lib views/correlator_$$model.lib || status=1; \
+	done; exit $$status
+
+# A model that lacks a pin's table, and one whose table does not match its index, must each fail
+model-shift-test:
+	@mkdir -p $(MODEL_SHIFT_BUILD)
+	@for case in missing_table short_values; do \
+	  if python3 scripts/docs/model_shift.py tests/cases/models/base.lib tests/cases/models/$$case.lib \
+	    > $(MODEL_SHIFT_BUILD)/$$case.log 2>&1; then \
+	    echo "model-shift-test: FAIL $$case passed"; exit 1; \
+	  fi; \
+	  grep -m 1 FAIL $(MODEL_SHIFT_BUILD)/$$case.log; echo "model-shift-test: $$case fails as it should"; \
+	done
 
 # Pin map of the integration notes, from the committed abstract
 pin-map:
