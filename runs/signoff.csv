@@ -3,16 +3,16 @@ correlator,bench_cycles,14000
 correlator,bench_postcards_lost,0
 correlator,bench_postcards_per_cycle,2
 correlator,bench_records_dropped,0
-correlator,cell_area_um2,4078.55
+correlator,cell_area_um2,4181.15
 correlator,core_area_um2,18662.4
 correlator,die_area_um2,19410.1
-correlator,excepted_endpoints,1848
+correlator,excepted_endpoints,1852
 correlator,exceptions,13
-correlator,hold_slack_ns,0.010767
+correlator,hold_slack_ns,0.010538
 correlator,max_delays_ns,1.5
 correlator,period_ns,1
-correlator,power_mw,47.4877
-correlator,setup_slack_ns,0.030789
+correlator,power_mw,47.563
+correlator,setup_slack_ns,0.037895
 correlator,synth_cells,25337
-correlator,timed_endpoints,25640
-correlator,wire_length_um,249032
+correlator,timed_endpoints,25760
+correlator,wire_length_um,250496
