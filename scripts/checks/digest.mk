@@ -6,8 +6,9 @@ DIGEST_BUILD ?= $(DIGEST_PROJECT)/build/checks
 DIGEST_DEF ?= $(DIGEST_PROJECT)/build/final/correlator.def
 DIGEST_NETLIST ?= $(DIGEST_PROJECT)/build/final/correlator.v
 
-# Set BASE_DIGEST_EXPECT to a release's digest file to compare with it
-BASE_DIGEST_EXPECT ?=
+# Compare with release 1.2's digests, whose base layers later releases keep. Set BASE_DIGEST_EXPECT
+# empty to write the digests alone.
+BASE_DIGEST_EXPECT ?= $(DIGEST_PROJECT)/runs/18-base-digest.txt
 
 .PHONY: base-digest base-digest-test
 
