@@ -7,8 +7,8 @@ its postcard pins on the north edge, its export pins on the south edge, and
 clock, resets, register port and scan on the west edge. Signals use M2 to M7,
 and nothing of the block is above M7.
 
-The figures in these notes come from run 14 (``runs/14-release-1.1.rst``), the
-layout of release 1.1, unless a table names another source.
+The figures in these notes come from run 18 (``runs/18-release-1.2.rst``), the
+layout of release 1.2, unless a table names another source.
 
 Pins
 ----
@@ -38,13 +38,13 @@ at the fast corner.
      - Mean arrival at the port registers, FF
      - Largest insertion delay, SS / FF
    * - ``clk``
-     - 250.4 ps
-     - 164.8 ps
-     - 301.0 / 198.9 ps
+     - 251.1 ps
+     - 165.5 ps
+     - 295.1 / 199.9 ps
    * - ``reg_clk``
-     - 112.6 ps
-     - 70.8 ps
-     - 123.2 / 76.2 ps
+     - 112.8 ps
+     - 70.9 ps
+     - 123.0 / 76.5 ps
 
 The mean arrivals are those that ``make views`` reports while it writes the
 SDC (``write_sdc_view``), and the largest insertion delays come from the
@@ -80,8 +80,9 @@ Views
 ``make views`` writes every view from the final database and its extracted
 parasitics into ``build/views``. The abstract and the four timing models are
 also committed in ``views/``, and sign-off holds the committed copies equal to
-the ones just built. The committed views come from run 14's final files,
-the layout of release 1.1. Release 1.0's views are those of its tag.
+the ones just built. The committed views come from run 18's final files,
+the layout of release 1.2. The views of releases 1.0 and 1.1 are those of
+their tags.
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +159,7 @@ in place of the ``BUFx4``, and then takes the top's budgets from the block's
 clock arrivals under the same driver. The check fails if a model is more
 than 3 ps optimistic in any port group under any of these conditions, or if
 a model lacks the supply pins. The tables give the model's slack minus the
-block's for each group on run 14's layout, so a positive value is
+block's for each group on run 18's layout, so a positive value is
 optimistic.
 
 .. list-table::
@@ -184,38 +185,38 @@ optimistic.
      - hold
      - +0.7
      - +0.0
-     - -0.7
-     - -0.2
-     - +0.0
-     - -0.7
+     - -0.6
+     - -0.1
+     - -0.0
+     - -0.5
    * - ``export_tready``
      - setup
-     - +0.6
+     - +0.7
      - +0.0
      - +0.1
      - +0.1
-     - +0.0
+     - -0.0
      - +0.2
    * - ``export_tready``
      - hold
      - -0.1
      - +0.0
      - -0.1
-     - -0.1
+     - +0.0
      - +0.0
      - -0.2
    * - Register port inputs
      - setup
      - -0.1
-     - +0.0
+     - -0.0
      - +0.1
      - -0.1
-     - -0.0
+     - +0.0
      - -0.0
    * - Register port inputs
      - hold
      - +0.6
-     - -0.0
+     - +0.0
      - -0.6
      - -0.2
      - +0.0
@@ -231,11 +232,11 @@ optimistic.
    * - Scan inputs
      - hold
      - +0.7
-     - -0.0
+     - +0.0
      - -0.6
      - -0.1
-     - +0.0
-     - -0.4
+     - -0.0
+     - -0.5
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +256,7 @@ optimistic.
      - +0.1
      - +0.0
      - +0.0
-     - +0.3
+     - -0.0
    * - Export outputs
      - min
      - -0.0
@@ -267,11 +268,11 @@ optimistic.
    * - Register port outputs
      - max
      - +0.0
-     - +0.0
-     - +0.0
+     - -0.0
+     - -0.2
      - +0.0
      - -0.0
-     - +0.0
+     - -0.1
    * - Register port outputs
      - min
      - -0.0
@@ -300,7 +301,7 @@ optimistic.
 The models follow the slew of the data pins but not that of the clock pins,
 which the calibration drives with the ``BUFx4`` alone. A clock pin slew away
 from the ``BUFx4``'s (47.3 ps on ``clk`` at SS, 21.8 ps at FF, run 07)
-therefore costs accuracy, up to 2.4 ps with a ``BUFx2`` on run 14's layout. Keep the
+therefore costs accuracy, up to 2.4 ps with a ``BUFx2`` on run 18's layout. Keep the
 slew at the clock pins near the ``BUFx4``'s, or allow a margin of that size.
 
 .. list-table::
@@ -316,24 +317,24 @@ slew at the clock pins near the ``BUFx4``'s, or allow a margin of that size.
      - setup
      - -1.6
      - +0.9
-     - +0.4
+     - +0.3
      - -0.2
    * - Postcard inputs
      - hold
      - +2.4
      - -1.5
-     - -0.2
+     - -0.1
      - +0.1
    * - ``export_tready``
      - setup
      - -1.6
      - +0.9
-     - +0.4
+     - +0.3
      - -0.2
    * - ``export_tready``
      - hold
      - +2.4
-     - -1.4
+     - -1.5
      - -0.2
      - +0.1
    * - Register port inputs
@@ -347,30 +348,30 @@ slew at the clock pins near the ``BUFx4``'s, or allow a margin of that size.
      - +2.1
      - -1.6
      - +0.7
-     - -0.5
+     - -0.6
    * - Scan inputs
      - setup
      - -1.6
      - +0.9
-     - +0.4
+     - +0.3
      - -0.2
    * - Scan inputs
      - hold
      - +2.4
      - -1.5
-     - -0.2
+     - -0.1
      - +0.1
    * - Export outputs
      - max
      - +2.4
-     - -1.4
+     - -1.5
      - -0.2
      - +0.1
    * - Export outputs
      - min
      - -1.6
      - +0.9
-     - +0.4
+     - +0.3
      - -0.2
    * - Register port outputs
      - max
@@ -381,20 +382,20 @@ slew at the clock pins near the ``BUFx4``'s, or allow a margin of that size.
    * - Register port outputs
      - min
      - -0.7
-     - +0.6
+     - +0.7
      - -0.2
      - +0.2
    * - Scan outputs
      - max
      - +2.4
      - -1.5
-     - -0.2
+     - -0.1
      - +0.1
    * - Scan outputs
      - min
      - -1.6
      - +0.9
-     - +0.4
+     - +0.3
      - -0.2
 
 Before this calibration, each pin took one shift at the ``BUFx4`` and 5 fF.
@@ -421,7 +422,7 @@ budget must leave the block its 3%. Each SRAM is taken at 1.5 mW.
    * - Static IR drop, from the pins, SRAMs at 1.5 mW
      - 2.76% (19.3 mV)
    * - Power on the workload, TT
-     - 47.5 mW (SRAMs 30.4 mW, clock 5.4 mW, leakage 0.08 mW)
+     - 47.6 mW (SRAMs 30.4 mW, clock 5.4 mW, leakage 0.08 mW)
 
 Resets and start-up
 -------------------
@@ -439,8 +440,9 @@ from the pin and are not part of the timing models' calibrated arcs.
 Scan
 ----
 
-Every flip-flop is a scan flip-flop. The eight chains below are stitched by
-location and reordered by clock-tree leaf after the tree. ``SDFH`` has only
+Every flip-flop is a scan flip-flop, the 40 spare flip-flops included. The
+eight chains below are stitched by location and reordered by clock-tree leaf
+after the tree. ``SDFH`` has only
 QN, so a chain inverts once for each flip-flop, and a chain of odd length
 inverts its data.
 
@@ -455,47 +457,47 @@ inverts its data.
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``clk``
-     - 596
-     - as shifted in
+     - 601
+     - inverted
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - ``clk``
-     - 596
-     - as shifted in
+     - 601
+     - inverted
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - ``clk``
-     - 596
-     - as shifted in
+     - 601
+     - inverted
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - ``clk``
-     - 595
+     - 601
      - inverted
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - ``clk``
-     - 596
+     - 602
      - as shifted in
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
      - ``clk``
-     - 596
+     - 602
      - as shifted in
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``clk``
-     - 596
-     - as shifted in
+     - 601
+     - inverted
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``reg_clk``
-     - 63
+     - 65
      - inverted
 
 To shift, hold ``scan_en`` at 1 and run both clocks at 10 ns or slower. In
-that mode (``shift``) the block has +184.9 ps of setup slack at SS and
-+10.8 ps of hold slack at FF (sign-off, run 14). ``scan_en`` is also the
+that mode (``shift``) the block has +184.5 ps of setup slack at SS and
++10.5 ps of hold slack at FF (sign-off, run 18). ``scan_en`` is also the
 test enable of every clock gate, so the gated branches clock while it is high.
 In functional operation ``scan_en`` must be held at 0. It is timed against
 ``clk`` with the 300 ps budget above, and reaches the ``reg_clk`` registers
@@ -508,3 +510,27 @@ The SRAM macro has only a typical timing view. Its arcs are derated by 10% at
 every corner, so every figure that rests on an SRAM path is an estimate. This
 covers the block's worst setup path through the SRAM read data and every port
 group whose paths reach an SRAM, and therefore also the timing models.
+
+Changes by release
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Release
+     - What changes for the chip
+   * - 1.2
+     - 984 spare cells (101.4 um2, 40 of them scan flip-flops) in 44
+       clusters, for later changes made in the metal layers alone. Function,
+       register map, ``ID``, pins, outline and the abstract are those of
+       release 1.1. The timing models are written again from the new layout
+       and checked as above (``make model-shift`` against release 1.1: up to
+       +36.6 ps on a clock-to-output arc and +72.7 ps on one postcard
+       input's hold constraint at FF, 162.2 ps at SS, where the hold repair
+       of the two layouts differs). The scan chains take the spare
+       flip-flops, so their lengths and inversions change (table above), and
+       scan patterns must be generated again.
+   * - 1.1
+     - Fewer hold buffers and less area than release 1.0, with the same
+       function, pins and outline.

@@ -404,10 +404,11 @@ each.
    * - ``set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk]
        -to [get_clocks reg_clk]``
      - ``func``, ``shift``
-     - ``func`` 97: the D pins of the 32 ``reg_rdata`` bits and of the first
-       stage of ``u_ack_sync``, and 64 scan enables that ``scan_en``, timed on
+     - ``func`` 99: the D pins of the 32 ``reg_rdata`` bits and of the first
+       stage of ``u_ack_sync``, and 66 scan enables that ``scan_en``, timed on
        ``clk`` in this mode, reaches in the ``reg_clk`` domain: the SE pins of
-       its 63 flip-flops and the test enable of the read-data clock gate.
+       its 65 flip-flops (two of them spares) and the test enable of the
+       read-data clock gate.
        ``shift`` 1: the first stage of ``u_ack_sync``; ``scan_en`` is a
        constant here, and the ``reg_rdata`` bits are left out (see below).
      - The acknowledge crosses through the two-stage ``u_ack_sync``. The
@@ -422,7 +423,7 @@ each.
    * - ``set_false_path -hold -from [get_clocks clk] -to [get_clocks
        reg_clk]``
      - ``func``, ``shift``
-     - As the row above: ``func`` 97, ``shift`` 1.
+     - As the row above: ``func`` 99, ``shift`` 1.
      - Hold has no meaning between asynchronous clocks. Covered by the same
        synchronizer and qualification as the row above.
    * - ``set_max_delay 500 -ignore_clock_latency -from [get_ports {rst_n
@@ -445,15 +446,16 @@ each.
        same reset synchronizers.
    * - ``set_case_analysis 1 [get_ports scan_en]``
      - ``shift``
-     - 4,250: the scan enable of each of the 4,234 flip-flops and the test
-       enable of the 16 clock gates. It is not a path exception and adds no
+     - 4,290: the scan enable of each of the 4,274 flip-flops (40 of them
+       spares) and the test enable of the 16 clock gates. It is not a path exception and adds no
        excepted endpoint.
      - The ``shift`` mode holds ``scan_en`` at 1, so every register shifts
        (Test). The scan shift simulation on the final netlist shifts every
        chain with ``scan_en`` at 1.
 
-The six path exceptions cover 988 endpoints in ``func`` and 732 in
-``shift``, 1,720 in all. The sign-off exceptions check counted 1,848 excepted
+The six path exceptions cover 992 endpoints in ``func`` and 732 in
+``shift``, 1,724 in all, on release 1.2's layout (run 18, ``make
+exception-endpoints``). The sign-off exceptions check counted 1,852 excepted
 endpoints on the same layout. The two counts differ by 128, all in ``shift``
 and all behind the register port's two clock gates: the 32 read-hold bits
 under each ``reg_clk`` to ``clk`` exception and the 32 ``reg_rdata`` bits
@@ -462,12 +464,13 @@ edge through ``ICGx1_ASAP7_75t_L`` while its test enable is held at 1, so in
 ``shift`` the registers behind the gates drop out of this count, while the
 sign-off times them. With the gate's clock arc read without its enable
 condition, the same script counts 394 and 33 in ``shift`` for these
-exceptions, and 1,848 in all. In ``func`` the two counts agree exception by
+exceptions, and 1,852 in all. In ``func`` the two counts agree exception by
 exception.
 
-These counts are of the RTL of releases up to 1.2. In release 1.3 the D pin
-of ``dropped``, which a ``STATUS`` write clears, adds one endpoint to each
-``reg_clk`` to ``clk`` exception in each mode.
+Releases 1.0 and 1.1 had no spare flip-flops, and their count was 988 in
+``func``. In release 1.3 the D pin of ``dropped``, which a ``STATUS`` write
+clears, adds one endpoint to each ``reg_clk`` to ``clk`` exception in each
+mode.
 
 Protocol models
 ---------------

@@ -189,3 +189,13 @@ standard-cell area without the 20 SRAMs (5,618 um2).
      - 0 judged markers in the run's 40 windows; 0 router markers
      - 4,178.7 um2 (101.4 of spares)
      - ``17-release-1.2-trial.rst``
+   * - 18
+     - 8954fe5 (RTL e4f3ecf), views b553196, record 2cc8745
+     - release 1.2: full build with spare cells, ``make signoff SIGNOFF_RECORD=--record``, SIGNOFF PASS
+     - +37.9 ps (sign-off, SS)
+     - 0
+     - +10.5 ps (sign-off, FF)
+     - 0
+     - 0 judged markers in the run's 40 windows; 0 router markers
+     - 4,181.2 um2 (101.4 of spares)
+     - ``18-release-1.2.rst``
