@@ -680,9 +680,9 @@ uses most. Each cluster holds one or more gate sets and its tie cells.
      - ``TIEHIx1_ASAP7_75t_L``
      - one in each cluster
      -
-     - 33
+     - 44
 
-The 973 spare cells take 100.9 um2, which is 2.5% of release 1.1's 4,078.6
+The 984 spare cells take 101.4 um2, which is 2.5% of release 1.1's 4,078.6
 um2 of standard cells. The AO21 and OA211 join the required kinds because they
 are the most used complex gates. An AOI22 or OAI22 with one input of each pair
 tied high serves as a further NOR2, and an OA211 or AO21 with a tied input as
@@ -702,7 +702,7 @@ their clock that are not behind a clock gate, because those registers have the
 tree leaves that a spare joins. For each clock the registers are covered as
 above, first from sites within 7.5 um of an ungated register and then from
 sites within 32.5 um for the registers that the first sites leave out. That
-gives 23 sites for ``clk`` and 2 for ``reg_clk``, both of the latter in the
+gives 28 sites for ``clk`` and 2 for ``reg_clk``, both of the latter in the
 west strip beside a ``clk`` site. The rest of the 40 flip-flops go two to a
 site at most, to the sites with the most registers in reach. Each site belongs
 to its nearest gate cluster.
@@ -713,12 +713,19 @@ gates, the tie cells and the tie nets are ``dont_touch``. A spare flip-flop has
 only its D input tied. Its SI and QN are stitched into the chain of its clock
 with the other flip-flops, its SE takes the scan enable net of its nearest
 flip-flop, and its clock pin is held off the net while the tree is built. After
-the tree it joins the leaf of its own clock's ungated tree whose nearest
-register is nearest to it. Only a leaf with room is taken: its latest sink is
-at least 10 ps ahead of the tree's latest at the fast corner, it drives fewer
-sinks than the fullest leaf, and it has fewer than two spares. The spares
-therefore never set the insertion delay of 200 ps at FF and 350 ps at SS that
-the integration notes promise.
+the tree it joins a leaf of its own clock's ungated tree, the one whose nearest
+register is nearest to it among the leaves with room within 50 um (75 um if
+none is free that near). A leaf has room when its latest sink, with 0.2 ps
+added for each um of wire to the spare, is at least 10 ps ahead of the tree's
+latest at the fast corner, when it drives no more sinks than the fullest
+leaf, and when it has fewer than three spares. Where no leaf in reach has
+room, the spare takes the one that it reaches earliest. The arrivals are
+timed again after the spares are hung, and a spare within 3 ps of the tree's
+latest moves to its next leaf, so the spares never set the insertion delay
+of 200 ps at FF and 350 ps at SS that the integration notes promise. Before the spares are hung, a register that
+the tree builder left more than 30 um from its leaf buffer moves to a nearer
+leaf of its own tree, since such a register can set the insertion maximum
+on its own.
 
 Each spare is legalized with every other cell locked and then fixed where it
 lands, and no later repair, resize or buffering step moves it. The scan stage
