@@ -8,10 +8,10 @@
 # The seeds are chosen for one GDS: the draws follow the layout, so a new GDS needs its list
 # chosen again.
 
-# Chosen for run 14's GDS (release 1.1) by make drc-draws drc-cover over the look-ups of
-# DRC_DRAW_SEEDS; release 1.0's list, for run 07's GDS, is in its tag.
-DRC_SEEDS ?= 1 2 5 7 8 10 11 12 14 16 17 19 20 21 28 33 34 35 38 40 44 50 52 58 67 68 80 90 105 \
-  109 127 128 149 150 184 186 446 455 483 511 533 721
+# Chosen for run 18's GDS (release 1.2) by make drc-draws drc-cover over the look-ups of
+# DRC_DRAW_SEEDS; the lists of releases 1.0 and 1.1 are in their tags.
+DRC_SEEDS ?= 1 2 5 7 8 12 13 14 16 20 21 33 34 35 38 40 42 44 50 52 58 61 67 68 75 80 90 105 109 127 \
+  128 149 150 184 446 455 483 511 533 721
 DRC_SEED_PREFIX ?= $(CHECKS_PROJECT)/build/signoff/drc_seed
 DRC_RUN_FOLDER ?= $(CHECKS_PROJECT)/build/signoff/correlator
 DRC_JOBS ?= 4
@@ -25,7 +25,7 @@ DRC_TABLES = $(addsuffix .json,$(addprefix $(DRC_SEED_PREFIX),$(DRC_SEEDS)))
 # look-up judges nothing. drc-cover then picks, from the look-ups of DRC_DRAW_SEEDS, seeds that
 # read every window that the run of make signoff did not.
 DRC_WINDOWS ?= 40
-# Seeds looked up for run 14's GDS: 1 to 91 and release 1.0's list
+# Seeds looked up for the GDS of runs 14 and 18: 1 to 91 and release 1.0's list
 DRC_DRAW_SEEDS ?= $(shell seq 1 91) 105 107 109 116 120 127 128 133 144 149 150 162 163 184 186 210 446 455 \
   483 511 533 721
 DRC_DRAW_PREFIX ?= $(CHECKS_PROJECT)/build/signoff/drc_draw
