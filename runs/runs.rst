@@ -199,3 +199,13 @@ standard-cell area without the 20 SRAMs (5,618 um2).
      - 0 judged markers in the run's 40 windows; 0 router markers
      - 4,181.2 um2 (101.4 of spares)
      - ``18-release-1.2.rst``
+   * - 19
+     - clean checkout of 18ad406, then 4905e63
+     - full rebuild, ``make signoff`` and ``make release``, both SIGNOFF PASS; final DEF and netlist equal to run 18's
+     - +37.9 ps (sign-off, SS)
+     - 0
+     - +10.5 ps (sign-off, FF)
+     - 0
+     - 0 judged markers in the run's 40 windows; 0 router markers
+     - 4,181.2 um2 (101.4 of spares)
+     - ``19-clean-checkout-release.rst``
