@@ -209,3 +209,13 @@ standard-cell area without the 20 SRAMs (5,618 um2).
      - 0 judged markers in the run's 40 windows; 0 router markers
      - 4,181.2 um2 (101.4 of spares)
      - ``19-clean-checkout-release.rst``
+   * - 20
+     - run 18's GDS; scripts of the commit that adds this row
+     - sign-off drc with 40 seeds chosen by ``make drc-draws drc-cover``, ``make drc-windows``
+     - as run 18
+     - as run 18
+     - as run 18
+     - as run 18
+     - all 196 windows read by sign-off drc, 0 judged markers in every run
+     - 4,181.2 um2 (101.4 of spares)
+     - ``20-drc-whole-die.rst``
