@@ -13,90 +13,69 @@ SRAM macros.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture (`flow/final_picture.tcl`) shows the routed layout of run 14,
-release 1.1: the 20 SRAMs along the north edge and the logic band below
-them. The placed design of run 02, coloured by unit, is in `doc/layout.png`
-(`make picture`).
+The picture (`flow/final_picture.tcl`) shows the routed layout of run 18,
+release 1.2: the 20 SRAMs along the north edge and the logic band below
+them. `doc/layout_spares.png` (`make picture-spares`) marks the 984 spare
+cells of the same layout and frames their 44 clusters. The placed design of
+run 02, coloured by unit, is in `doc/layout.png` (`make picture`).
 
 ## Status
 
-**Release 1.2** (spare cells, no change of function) is **in progress and not
-signed off**. The spare cells are built by the scan and clock tree stages and
-checked by `make check-spares`; the specification's floorplan section gives
-their design. Run 17 (`runs/17-release-1.2-trial.rst`, flow 7e7c2e5) is the
-first full build with them. `make check-spares` passed on it, a clean
-checkout rebuilt the same base layers (equal `make base-digest` digests), and
-a sign-off run passed every check except `clocks`, `rebuilt` and `record`.
-Two misses remain: the own `clock_tree` check read 201.6 ps at FF against the
-200 ps limit, on a register that the tree builder left 55 um from its leaf
-buffer, and sign-off `clocks` read 62.5 ps of clock slew at TT on two spare
-flip-flops hung about 100 um from their leaves. The flow now moves such stray
-registers to a nearer leaf of their tree and keeps spare flip-flops within 50
-to 75 um of their leaves (commit c4413a5 and after). Run 18, the build with
-those fixes (commit 8954fe5), reached its final layout: `make check-spares`
-passes and the own `clock_tree` check reads 199.9 ps at FF and 295.1 ps at
-SS, within the limits but only 0.1 ps under 200 ps (first look in the run 17
-record). Its sign-off, the views and record of release 1.2, a clean rebuild
-and the whole-die DRC are the next work.
+**Release 1.2** is tag `v1.2` and is **signed off**. It adds 984 spare cells
+(101.4 um2, 40 of them scan flip-flops) to release 1.1 for later changes in
+the metal layers, with no change of function, pins or outline. It is built
+from RTL e4f3ecf and the flow of commit 8954fe5. `make signoff
+SIGNOFF_RECORD=--record` on run 18 (`runs/18-release-1.2.rst`) gave
+**SIGNOFF PASS** with an empty pending list and every own check passing,
+`make check-spares` among them; its figures are `runs/signoff.csv` (commit
+2cc8745), its views are in `views/` (commit b553196) and its base digests
+are `runs/18-base-digest.txt`. A full rebuild from a clean checkout (run 19,
+`runs/19-clean-checkout-release.rst`) made the same final DEF and netlist,
+with equal base digests, and passed `make signoff`, whose record check
+compared it with run 18, and `signoff run --release`. Run 20
+(`runs/20-drc-whole-die.rst`) read every window of run 18's GDS with sign-off
+drc: the run's draw and 40 seeds, each run passing with no marker of a judged
+rule.
 
 **Release 1.3** (the `STATUS[1]` `DROPPED` flag and `ID` 0x4C544302, made in
 the metal layers alone on release 1.2) is **in progress**. The change is
-written into the specification and the interface document; `eco/function.patch`
-changes the RTL, the reference model and the bench on a copy of the frozen
-sources, and `make eco-bench` passes bench, coverage (100% lines, 99.4%
-branches) and mutants (29 of 30, 18 of 20 in control) on the patched copy,
-with nine planted faults of the new logic each caught (`make eco-faults`). A
-trial on run 17's layout mapped the change onto 19 spare cells
-(`flow/eco_function.tcl`), routed its 48 nets with every other wire held
-(`make eco-route`), and passed sign-off `equiv`, `frozen` and `slack` with 0
-cells added, removed or moved.
+written into the specification and the interface document;
+`eco/function.patch` changes the RTL, the reference model and the bench on a
+copy of the frozen sources, and `make eco-bench` passes bench, coverage
+(100% lines, 99.4% branches) and mutants (29 of 30, 18 of 20 in control) on
+the patched copy, with nine planted faults of the new logic each caught
+(`make eco-faults`). A trial on run 17's layout mapped the change onto 19
+spare cells (`flow/eco_function.tcl`), routed its 48 nets with every other
+wire held (`make eco-route`), and passed sign-off `equiv`, `frozen` and
+`slack` with 0 cells added, removed or moved. Its run on release 1.2's
+layout has not been made.
 
-**Release 1.1** is tag `v1.1` and is **signed off**. It is built from RTL
-e4f3ecf (frozen since release 1.0) and the flow of commit be8faf5, on the
-same outline. `make signoff SIGNOFF_RECORD=--record` on run 14
-(`runs/14-release-1.1.rst`) gave **SIGNOFF PASS** with an empty pending list
-and every own check passing; its figures are `runs/signoff.csv` (commit
-aa48edb) and its views are in `views/` (commit bb49ab1). A full rebuild from a
-clean checkout (run 15, `runs/15-clean-checkout-release.rst`) passed `make
-signoff`, whose record check compared it with run 14, and `signoff run
---release`.
-Run 16 (`runs/16-drc-whole-die.rst`) read every window of run 14's GDS with
-sign-off drc: the run's draw and 42 seeds, each run passing with no marker
-of a judged rule.
-
-Release 1.1 takes back the hold repair and area of release 1.0: 1,616 hold
-buffers in place of 5,998, and 4,078.6 um2 of standard cells in place of
-4,375, with hold at +10.8 ps. Run 10 (`runs/10-hold-cause.rst`) found what
-release 1.0's hold buffers were for: the 20 ps repair margin, not skew, set
-those on the scan links, and postcard inputs needed about 36 ps at +10 ps,
-24 ps of it from the 5% derate. The back end now repairs hold to 12 ps with
-the kit's RVT hold cells at the clock tree and global route stages, and to
-11 ps on the routed, extracted wires inside the router's session, in rounds
-until the fast hold WNS is at least 10 ps (runs 11 to 14). It splits nets of
-many loads as trees and takes out the delay buffers ahead of the clock
-gates. The findings of the release 1.0 review are rows H1 to H5 of the
-design review, and H6 is the calibration finding of run 13.
+**Release 1.1** is tag `v1.1` and is signed off (runs 14 to 16). It is built
+from RTL e4f3ecf and the flow of commit be8faf5. Against release 1.0 it takes
+back hold repair and area: 1,616 hold buffers in place of 5,998, and 4,078.6
+um2 of standard cells in place of 4,375, with hold at +10.8 ps (runs 10 to
+14; design review rows H1 to H6).
 
 **Release 1.0** is tag `v1.0` (commit 384ea08) and is signed off (runs 07 to
-09). It is built from its tag.
+09). Each release is built from its tag.
 
 ### Targets of release 1.2
 
-These targets are the project's. Run 17 is a trial build, not the release;
-its figures come from its own checks and its sign-off run
-(`runs/17-release-1.2-trial.rst`).
+These targets are the project's. The release 1.2 column comes from run 18,
+the clean rebuild column from run 19.
 
-| Figure | Release 1.1 (run 14) | Release 1.2 target | Run 17 (trial) | Source |
-|---|---|---|---|---|
-| Spare cell area | none | 82 to 122 um2, at most 64 flip-flops | 101.4 um2, 40 flip-flops | own check `check-spares` |
-| Largest distance from a logic cell to a spare of each gate kind, and from a register to a spare flip-flop of its clock | none | at most 25 um | 21.8 um; 19.4 um (`clk`), 9.7 um (`reg_clk`) | own check `check-spares` |
-| Clock insertion maximum FF / SS | 198.9 / 301.0 ps | at most 200 / 350 ps | 201.6 / 303.2 ps (**missed at FF**) | own check `clock_tree` |
-| Setup WNS at SS, `func` / `shift` | +30.8 / +184.9 ps | at least +30 / +150 ps | +38.4 / +187.0 ps | sign-off |
-| Hold WNS at FF, both modes | +10.8 ps | at least +10 ps | +11.3 ps | sign-off |
-| Hold buffers (`make hold-buffers`) | 1,616 | at most 2,000 | 1,599 | own check |
-| Standard-cell area less the spares | 4,078.6 um2 | at most 4,100 um2 | 4,077.3 um2 (4,178.7 minus 101.4) | sign-off |
-| Logic power on the workload | 17.09 mW | at most 17.3 mW | 17.18 mW (47.58 minus 30.39) | sign-off power |
-| Every other row of the table below | within its limit | within its limit | clock pin slew 62.5 ps at TT (**over 60 ps**); the rest within | sign-off |
+| Figure | Release 1.1 (run 14) | Release 1.2 target | Release 1.2 (run 18) | Clean rebuild (run 19) | Source |
+|---|---|---|---|---|---|
+| Spare cell area | none | 82 to 122 um2, at most 64 flip-flops | 101.4 um2, 40 flip-flops | 101.4 um2, 40 flip-flops | own check `check-spares` |
+| Largest distance from a logic cell to a spare of each gate kind, and from a register to a spare flip-flop of its clock | none | at most 25 um | 21.8 um; 19.4 um (`clk`), 9.7 um (`reg_clk`) | the same | own check `check-spares` |
+| Clock insertion maximum FF / SS | 198.9 / 301.0 ps | at most 200 / 350 ps | 199.9 / 295.1 ps | 199.9 / 295.1 ps | own check `clock_tree` |
+| Setup WNS at SS, `func` / `shift` | +30.8 / +184.9 ps | at least +30 / +150 ps | +37.9 / +184.5 ps | +37.9 / +184.5 ps | sign-off |
+| Hold WNS at FF, both modes | +10.8 ps | at least +10 ps | +10.5 ps | +10.5 ps | sign-off |
+| Hold buffers (`make hold-buffers`) | 1,616 | at most 2,000 | 1,630 | 1,630 | own check |
+| Standard-cell area less the spares | 4,078.6 um2 | at most 4,100 um2 | 4,079.8 um2 (4,181.2 minus 101.4) | 4,079.8 um2 | sign-off |
+| Logic power on the workload | 17.09 mW | at most 17.3 mW | 17.17 mW (47.56 minus 30.39) | 17.17 mW | sign-off power |
+| Base digests of the final DEF's components and netlist | none | equal in a clean rebuild | `runs/18-base-digest.txt` | equal to release 1.2's | own check `base-digest` |
+| Every other row of the table below | within its limit | within its limit | within its limit | within its limit | as below |
 
 ### Targets of release 1.1
 
@@ -114,49 +93,54 @@ These targets are the project's, not the specification's limits.
 
 ### Targets
 
-The release 1.0 column comes from run 07 (RTL e4f3ecf, flow 9b06779, record
-513919a; run 08 gave the same figures), the release 1.1 column from run 14
-(RTL e4f3ecf, flow be8faf5, views bb49ab1, record aa48edb), unless a cell
-names another source.
+The release 1.1 column comes from run 14 (RTL e4f3ecf, flow be8faf5, views
+bb49ab1, record aa48edb), the release 1.2 column from run 18 (RTL e4f3ecf,
+flow 8954fe5, views b553196, record 2cc8745), unless a cell names another
+source. Release 1.0's figures are in its tag. Release 1.3 has not been run.
 
-| Target | Limit | Release 1.0 (run 07) | Release 1.1 (run 14) | Source |
-|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 ns | setup WNS +37.4 ps SS, +167.6 TT, +238.3 FF (func); +180.6 ps SS (shift) | setup WNS +30.8 ps SS, +163.6 TT, +237.6 FF (func); +184.9 ps SS (shift) | sign-off |
-| Hold, 8 ps uncertainty | 0 ps | +10.4 ps FF, +24.2 TT, +35.2 SS, both modes | +10.8 ps FF, +13.3 TT, +16.9 SS, both modes | sign-off |
-| Throughput | 2 postcards per cycle | 2.0 | 2.0 | sign-off bench `test=workload` |
-| Postcards lost | 0 | 0 | 0 | sign-off bench |
-| Records dropped with the export ready | 0 | 0 | 0 | sign-off bench |
-| Postcard to table write | at most 8 cycles | 6 (by design) | 6 (by design) | interface document |
-| Coverage | 90% of lines and branches | 100% lines, 99.4% branches | 100% lines, 99.4% branches | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90.0% | 96.7%, 90.0% | sign-off mutants |
-| Static IR drop, SRAMs at 1.5 mW | at most 3% | 2.77% (19.4 mV) | 2.76% (19.3 mV) | sign-off ir |
-| Power on the workload | none | 48.6 mW (SRAMs 30.4, clock 5.4) | 47.5 mW (SRAMs 30.4, clock 5.4) | sign-off power |
-| Slew, capacitance | Liberty limits | worst slew 231.6 ps SS against 320 ps, worst load 16.98 fF against 23.04 fF | worst slew 226.6 ps SS against 320 ps, worst load 15.08 fF against 23.04 fF | sign-off electrical |
-| Starting utilization | 50% | 49.7% at the floorplan; 54.1% routed | 49.7% at the floorplan; 52.5% routed | own floorplan check; sign-off |
-| Outline | 4:1, at most 19,411 um2 | 278.64 x 69.66 um, 19,410 um2 | 278.64 x 69.66 um, 19,410 um2 | sign-off goals |
-| DRC | none | 0 markers of judged rules in the run's 40 windows; all 196 windows read with 42 seeds, each run with 0 judged markers (run 09) | 0 markers of judged rules in the run's 40 windows; all 196 windows read with 42 seeds, each run with 0 judged markers (run 16) | sign-off drc |
-| SLVT share of cells | at most 35% | 13.11% | 14.92% | own check `vt_share` |
-| Routing layers | M1 to M7 | nothing above M7 in GDS, DEF and abstract | nothing above M7 in GDS, DEF and abstract | own checks `top_layer`, `abstract_gds` |
-| M6 strap share | at most 20% of tracks | 14.40% | 14.40% | own check `strap_share` |
-| M7 strap share | at most 25% of tracks | 24.44% | 24.44% | own check `strap_share` |
-| Clock insertion delay (integration notes) | 350 ps slow, 200 ps fast | max 300.4 / mean 255.8 ps slow, max 198.3 / mean 168.6 ps fast | max 301.0 / mean 250.4 ps slow, max 198.9 / mean 164.8 ps fast | own check `clock_tree` |
-| Clock skew | none | 65.8 ps (sign-off), port skew 42.1 ps, clock pin slew 34.2 ps | 67.6 ps (sign-off), port skew 36.9 ps, clock pin slew 38.5 ps | sign-off clocks |
-| Abstract against GDS | match | outline, 1,317 pin shapes and every other M1 to M7 shape under obstructions | the same abstract file; outline, 1,317 pin shapes and every other M1 to M7 shape under obstructions | own check `abstract_gds` |
-| Timing models against the block | at most 3 ps optimistic | at most 0.6 ps optimistic in any port group with `BUFx2`, `BUFx4` and `BUFx8` drivers and 2, 5 and 15 fF loads, 2.4 ps with a `BUFx2` on the clock pins, SS and FF (models of commit 2d52493) | at most 0.7 ps optimistic in those conditions, 2.4 ps with a `BUFx2` on the clock pins | own check `model_compare` |
-| Size | 48,000 cells planned | 25,337 at synthesis, 34,386 placed (plan corrected) | 25,337 at synthesis, 30,040 placed | sign-off |
+| Target | Limit | Release 1.1 (run 14) | Release 1.2 (run 18) | Release 1.3 | Source |
+|---|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 ns | setup WNS +30.8 ps SS, +163.6 TT, +237.6 FF (func); +184.9 ps SS (shift) | setup WNS +37.9 ps SS, +167.4 TT, +237.9 FF (func); +184.5 ps SS (shift) | not run | sign-off |
+| Hold, 8 ps uncertainty | 0 ps | +10.8 ps FF, +13.3 TT, +16.9 SS, both modes | +10.5 ps FF, +13.7 TT, +19.0 SS, both modes | not run | sign-off |
+| Throughput | 2 postcards per cycle | 2.0 | 2.0 | not run | sign-off bench `test=workload` |
+| Postcards lost | 0 | 0 | 0 | not run | sign-off bench |
+| Records dropped with the export ready | 0 | 0 | 0 | not run | sign-off bench |
+| Postcard to table write | at most 8 cycles | 6 (by design) | 6 (by design) | 6 (by design) | interface document |
+| Coverage | 90% of lines and branches | 100% lines, 99.4% branches | 100% lines, 99.4% branches | not run | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90.0% | 96.7%, 90.0% | not run | sign-off mutants |
+| Static IR drop, SRAMs at 1.5 mW | at most 3% | 2.76% (19.3 mV) | 2.76% (19.3 mV) | not run | sign-off ir |
+| Power on the workload | none | 47.5 mW (SRAMs 30.4, clock 5.4) | 47.6 mW (SRAMs 30.4, clock 5.4) | not run | sign-off power |
+| Slew, capacitance | Liberty limits | worst slew 226.6 ps SS against 320 ps, worst load 15.08 fF against 23.04 fF | worst slew 242.5 ps SS against 320 ps, worst load 17.3 fF (FF) against 23.04 fF | not run | sign-off electrical |
+| Starting utilization | 50% | 49.7% at the floorplan; 52.5% routed | 49.7% at the floorplan; 53.1% routed | not run | own floorplan check; sign-off |
+| Outline | 4:1, at most 19,411 um2 | 278.64 x 69.66 um, 19,410 um2 | 278.64 x 69.66 um, 19,410 um2 | not run | sign-off goals |
+| DRC | none | 0 markers of judged rules in the run's 40 windows; all 196 windows read with 42 seeds, each run with 0 judged markers (run 16) | 0 markers of judged rules in the run's 40 windows; all 196 windows read with 40 seeds, each run with 0 judged markers (run 20) | not run | sign-off drc |
+| SLVT share of cells | at most 35% | 14.92% | 14.44% | not run | own check `vt_share` |
+| Routing layers | M1 to M7 | nothing above M7 in GDS, DEF and abstract | nothing above M7 in GDS, DEF and abstract | not run | own checks `top_layer`, `abstract_gds` |
+| M6 strap share | at most 20% of tracks | 14.40% | 14.40% | not run | own check `strap_share` |
+| M7 strap share | at most 25% of tracks | 24.44% | 24.44% | not run | own check `strap_share` |
+| Clock insertion delay (integration notes) | 350 ps slow, 200 ps fast | max 301.0 / mean 250.4 ps slow, max 198.9 / mean 164.8 ps fast | max 295.1 / mean 251.2 ps slow, max 199.9 / mean 165.6 ps fast | not run | own check `clock_tree` |
+| Clock skew | none | 67.6 ps (sign-off), port skew 36.9 ps, clock pin slew 38.5 ps | 59.4 ps (sign-off), port skew 35.7 ps, clock pin slew 48.9 ps | not run | sign-off clocks |
+| Abstract against GDS | match | outline, 1,317 pin shapes and every other M1 to M7 shape under obstructions | the same abstract file as release 1.1; outline, pin shapes and every other M1 to M7 shape under obstructions | not run | own check `abstract_gds` |
+| Timing models against the block | at most 3 ps optimistic | at most 0.7 ps optimistic with `BUFx2`, `BUFx4` and `BUFx8` drivers and 2, 5 and 15 fF loads, 2.4 ps with a `BUFx2` on the clock pins, SS and FF | at most 0.7 ps optimistic in those conditions, 2.4 ps with a `BUFx2` on the clock pins | not run | own check `model_compare` |
+| Size | 48,000 cells planned | 25,337 at synthesis, 30,040 placed | 25,337 at synthesis, 31,037 placed (984 spares) | not run | sign-off |
 
 ### Closed
 
-- Spare cells (release 1.2 design): 984 cells, 101.4 um2, 40 scan
-  flip-flops in 44 clusters that follow the logic's density, every logic
-  cell within 21.8 um of a spare of each gate kind and every register within
-  19.4 um of a spare flip-flop of its clock (run 17, `make check-spares`,
-  which fails on a planted fault for each of its nine rules). The picture
-  `doc/layout_spares.png` (`make picture-spares`) marks them on run 17's
-  layout.
+- Release 1.2, spare cells: 984 cells, 101.4 um2, 40 scan flip-flops in 44
+  clusters that follow the logic's density, every logic cell within 21.8 um
+  of a spare of each gate kind and every register within 19.4 um of a spare
+  flip-flop of its clock, the spare flip-flops hung on free leaves of their
+  clocks after the tree with the insertion limits held (run 18, `make
+  check-spares`, which fails on a planted fault for each of its nine rules).
+  The specification's floorplan section gives the design, the design review
+  rows SP1 to SP6 and H7 its findings.
 - `make base-digest`: digests of the final DEF's components and of the final
-  netlist, compared with a release's by `BASE_DIGEST_EXPECT`, with its bad
-  inputs (`base-digest-test`).
+  netlist, compared by default with release 1.2's (`runs/18-base-digest.txt`),
+  with its bad inputs (`base-digest-test`). The clean rebuild of run 19 gave
+  equal digests.
+- `make model-shift`: how far the committed timing models moved from a
+  release's, with two bad models in `model-shift-test`; the integration
+  notes give release 1.2's shift against release 1.1.
 - Views are a stage of their own, written again only when their inputs
   change.
 - The ECO route of a metal-only change (`doc/eco_route.rst`): only the
@@ -165,8 +149,9 @@ names another source.
 
 - Specification, interface, integration notes and design review (`doc/`),
   with the findings of the full passes (rows L1 to L7), of the release 1.0
-  review (rows H1 to H5) and of run 13 (row H6), and a table of the 13
-  timing exceptions with the endpoints they cover.
+  review (rows H1 to H5), of run 13 (row H6) and of release 1.2 (rows H7 and
+  SP1 to SP6), and a table of the 13 timing exceptions with the endpoints
+  they cover.
 - Register port and lane pipeline models (`make model`).
 - RTL of every unit at full size, `WAYS` = 8; RTL freeze at e4f3ecf.
 - Testbench and reference model; coverage and mutants pass their bars, and
@@ -177,65 +162,67 @@ names another source.
 - Constraints for `func` and `shift`, crossings listed in the sign-off
   configuration.
 - Scan: eight chains stitched by location and reordered by clock-tree leaf
-  after the tree, the scan shift simulation on the final netlist
-  (`make scan-shift-final`) and its broken case.
+  after the tree, the spare flip-flops included, the scan shift simulation
+  on the final netlist (`make scan-shift-final`) and its broken case.
 - Clock tree within the integration notes' insertion limits at both corners
-  and in both modes, with the SRAMs on the register tree.
+  and in both modes, with the SRAMs on the register tree; registers left
+  more than 30 um from their leaf move to a nearer leaf of their tree.
 - Routing on M2 to M7 with the kit's V1 corner spacing given to the router,
   and nets of more than 40 loads split as trees before global routing;
   supply stacks complete from the grid step, checked by the `eco` stage.
 - Hold: the hold need check (`make hold-need`, run 10); repair with the
   kit's RVT hold cells to 12 ps on estimated wires and to 11 ps on the
   routed, extracted wires, in rounds until the fast hold WNS is 10 ps
-  (run 14: two rounds, +10.8 ps at sign-off); `make hold-buffers` counts
+  (run 18: two rounds, +10.5 ps at sign-off); `make hold-buffers` counts
   the cells by class.
 - Hand-off views (`make views`): GDS, abstract, a late and an early timing
   model for each corner, netlist, SPEF for each corner and SDC for each mode,
-  from run 14's layout. The models are calibrated against the block over
-  input slew and output load, and give `VDD` and `VSS` as supply pins. Where
-  two calibration drivers give the same slew, the merged point's pessimism
-  is listed and allowed, and `views-residual-test` shows the residual check
-  failing on bad inputs. The abstract and the models are committed in
-  `views/` and held equal to the rebuilt ones by sign-off.
+  from run 18's layout. Each model is written in a session with its own
+  corner alone, from an SDC without drivers or loads on the ports. The
+  models are calibrated against the block over input slew and output load,
+  and give `VDD` and `VSS` as supply pins. Where two calibration drivers give
+  the same slew, the merged point's pessimism is listed and allowed, and
+  `views-residual-test` shows the residual check failing on bad inputs. The
+  abstract and the models are committed in `views/` and held equal to the
+  rebuilt ones by sign-off.
 - Own checks of the abstract against the GDS and of the timing models against
   the block, each with bad inputs in `tests/cases/`; the models are checked
   at drivers and loads that their calibration does not use.
 - `make signoff`: the sign-off run and the own checks, each own check also on
-  its bad input. `runs/signoff.csv` holds run 14's figures.
+  its bad input. `runs/signoff.csv` holds run 18's figures.
 - DRC over the whole die by sign-off drc with seeds: seed look-ups
   (`make drc-draws drc-cover`), each seed run in its own output folder and
-  tabulated (`make drc-seeds drc-windows`). Run 09 read all 196 windows of
-  release 1.0's GDS and run 16 all 196 of release 1.1's, with no marker of
-  a judged rule.
+  tabulated (`make drc-seeds drc-windows`). Runs 09, 16 and 20 read all 196
+  windows of the GDS of releases 1.0, 1.1 and 1.2, with no marker of a
+  judged rule.
 
 ### Open
 
-- Release 1.2 is not signed off: run 17 missed the 200 ps insertion limit at
-  FF (201.6 ps) and the 60 ps clock slew limit at TT (62.5 ps, two spare
-  flip-flops). Run 18 with the fixes reads 199.9 ps at FF, 0.1 ps inside
-  the limit, and has not been through sign-off. The views, pin map
-  and integration notes are still release 1.1's.
+- Release 1.3 has not been run on release 1.2's layout. Its sign-off, clean
+  rebuild, release run, whole-die DRC, views and integration notes are the
+  next work.
+- The fast clock insertion maximum of release 1.2 is 199.9 ps, 0.1 ps under
+  the integration notes' 200 ps (runs 18 and 19). The limit holds, with no
+  margin for a later tree.
 - Four spare flip-flops of cluster 09, at the south edge under the export
-  logic, hang 39 to 69 um from their leaves in run 18's clock tree, because
-  the free leaves near them are among the tree's latest.
-- Release 1.3 has only a trial on run 17's layout; its own run, records,
-  views and integration notes depend on release 1.2.
+  logic, hang 39 to 69 um from their leaves, because the free leaves near
+  them are among the tree's latest. Their clock pin slew is within its
+  limit.
+- The random mutant draw of sign-off does not land in release 1.3's new
+  logic; only the nine planted faults of `make eco-faults` test it.
 
-- Clock insertion at FF is 198.9 ps against the release 1.1 target of
+- Clock insertion at FF is 198.9 ps in release 1.1 against its target of
   190 ps (within the integration notes' 200 ps). Four tree trials missed it
   (runs 11 and 13, the tree of runs 13 and 14). Several branches end within
   a few ps of the maximum, so a lower maximum needs a shorter tree as a
   whole; the SRAM branch is at about 193 ps.
-- Setup at SS in `func` is +30.8 ps, 0.8 ps over the release 1.1 target of
-  +30 ps, on the path from `export_tready` to the output slice's clock gate.
 - The routed hold repair runs in the router's session, because a router
   started on a routed database routes every net again; the repair therefore
   sits in the route stage, not in the `eco` stage.
-- The router's result is not repeated exactly from build to build: the clean
-  checkout of run 15 routed the same placement to a DEF that differs from
-  run 14's in 3,782 lines, and its timing models differ from the committed
-  ones by up to 0.04 ps. Sign-off's record and rebuilt checks hold such a
-  rebuild within 2% and 1%.
+- The router's result is not always repeated from build to build: the clean
+  checkout of run 15 routed the same placement to a DEF that differed from
+  run 14's in 3,782 lines, while run 19 repeated run 18's DEF byte for byte.
+  Sign-off's record and rebuilt checks hold a rebuild within 2% and 1%.
 - The timing models follow the slew of the data pins but not that of the
   clock pins, which the calibration drives with the `BUFx4` alone. With a
   `BUFx2` on the clock pins they are up to 2.4 ps optimistic, close to the
@@ -244,7 +231,7 @@ names another source.
   layers V1 to V6. The abstract's obstructions end at x = 277.56 um, 1.08 um
   short of the east edge. The GDS has no metal in that strip, and the east
   edge carries no pins.
-- The drc seed list of `scripts/checks/drc.mk` is chosen for run 14's GDS.
+- The drc seed list of `scripts/checks/drc.mk` is chosen for run 18's GDS.
   The draws follow the layout, so a new GDS needs its seeds chosen again
   (`make drc-draws drc-cover`).
 - `power/instances.tsv` of sign-off power lists each SRAM at its Liberty
@@ -278,6 +265,7 @@ on the placed database and the floorplan check.
 | `make views` | every hand-off view from the final layout into `build/views`; the integration notes list them. `views-residual-test` runs the calibration's residual check on bad inputs |
 | `make check-abstract check-models` | the abstract against the GDS, the timing models against the block; `-test` targets run them on bad inputs |
 | `make pin-map` | the pin table of the integration notes, from `views/correlator.lef` |
+| `make model-shift` | how far the committed timing models moved from those of a release's tag (`MODEL_SHIFT_BEFORE`, default `v1.1`); `model-shift-test` runs it on bad models |
 | `make model` | the Murphi models (outside CI) |
 | `make scan cts route eco final` | the back end: scan, clock tree, routing, ECO stage, final views |
 | `make scan-shift-final` | scan shift simulation on the final netlist |
@@ -303,7 +291,7 @@ on the placed database and the floorplan check.
 | `murphi/` | protocol models |
 | `scripts/checks/` | the project's own checks |
 | `scripts/docs/` | generators of document tables |
-| `views/` | committed hand-off views: abstract and timing models of run 14 (release 1.1) |
+| `views/` | committed hand-off views: abstract and timing models of run 18 (release 1.2) |
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and a record of each |
