@@ -58,9 +58,14 @@ ECO13_AFTER ?= final
 
 .PHONY: eco13 eco13-patch eco13-route eco13-hold eco13-synth
 
+# A spare is taken only if every cell near it keeps a free spare of its kind within the spare
+# check's distance, unless none within ECO13_SPARE_REACH does (um)
+ECO13_SPARE_KEEP ?= 25
+ECO13_SPARE_REACH ?= 80
 eco13-patch: $(ECO13_AFTER)
 	@mkdir -p $(ECO13_BUILD)
 	ECO_START_DB=$(ECO13_START) ECO_NETS=$(ECO13_BUILD)/nets.tsv ECO_PATCHED_DB=$(ECO13_BUILD)/patched.odb \
+	  ECO_USED=$(ECO13_BUILD)/used_spares.tsv ECO_SPARE_KEEP=$(ECO13_SPARE_KEEP) ECO_SPARE_REACH=$(ECO13_SPARE_REACH) \
 	  openroad -no_init -exit -threads 2 $(FLOW_PROJECT)/flow/eco_function.tcl > $(ECO13_BUILD)/function.log 2>&1 || \
 	  { tail -20 $(ECO13_BUILD)/function.log; exit 1; }
 	@grep -E '^eco_function: [0-9]+' $(ECO13_BUILD)/function.log
@@ -79,6 +84,7 @@ eco13-hold: eco13-route
 	ECO_HOLD_DB=$(ECO13_BUILD)/correlator.odb ECO_HOLD_SPEF=$(ECO13_BUILD)/correlator.spef \
 	  ECO_HOLD_LIBS="$(call views_libs,FF)" ECO_HOLD_SDC=$(FLOW_PROJECT)/constraints/func.sdc \
 	  ECO_HOLD_TARGET=$(ECO13_HOLD_TARGET) ECO_HOLD_NETS=$(ECO13_BUILD)/hold_nets.tsv ECO_HOLD_OUT=$(ECO13_BUILD)/held.odb \
+	  ECO_USED=$(ECO13_BUILD)/used_spares.tsv \
 	  openroad -no_init -exit -threads 4 $(FLOW_PROJECT)/flow/eco_hold.tcl > $(ECO13_BUILD)/hold.log 2>&1 || \
 	  { tail -20 $(ECO13_BUILD)/hold.log; exit 1; }
 	@grep -E '^eco_hold' $(ECO13_BUILD)/hold.log
@@ -102,3 +108,33 @@ eco13-synth: eco-sources
 	cp $(ECO13_BUILD)/flow/results/asap7/correlator/base/1_2_yosys.v $(ECO13_BUILD)/correlator.synth.v
 
 eco13: eco13-hold eco13-synth
+
+# Views of the changed layout, written as make views writes release 1.2's
+ECO13_VIEWS := $(ECO13_BUILD)/views
+eco13-views: eco13
+	$(MAKE) --no-print-directory views-write FINAL_BUILD=$(ECO13_BUILD) VIEWS_BUILD=$(ECO13_VIEWS)
+
+# Release 1.3 sign-off: the sign-off command with the ECO's configuration, then the own checks on
+# the changed layout and its views, each also on its bad input. The base digests are those of
+# the rebuilt base, compared with release 1.2's.
+ECO13_CHECK_SETTINGS := FINAL_BUILD=$(ECO13_BUILD) CHECKS_FINAL=$(ECO13_BUILD) \
+  CHECKS_SPARE_USED=$(ECO13_BUILD)/used_spares.tsv CHECKS_XSTATE_ROOT=$(abspath $(ECO_SOURCES)) \
+  VIEWS_BUILD=$(ECO13_VIEWS) ABSTRACT_LEF=$(ECO13_VIEWS)/correlator.lef ABSTRACT_GDS=$(ECO13_VIEWS)/correlator.gds \
+  MODELS_LIB_SLOW=$(ECO13_VIEWS)/correlator_slow.lib MODELS_LIB_FAST=$(ECO13_VIEWS)/correlator_fast.lib \
+  MODELS_FINAL=$(ECO13_BUILD)
+ECO13_OWN := checks scan-shift-final floorplan-check-final check-abstract check-models base-digest \
+  checks-selftest scan-shift-test floorplan-check-test check-abstract-test check-models-test \
+  views-residual-test base-digest-test model-shift-test eco-sources-test
+.PHONY: eco13-views signoff-eco13 release-eco13
+signoff-eco13: eco13-views
+	@status=0; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j 8 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/correlator_eco || status=1; \
+	for check in $(ECO13_OWN); do \
+	  $(MAKE) -k --no-print-directory BACKEND_AFTER= ECO13_AFTER= $(ECO13_CHECK_SETTINGS) $$check || \
+	    { echo "signoff: FAIL own check $$check"; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAIL, see above"; fi; \
+	exit $$status
+
+release-eco13: eco13-views
+	$(SIGNOFF) run $(ECO_CONFIG) --release -j 8 --out $(BUILD)/signoff/release_eco

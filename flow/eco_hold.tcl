@@ -78,6 +78,13 @@ foreach item $short {
     [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
 
+# Add the hold cells to the spares in use
+set out [open $::env(ECO_USED) a]
+foreach name $used {
+  puts $out "$name\thold"
+}
+close $out
+
 # Write the nets to route and the database
 set out [open $::env(ECO_HOLD_NETS) w]
 dict for {name reasons} $nets {

@@ -155,6 +155,27 @@ fails = "bench"
 patch = "tests/faults/id_bit.patch"
 fails = "bench"
 
+# committed views of the changed layout, written again by make eco13-views
+[[rebuilt]]
+committed = "views/correlator.lef"
+built = "build/eco13/views/correlator.lef"
+
+[[rebuilt]]
+committed = "views/correlator_slow.lib"
+built = "build/eco13/views/correlator_slow.lib"
+
+[[rebuilt]]
+committed = "views/correlator_fast.lib"
+built = "build/eco13/views/correlator_fast.lib"
+
+[[rebuilt]]
+committed = "views/correlator_slow_early.lib"
+built = "build/eco13/views/correlator_slow_early.lib"
+
+[[rebuilt]]
+committed = "views/correlator_fast_early.lib"
+built = "build/eco13/views/correlator_fast_early.lib"
+
 # the changed layout, and the synthesis of the changed RTL
 [files]
 synth = "build/eco13/correlator.synth.v"

@@ -65,12 +65,18 @@ check-clock-tree:
 	  --tree $(CHECKS_CLOCK_TREE) --limit-slow $(CHECKS_LATENCY_SLOW) --limit-fast $(CHECKS_LATENCY_FAST) \
 	  --out $(CHECKS_BUILD)/clock_tree
 
+# The sources of a metal-only change are a patched copy whose design.json names its files from the
+# project root
+CHECKS_XSTATE_ROOT ?= $(CHECKS_PROJECT)
 check-xstate:
-	$(CHECKS_SCRIPTS)/xstate.sh --root $(CHECKS_PROJECT) --netlist $(CHECKS_NETLIST) --lib-dir $(CHECKS_LIB_DIR) \
+	$(CHECKS_SCRIPTS)/xstate.sh --root $(CHECKS_XSTATE_ROOT) --rtl-root $(CHECKS_PROJECT) --netlist $(CHECKS_NETLIST) --lib-dir $(CHECKS_LIB_DIR) \
 	  --out $(CHECKS_BUILD)/xstate
 
-# Spare cells: kinds, area, ties, open outputs, clock leaves, chains, fixed places, distance
-checks_spares_inputs = --odb $(CHECKS_ODB) --record $(CHECKS_SPARE_RECORD) --chains $(CHECKS_SCAN_CHAINS)
+# Spare cells: kinds, area, ties, open outputs, clock leaves, chains, fixed places, distance, use
+# After a metal-only change, CHECKS_SPARE_USED lists the spares that it took
+CHECKS_SPARE_USED ?=
+checks_spares_inputs = --odb $(CHECKS_ODB) --record $(CHECKS_SPARE_RECORD) --chains $(CHECKS_SCAN_CHAINS) \
+  $(if $(CHECKS_SPARE_USED),--used $(CHECKS_SPARE_USED))
 
 check-spares:
 	openroad -python -exit -threads 4 $(CHECKS_SCRIPTS)/spares.py $(checks_spares_inputs)
@@ -132,6 +138,7 @@ define checks_spares_cases
 	$(call checks_expect_fail,spares_chains,spares: FAIL chains:,$(checks_spares_plant) --rule chains)
 	$(call checks_expect_fail,spares_fixed,spares: FAIL fixed:,$(checks_spares_plant) --rule fixed)
 	$(call checks_expect_fail,spares_distance,spares: FAIL distance:,$(checks_spares_plant) --rule distance)
+	$(call checks_expect_fail,spares_used,spares: FAIL used:,$(checks_spares_plant) --rule used)
 	$(call checks_expect_fail,spares_no_record,spares: FAIL read: cannot read,\
 	  openroad -python -exit -threads 4 $(CHECKS_SCRIPTS)/spares.py --odb $(CHECKS_ODB) \
 	  --record $(CHECKS_BUILD)/selftest/missing.tsv --chains $(CHECKS_SCAN_CHAINS))

@@ -10,7 +10,7 @@ import traceback
 
 import odb
 
-RULES = ("kinds", "area", "ties", "open_outputs", "supplies", "clock_leaves", "chains", "fixed", "distance")
+RULES = ("kinds", "area", "ties", "open_outputs", "supplies", "clock_leaves", "chains", "fixed", "distance", "used")
 MASTERS = {
     "inv": "INVx1_ASAP7_75t_R",
     "nand2": "NAND2x1_ASAP7_75t_R",
@@ -70,6 +70,7 @@ class Spare:
         self.cluster = cluster
         self.kind = kind
         self.clock = clock
+        self.used = False
         self.x, self.y = centre(inst)
 
     @property
@@ -127,6 +128,26 @@ def read_record(path):
     if not record:
         raise Unreadable(f"no spare in {path}")
     return record
+
+
+def read_used(path):
+    """Spares that a change has taken, by name, from the first column of each line"""
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error.strerror}")
+    used = []
+    for number, line in enumerate(lines, start=1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        name = line.split("\t")[0].strip()
+        if not SPARE_NAME.match(name):
+            raise Unreadable(f"unparsed line {number} in {path}: {line}")
+        used.append(name)
+    if len(set(used)) != len(used):
+        raise Unreadable(f"{path} lists a spare twice")
+    return used
 
 
 def read_chains(path):
@@ -306,6 +327,8 @@ def check_ties(spares, report):
         if spare.is_tie:
             continue
         pins = signal_inputs(spare.inst) if spare.is_gate else [spare.inst.findITerm("D")]
+        if spare.used:
+            pins = []
         for iterm in pins:
             net = iterm.getNet()
             tie = tie_driver(net)
@@ -343,7 +366,7 @@ def check_ties(spares, report):
 def check_open_outputs(spares, report):
     outputs = 0
     for spare in spares:
-        if not spare.is_gate:
+        if not spare.is_gate or spare.used:
             continue
         for iterm in signal_outputs(spare.inst):
             outputs += 1
@@ -581,6 +604,34 @@ def check_fixed(spares, record, dbu, report):
                  f"{touch} gates and ties dont_touch")
 
 
+# Check that each spare a change took is in use, and that the others are untouched
+def check_used(spares, used, report):
+    by_name = {spare.name: spare for spare in spares}
+    for name in used:
+        spare = by_name.get(name)
+        if spare is None:
+            report.fail("used", f"{name} is listed as used and is not a spare of the database")
+            continue
+        if spare.is_tie:
+            report.fail("used", f"{name} is a tie cell, which no change takes")
+            continue
+        loads = 0
+        for iterm in signal_outputs(spare.inst):
+            net = iterm.getNet()
+            if net is not None:
+                loads += sum(1 for other in net.getITerms() if other.getInst().getName() != name)
+                loads += len(net.getBTerms())
+        if loads == 0:
+            report.fail("used", f"{name} is listed as used and its output drives nothing")
+        inputs = signal_inputs(spare.inst) if spare.is_gate else [spare.inst.findITerm("D")]
+        if inputs and all(tie_driver(iterm.getNet()) is not None for iterm in inputs):
+            report.fail("used", f"{name} is listed as used and every data input is still tied")
+    free = len(spares) - sum(1 for spare in spares if spare.used)
+    kinds = collections.Counter(spare.kind for spare in spares if spare.used)
+    report.close("used", f"{len(used)} spares in use ({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items())) or 'none'}), "
+                 f"{free} free; the other rules take the free ones as spares")
+
+
 class Grid:
     """Points in square buckets for nearest searches"""
 
@@ -714,12 +765,14 @@ def check_distance(cells, registers, spares, limit, dbu, report):
     report.close("distance", f"largest distances within {limit:g} um: " + ", ".join(figures))
 
 
-def check(block, record, chains, limits, report):
+def check(block, record, chains, used, limits, report):
     """Run every rule; returns the set of rules that failed"""
     dbu = block.getDbUnitsPerMicron()
     start = time.time()
     spares = find_spares(block, report)
-    report.say(f"{len(spares)} spares in the database, {len(record)} in the record")
+    report.say(f"{len(spares)} spares in the database, {len(record)} in the record, {len(used)} listed as used")
+    for spare in spares:
+        spare.used = spare.name in used
     check_kinds(spares, report)
     check_area(spares, dbu, limits, report)
     check_ties(spares, report)
@@ -728,12 +781,13 @@ def check(block, record, chains, limits, report):
     check_clock_leaves(spares, record, report)
     check_chains(spares, record, chains, report)
     check_fixed(spares, record, dbu, report)
+    check_used(spares, used, report)
     report.say(f"connection rules took {time.time() - start:.1f} s")
     start = time.time()
     cells, registers = logic_cells(block)
     report.say(f"distance: {len(cells)} logic cells, registers "
                + ", ".join(f"{len(registers[port])} on {port or 'no port'}" for port in sorted(registers, key=str)))
-    check_distance(cells, registers, spares, limits.distance, dbu, report)
+    check_distance(cells, registers, [spare for spare in spares if not spare.used], limits.distance, dbu, report)
     report.say(f"distance took {time.time() - start:.1f} s")
     return {rule for rule in RULES if report.misses[rule]}
 
@@ -743,6 +797,7 @@ def arguments():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--record", required=True, help="spares.tsv of the scan stage")
     parser.add_argument("--chains", help="scan chain order, chains_cts.txt")
+    parser.add_argument("--used", help="spares that a metal-only change took, one a line")
     parser.add_argument("--distance", type=float, default=25.0, help="um, centre to centre")
     parser.add_argument("--area-min", type=float, default=82.0, help="um2")
     parser.add_argument("--area-max", type=float, default=122.0, help="um2")
@@ -761,20 +816,24 @@ def read_inputs(args, report):
     if args.chains:
         chains = read_chains(args.chains)
         report.say(f"chains {args.chains}: {len(chains)} flip-flops")
-    return db, block, record, chains
+    used = []
+    if args.used:
+        used = read_used(args.used)
+        report.say(f"used {args.used}: {len(used)} spares")
+    return db, block, record, chains, used
 
 
 def main():
     args = arguments().parse_args()
     report = Report()
     try:
-        db, block, record, chains = read_inputs(args, report)
+        db, block, record, chains, used = read_inputs(args, report)
     except Unreadable as error:
         report.say(f"FAIL read: {error}")
         report.say("FAIL, the check could not run")
         sys.exit(2)
     try:
-        failed = check(block, record, chains, args, report)
+        failed = check(block, record, chains, used, args, report)
     except Exception:
         traceback.print_exc()
         report.say("FAIL, the check broke off")

@@ -197,6 +197,14 @@ def plant_distance(block, record, args):
     raise Unplantable("no single cluster leaves logic out of reach")
 
 
+# List one spare that nothing uses as taken by a change
+def plant_used(block, record, args):
+    inst = first(spare_insts(block), "inv", skip=1)
+    args.planted_used = [inst.getName()]
+    say(f"{inst.getName()} listed as used, with its input tied and its output open")
+    return [f"{inst.getName()} is listed as used"]
+
+
 PLANTS = {rule: globals()[f"plant_{rule}"] for rule in spares.RULES}
 
 
@@ -206,14 +214,15 @@ def main():
     args = parser.parse_args()
     report = spares.Report()
     try:
-        db, block, record, chains = spares.read_inputs(args, report)
+        db, block, record, chains, used = spares.read_inputs(args, report)
+        args.planted_used = []
         marks = PLANTS[args.rule](block, record, args)
     except (spares.Unreadable, Unplantable) as error:
         say(f"cannot plant the {args.rule} fault: {error}")
         sys.exit(2)
 
     # Check the database with its fault
-    failed = spares.check(block, record, chains, args, report)
+    failed = spares.check(block, record, chains, used + args.planted_used, args, report)
     others = [rule for rule in spares.RULES if rule in failed and rule != args.rule]
     if args.rule not in failed:
         say(f"the {args.rule} rule passed with its fault planted")
