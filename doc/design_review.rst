@@ -426,3 +426,17 @@ their plusargs (see the README for the list).
        10 ps of room it takes the earliest, which must still end 3 ps ahead
        of the tree's latest sink.
      - Sign-off ``clocks`` on run 18 and later layouts.
+   * - SP7
+     - medium
+     - Found by running the spare check on the release 1.3 trial of run 17,
+       with the spares that the change took counted as used: taking the
+       nearest spare of each kind emptied the west corner's clusters, and
+       472 logic cells were left more than 25 um from a free AO21 (45.0 um
+       at worst), with misses for six more kinds.
+     - A change takes the nearest spare whose use leaves every logic cell
+       near it (every register of its clock, for a flip-flop) within 25 um
+       of another free spare of its kind, looking up to 80 um away. The
+       spare check lists the spares in use, checks each of them, and
+       measures the distance rule over the free spares only.
+     - ``make check-spares`` on the release 1.3 layout with the spares in
+       use; the planted ``used`` fault in ``check-spares-test``.

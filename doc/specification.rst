@@ -732,9 +732,13 @@ lands, and no later repair, resize or buffering step moves it. The scan stage
 writes the places to ``build/scan/spares.tsv``, and ``make check-spares``
 compares the final layout with that record.
 
-To make a change in the metal layers, you take the nearest spares of the
-kinds that the new logic needs, free their inputs from the tie nets and wire
-them and their outputs into the logic. A new register uses a spare flip-flop
+To make a change in the metal layers, you take spares of the kinds that the
+new logic needs, free their inputs from the tie nets and wire them and their
+outputs into the logic. Take the nearest spare whose use leaves every logic
+cell near it within 25 um of another free spare of its kind, so that the
+next change finds spares as this one did, and look no farther than 80 um.
+The spare check then counts the spares in use apart and holds the free ones
+to its rules. A new register uses a spare flip-flop
 of its clock. Its clock and its place in the scan chain are already in the
 layout, so neither the tree nor the chains change. Hold on a new path is
 repaired with the spare hold cells alone, since the base layers cannot take a
