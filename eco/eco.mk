@@ -56,7 +56,7 @@ ECO13_BEFORE ?= $(FINAL_BUILD)/correlator.def
 # Set ECO13_AFTER empty to start from the final layout at hand without remaking it
 ECO13_AFTER ?= final
 
-.PHONY: eco13 eco13-patch eco13-route eco13-hold eco13-synth
+.PHONY: eco13 eco13-run eco13-patch eco13-route eco13-hold eco13-synth
 
 # A spare is taken only if every cell near it keeps a free spare of its kind within the spare
 # check's distance, unless none within ECO13_SPARE_REACH does (um)
@@ -107,12 +107,28 @@ eco13-synth: eco-sources
 	  synth
 	cp $(ECO13_BUILD)/flow/results/asap7/correlator/base/1_2_yosys.v $(ECO13_BUILD)/correlator.synth.v
 
-eco13: eco13-hold eco13-synth
+eco13-run: eco13-hold eco13-synth
+
+# Make the change again only when the base, the patch, the scripts or the settings change
+ECO13_SETTINGS_FILE := $(FLOW_STAMPS)/eco13.settings
+ECO13_SETTINGS := $(ECO13_BUILD) $(ECO13_START) $(ECO13_SPARE_KEEP) $(ECO13_SPARE_REACH) $(ECO13_HOLD_TARGET) \
+  $(ECO_LAYERS) $(ECO_THREADS)
+$(shell mkdir -p $(FLOW_STAMPS) && echo '$(ECO13_SETTINGS)' | cmp -s - $(ECO13_SETTINGS_FILE) || \
+  echo '$(ECO13_SETTINGS)' > $(ECO13_SETTINGS_FILE))
+ECO13_INPUTS := $(FLOW_STAMPS)/final.sha256 $(ECO13_SETTINGS_FILE) $(ECO_PATCH) eco/sources.sh eco/eco.mk flow/eco.mk \
+  $(addprefix rtl/,$(notdir $(wildcard rtl/*.sv))) design.json constraints/func.sdc \
+  $(addprefix flow/,eco_function.tcl eco_hold.tcl eco_route.tcl eco_route_write.tcl eco_route_def.py \
+  eco_route_compare.py route_extract.tcl def_tails.py)
+eco13: $(ECO13_AFTER)
+	$(call flow_stage,eco13,$(ECO13_INPUTS),$(ECO13_BUILD)/correlator.synth.v,$(MAKE) --no-print-directory eco13-run ECO13_AFTER=)
 
 # Views of the changed layout, written as make views writes release 1.2's
 ECO13_VIEWS := $(ECO13_BUILD)/views
+ECO13_VIEWS_INPUTS := $(FLOW_STAMPS)/eco13.sha256 $(VIEWS_FUNC_SDC) $(VIEWS_SHIFT_SDC) $(VIEWS_TOP_SDC) \
+  $(addprefix $(FLOW_PROJECT)/flow/,write_views.tcl calibrate_model.tcl calibrate_model.py write_sdc_view.tcl)
 eco13-views: eco13
-	$(MAKE) --no-print-directory views-write FINAL_BUILD=$(ECO13_BUILD) VIEWS_BUILD=$(ECO13_VIEWS)
+	$(call flow_stage,eco13_views,$(ECO13_VIEWS_INPUTS),$(ECO13_VIEWS)/correlator_fast_early.lib,\
+	  $(MAKE) --no-print-directory views-write FINAL_BUILD=$(ECO13_BUILD) VIEWS_BUILD=$(ECO13_VIEWS))
 
 # Release 1.3 sign-off: the sign-off command with the ECO's configuration, then the own checks on
 # the changed layout and its views, each also on its bad input. The base digests are those of
