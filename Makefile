@@ -34,8 +34,9 @@ PICTURE_ODB ?= $(FLOW_RESULTS)/3_place.odb
 picture:
 	openroad -python -exit -threads 2 flow/picture.py --odb $(PICTURE_ODB) --png doc/layout.png
 
-# landing checks: bench, flow through placement, early sign-off, floorplan rules
-ci: bench place early floorplan-check floorplan-check-test
+# landing checks: bench on the frozen and on the changed sources, flow through placement, early
+# sign-off, floorplan rules
+ci: bench eco-bench place early floorplan-check floorplan-check-test
 
 # Full sign-off from a clean checkout: the sign-off run on the final layout, then the project's own
 # checks on the same layout, and each own check on its bad input, where it must fail. Every part runs even when an earlier one fails, and the target fails
