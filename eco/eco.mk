@@ -56,7 +56,7 @@ ECO13_BEFORE ?= $(FINAL_BUILD)/correlator.def
 # Set ECO13_AFTER empty to start from the final layout at hand without remaking it
 ECO13_AFTER ?= final
 
-.PHONY: eco13 eco13-run eco13-patch eco13-route eco13-hold eco13-synth
+.PHONY: eco13 eco13-run eco13-patch eco13-route eco13-hold eco13-synth eco-route-neighbours-test
 
 # A spare is taken only if every cell near it keeps a free spare of its kind within the spare
 # check's distance, unless none within ECO13_SPARE_REACH does (um)
@@ -70,10 +70,36 @@ eco13-patch: $(ECO13_AFTER)
 	  { tail -20 $(ECO13_BUILD)/function.log; exit 1; }
 	@grep -E '^eco_function: [0-9]+' $(ECO13_BUILD)/function.log
 
+# Route the change, and if the router leaves violations between a net of the change and a held
+# net, route again with those held neighbours released too, each listed with its reason. On the
+# release 1.2 layout the new load of access_wdata[1] met u_regs/_1300_ at an M2 corner, and the
+# router spent 64 iterations on it, so the first attempt stops at ECO13_FIRST_ITERATIONS.
+ECO13_FIRST_ITERATIONS ?= 20
 eco13-route: eco13-patch
-	$(MAKE) --no-print-directory eco-route eco-route-compare eco-route-views ECO_BUILD=$(ECO13_BUILD)/route \
-	  ECO_IN=$(ECO13_BUILD)/patched.odb ECO_NETS=$(ECO13_BUILD)/nets.tsv ECO_BEFORE=$(ECO13_BEFORE) \
-	  ECO_OUT=$(ECO13_BUILD)/correlator
+	@rm -rf $(ECO13_BUILD)/route $(ECO13_BUILD)/route_retry
+	@if $(MAKE) --no-print-directory eco-route ECO_BUILD=$(ECO13_BUILD)/route ECO_IN=$(ECO13_BUILD)/patched.odb \
+	  ECO_NETS=$(ECO13_BUILD)/nets.tsv ECO_OUT=$(ECO13_BUILD)/correlator ECO_ITERATIONS=$(ECO13_FIRST_ITERATIONS); then \
+	  cp $(ECO13_BUILD)/nets.tsv $(ECO13_BUILD)/routed_nets.tsv; \
+	else \
+	  python3 $(FLOW_PROJECT)/flow/eco_route_neighbours.py --report $(ECO13_BUILD)/route/work/eco_route_drc.rpt \
+	    --nets $(ECO13_BUILD)/nets.tsv --out $(ECO13_BUILD)/routed_nets.tsv && \
+	  $(MAKE) --no-print-directory eco-route ECO_BUILD=$(ECO13_BUILD)/route_retry ECO_IN=$(ECO13_BUILD)/patched.odb \
+	    ECO_NETS=$(ECO13_BUILD)/routed_nets.tsv ECO_OUT=$(ECO13_BUILD)/correlator || exit 1; \
+	fi
+	$(MAKE) --no-print-directory eco-route-compare eco-route-views ECO_BUILD=$(ECO13_BUILD)/route \
+	  ECO_NETS=$(ECO13_BUILD)/routed_nets.tsv ECO_BEFORE=$(ECO13_BEFORE) ECO_OUT=$(ECO13_BUILD)/correlator
+
+# The release of neighbours must fail on a violation with a supply and on one that no net of the
+# change touches
+eco-route-neighbours-test:
+	@mkdir -p $(ECO_TEST)
+	@for case in supply outside; do \
+	  if python3 $(FLOW_PROJECT)/flow/eco_route_neighbours.py --report $(ECO_CASES)/neighbours_$$case.rpt \
+	    --nets $(ECO_CASES)/neighbours_nets.tsv --out $(ECO_TEST)/neighbours_$$case.tsv > $(ECO_TEST)/neighbours_$$case.log 2>&1; then \
+	    echo "eco-route-neighbours-test: FAIL $$case passed"; exit 1; \
+	  fi; \
+	  grep -m 1 FAIL $(ECO_TEST)/neighbours_$$case.log; echo "eco-route-neighbours-test: $$case fails as it should"; \
+	done
 
 # Repair hold from the spare hold cells alone
 # The base layers take no new cell, so an endpoint of the change under the target at the fast
@@ -112,13 +138,13 @@ eco13-run: eco13-hold eco13-synth
 # Make the change again only when the base, the patch, the scripts or the settings change
 ECO13_SETTINGS_FILE := $(FLOW_STAMPS)/eco13.settings
 ECO13_SETTINGS := $(ECO13_BUILD) $(ECO13_START) $(ECO13_SPARE_KEEP) $(ECO13_SPARE_REACH) $(ECO13_HOLD_TARGET) \
-  $(ECO_LAYERS) $(ECO_THREADS)
+  $(ECO_LAYERS) $(ECO_THREADS) $(ECO_ITERATIONS) $(ECO13_FIRST_ITERATIONS)
 $(shell mkdir -p $(FLOW_STAMPS) && echo '$(ECO13_SETTINGS)' | cmp -s - $(ECO13_SETTINGS_FILE) || \
   echo '$(ECO13_SETTINGS)' > $(ECO13_SETTINGS_FILE))
 ECO13_INPUTS := $(FLOW_STAMPS)/final.sha256 $(ECO13_SETTINGS_FILE) $(ECO_PATCH) eco/sources.sh eco/eco.mk flow/eco.mk \
   $(addprefix rtl/,$(notdir $(wildcard rtl/*.sv))) design.json constraints/func.sdc \
   $(addprefix flow/,eco_function.tcl eco_hold.tcl eco_route.tcl eco_route_write.tcl eco_route_def.py \
-  eco_route_compare.py route_extract.tcl def_tails.py)
+  eco_route_compare.py eco_route_neighbours.py route_extract.tcl def_tails.py)
 eco13: $(ECO13_AFTER)
 	$(call flow_stage,eco13,$(ECO13_INPUTS),$(ECO13_BUILD)/correlator.synth.v,$(MAKE) --no-print-directory eco13-run ECO13_AFTER=)
 
@@ -140,7 +166,7 @@ ECO13_CHECK_SETTINGS := FINAL_BUILD=$(ECO13_BUILD) CHECKS_FINAL=$(ECO13_BUILD) \
   MODELS_FINAL=$(ECO13_BUILD)
 ECO13_OWN := checks scan-shift-final floorplan-check-final check-abstract check-models base-digest \
   checks-selftest scan-shift-test floorplan-check-test check-abstract-test check-models-test \
-  views-residual-test base-digest-test model-shift-test eco-sources-test
+  views-residual-test base-digest-test model-shift-test eco-sources-test eco-route-neighbours-test
 .PHONY: eco13-views signoff-eco13 release-eco13
 signoff-eco13: eco13-views
 	@status=0; \

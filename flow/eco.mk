@@ -7,6 +7,7 @@ ECO_LEFS ?= $(addprefix $(ECO_PLATFORM)/asap7/lef/,asap7_tech_1x_201209.lef asap
   asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
 ECO_THREADS ?= 4
 ECO_LAYERS ?= M2-M7
+ECO_ITERATIONS ?= 64
 
 # The changed layout (.odb, or .def with the LEFs), the nets of the change, one a line with its
 # reason, and the DEF of the layout before the change, which the result is compared with
@@ -21,7 +22,7 @@ eco-route:
 	@mkdir -p $(ECO_BUILD)
 	ECO_ROUTE_IN=$(ECO_IN) ECO_ROUTE_NETS=$(ECO_NETS) ECO_ROUTE_LEFS="$(ECO_LEFS)" ECO_ROUTE_WORK=$(ECO_BUILD)/work \
 	  ECO_ROUTE_OUT_DEF=$(ECO_OUT).def ECO_ROUTE_OUT_DB=$(ECO_OUT).odb ECO_ROUTE_THREADS=$(ECO_THREADS) \
-	  ECO_ROUTE_LAYERS=$(ECO_LAYERS) \
+	  ECO_ROUTE_LAYERS=$(ECO_LAYERS) ECO_ROUTE_ITERATIONS=$(ECO_ITERATIONS) \
 	  openroad -no_init -exit -threads $(ECO_THREADS) $(ECO_PROJECT)/flow/eco_route.tcl > $(ECO_BUILD)/eco_route.log 2>&1 || \
 	  { grep -E '^eco_route|ERROR' $(ECO_BUILD)/eco_route.log; tail -20 $(ECO_BUILD)/eco_route.log; exit 1; }
 	@grep -E '^eco_route' $(ECO_BUILD)/eco_route.log

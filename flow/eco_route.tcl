@@ -175,7 +175,7 @@ puts "eco_route: $held nets held with $boxes special boxes, $widened widened for
 
 # Route the nets of the change in detail
 set drc_report $work/eco_route_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $drc_report -droute_end_iter [setting ECO_ROUTE_ITERATIONS] -verbose 1
 puts "eco_route: detailed route done, [elapsed] s"
 
 # Count the router's violations
