@@ -81,12 +81,12 @@ Method
    within the rule's spacing of clock wires in 7 places, at the default
    spacing (24 nm on M4, where the rule asks for 48). With it, none does; in
    run 14's own routing 13 pairs of its 276,150 signal segments do.
-5. ``detailed_route`` routes the listed nets with the flow's settings
-   (``-droute_end_iter 64``, M2 to M7) and writes its violations with
-   ``-output_drc``. The script fails on any violation, on a listed net of two
-   pins or more left without wires, and on an antenna violation
-   (``check_antennas``, which sees only the listed nets, the one kind of
-   regular wire in the session).
+5. ``detailed_route`` routes the listed nets on M2 to M7, with at most
+   ``ECO_ITERATIONS`` passes (64, the flow's setting), and writes its
+   violations with ``-output_drc``. The script fails on any violation, on a
+   listed net of two pins or more left without wires, and on an antenna
+   violation (``check_antennas``, which sees only the listed nets, the one
+   kind of regular wire in the session).
 6. ``flow/eco_route_def.py splice`` puts the listed nets' statements from the
    routing session's DEF into the changed layout's DEF. It checks that each
    net kept its connections, adds any via that the new wires use and the DEF
@@ -97,6 +97,15 @@ Method
    resistance. A DEF input is read whole with the LEFs; see the limits.
    The written database is checked for antennas on the listed nets, read
    back, and its DEF must equal the spliced DEF to the byte.
+
+A held wire can stand where a new wire of the change must pass, and the
+router cannot move it. ``make eco13`` therefore stops its first route after
+20 passes when violations remain, and ``flow/eco_route_neighbours.py`` adds
+each held signal net that shares a violation with a net of the change to the
+list, with that violation as its reason. The route then runs again from the
+changed layout with those nets released too. A violation with a supply net,
+or with no net of the change in it, is not mended this way and fails
+(``eco-route-neighbours-test``).
 
 ``flow/eco_route_compare.py`` compares two DEFs: the ``NETS`` and
 ``SPECIALNETS`` sections net by net, the vias by name (the route may add
