@@ -249,8 +249,10 @@ Icarus Verilog, KLayout with its Python module, and Rumur (Debian package
 platform is made from it into `build/` at run time.
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the
-bench, lock and design checks, the flow through placement, `signoff --early`
-on the placed database and the floorplan check.
+bench, lock and design checks with coverage and mutants on the frozen
+sources and on release 1.3's patched copy (`make bench eco-bench`), the flow
+through placement, `signoff --early` on the placed database and the
+floorplan check.
 
 | Target | What it does |
 |---|---|
@@ -261,7 +263,7 @@ on the placed database and the floorplan check.
 | `make floorplan-check` | outline, SRAM row, keep-outs, pin sides and layers, routing layers |
 | `make checks` | own checks on the final files: layers, strap share, Vt share, clock tree, X after reset, spare cells |
 | `make checks-selftest` | each own check on its bad input, where it must fail |
-| `make check-spares` | the spare cells of the final layout against the scan stage's record: kinds, area, ties, open outputs, clock leaves, scan chains, fixed places, and the reach of every logic cell; `check-spares-test` plants a fault for each rule |
+| `make check-spares` | the spare cells of the final layout against the scan stage's record: kinds, area, ties, open outputs, clock leaves, scan chains, fixed places, the reach of every logic cell, and the spares that a change took (`CHECKS_SPARE_USED`); `check-spares-test` plants a fault for each rule |
 | `make views` | every hand-off view from the final layout into `build/views`; the integration notes list them. `views-residual-test` runs the calibration's residual check on bad inputs |
 | `make check-abstract check-models` | the abstract against the GDS, the timing models against the block; `-test` targets run them on bad inputs |
 | `make pin-map` | the pin table of the integration notes, from `views/correlator.lef` |
@@ -270,7 +272,8 @@ on the placed database and the floorplan check.
 | `make scan cts route eco final` | the back end: scan, clock tree, routing, ECO stage, final views |
 | `make scan-shift-final` | scan shift simulation on the final netlist |
 | `make eco-route eco-route-compare eco-route-views eco-route-xor` | a metal-only change: only the listed nets routed, every other net held as it was, the result compared net by net with the layout before the change, extracted, streamed to GDS and XORed with the release's GDS (`doc/eco_route.rst`); `eco-route-demo` makes a trial change, `eco-route-compare-test` and `eco-route-xor-test` run the checks on a bad input |
-| `make eco13` | release 1.3 on release 1.2's final layout: the change mapped onto the spare cells (`flow/eco_function.tcl`), its nets routed with every other wire held, extracted and streamed into `build/eco13`, hold repaired from spare hold cells alone (`flow/eco_hold.tcl`, `ECO13_HOLD_TARGET`), and the changed RTL synthesized for the equivalence check of `signoff/correlator_eco.toml` |
+| `make eco13` | release 1.3 on release 1.2's final layout, as a content-hashed stage: the change mapped onto the spare cells (`flow/eco_function.tcl`), each spare taken only where every cell near it keeps a free spare of its kind within 25 um; its nets routed with every other wire held, held neighbours of a violation released and routed again; extracted and streamed into `build/eco13`; hold repaired from spare hold cells alone (`flow/eco_hold.tcl`, `ECO13_HOLD_TARGET`); and the changed RTL synthesized for the equivalence check of `signoff/correlator_eco.toml`. `eco-route-neighbours-test` runs the release of neighbours on bad reports |
+| `make eco13-views signoff-eco13 release-eco13` | release 1.3: the views of the changed layout in `build/eco13/views`, then the sign-off with `signoff/correlator_eco.toml` and the own checks on the changed layout, the spares that the change took listed apart (`SIGNOFF_RECORD=--record` writes `runs/signoff.csv`), and the release run |
 | `make base-digest` | digests of the final DEF's components and of the final netlist; `BASE_DIGEST_EXPECT` names a release's digest file to compare with, and `base-digest-test` runs the comparison on bad inputs |
 | `make picture-spares` | `doc/layout_spares.png`, the final layout with the spare cells marked and their clusters framed |
 | `make timing-groups hold-buffers exception-endpoints` | worst path of each timing group, hold buffers by endpoint, endpoints of each exception, on the final layout |
