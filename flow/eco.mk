@@ -38,14 +38,18 @@ ECO_RCX_RULES ?= $(ECO_PLATFORM)/asap7/rcx_patterns.rules
 ECO_GDS_FILES ?= $(addprefix $(ECO_PLATFORM)/asap7/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds \
   asap7sc7p5t_28_SL_220121a.gds)
 # $(1) DEF, $(2) GDS, $(3) log
+# The technology file's LEF paths count from the DEF's folder: with another folder KLayout takes
+# every cell as an empty dummy and drops the vias, with warnings only, so those warnings fail here.
 define eco_stream
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ECO_PLATFORM)/asap7/KLayout/asap7.lyt \
-	  --output $(ECO_BUILD)/klayout.lyt --lef-files $(ECO_LEFS) --reference-dir $(ECO_BUILD)
+	  --output $(ECO_BUILD)/klayout.lyt --lef-files $(ECO_LEFS) --reference-dir $(dir $(abspath $(1)))
 	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=correlator -rd in_def=$(1) \
 	  -rd in_files="$(ECO_GDS_FILES)" -rd seal_file="" -rd out_file=$(2) \
 	  -rd tech_file=$(ECO_BUILD)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
 	  > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 	@if grep -E '^\[ERROR\]' $(3) || [ ! -s $(2) ]; then echo "eco_stream: FAIL see $(3)"; exit 1; fi
+	@if grep -m 3 -E 'Macro not found in LEF|Invalid via name|LEF file .* not found' $(3); then \
+	  echo "eco_stream: FAIL $(3) lost cells or vias; see the warnings above"; exit 1; fi
 	@grep -E 'No orphan' $(3)
 endef
 
