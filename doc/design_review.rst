@@ -440,3 +440,25 @@ their plusargs (see the README for the list).
        measures the distance rule over the free spares only.
      - ``make check-spares`` on the release 1.3 layout with the spares in
        use; the planted ``used`` fault in ``check-spares-test``.
+   * - SP8
+     - high
+     - Found by the first sign-off run of release 1.3 (run 21): the ECO
+       stage streamed its DEF with a technology file whose LEF paths counted
+       from another folder, so KLayout made every cell an empty dummy and
+       dropped the vias, with warnings only. Sign-off ``lvs`` found 87,332
+       cells and 1,105,586 wires, vias or pins missing from the GDS. The
+       release 1.3 trial on run 17 had not run ``lvs`` and had not seen it.
+     - The technology file counts from the DEF's folder, and a warning of a
+       missing macro, an unknown via or a missing LEF fails the stream.
+     - Sign-off ``lvs`` and ``drc`` on the release 1.3 layout.
+   * - SP9
+     - medium
+     - Found by run 21: the new load of ``access_wdata[1]`` met the held
+       wire of ``u_regs/_1300_`` at an M2 corner, twice, and the router
+       spent all 64 passes on the two violations, because it cannot move a
+       held wire.
+     - The first route stops after 20 passes, and each held signal net that
+       shares a violation with a net of the change is released and routed
+       with it, listed with that violation as its reason.
+     - Run 21 record (51 nets rerouted, one of them released this way);
+       ``eco-route-neighbours-test``.
