@@ -520,6 +520,18 @@ Changes by release
 
    * - Release
      - What changes for the chip
+   * - 1.3
+     - ``STATUS[1]`` is ``DROPPED``: it is set when either lane's ``DROPS``
+       counter counts, cleared by a write of ``STATUS`` with data bit 1
+       set, and 0 after ``rst_n`` (interface, register map). ``ID`` reads
+       0x4C544302. The change is made in the metal layers on release 1.2's
+       base layers, with 19 of its spare cells, so pins, outline, abstract
+       and the scan chains are release 1.2's. The timing models are written
+       again from the changed layout and checked as above; against release
+       1.2 they moved by at most 3.1 ps at SS (the clock-to-output of
+       ``reg_rdata[29]``) and 1.5 ps at FF (``make model-shift``, run 21).
+       Release 1.3 is not signed off yet; the other figures of these notes
+       are release 1.2's.
    * - 1.2
      - 984 spare cells (101.4 um2, 40 of them scan flip-flops) in 44
        clusters, for later changes made in the metal layers alone. Function,
