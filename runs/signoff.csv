@@ -6,13 +6,13 @@ correlator,bench_records_dropped,0
 correlator,cell_area_um2,4181.15
 correlator,core_area_um2,18662.4
 correlator,die_area_um2,19410.1
-correlator,excepted_endpoints,1852
+correlator,excepted_endpoints,1856
 correlator,exceptions,13
-correlator,hold_slack_ns,0.010538
+correlator,hold_slack_ns,0.010575
 correlator,max_delays_ns,1.5
 correlator,period_ns,1
-correlator,power_mw,47.563
-correlator,setup_slack_ns,0.037895
-correlator,synth_cells,25337
-correlator,timed_endpoints,25760
-correlator,wire_length_um,250496
+correlator,power_mw,47.5632
+correlator,setup_slack_ns,0.037892
+correlator,synth_cells,25251
+correlator,timed_endpoints,25762
+correlator,wire_length_um,251555
