@@ -219,3 +219,13 @@ standard-cell area without the 20 SRAMs (5,618 um2).
      - all 196 windows read by sign-off drc, 0 judged markers in every run
      - 4,181.2 um2 (101.4 of spares)
      - ``20-drc-whole-die.rst``
+   * - 21
+     - a888d1c on run 18's base (tag ``v1.2``), views 38abf46, record f0d8569
+     - release 1.3: change on 19 spares, 51 nets rerouted, ``make signoff-eco13 SIGNOFF_RECORD=--record``, SIGNOFF PASS
+     - +37.9 ps (sign-off, SS)
+     - 0
+     - +10.6 ps (sign-off, FF)
+     - 0
+     - 0 judged markers in the run's 40 windows; 0 router markers
+     - 4,181.2 um2 (101.4 of spares, 19 in use)
+     - ``21-release-1.3.rst``

@@ -38,17 +38,26 @@ drc: the run's draw and 40 seeds, each run passing with no marker of a judged
 rule.
 
 **Release 1.3** (the `STATUS[1]` `DROPPED` flag and `ID` 0x4C544302, made in
-the metal layers alone on release 1.2) is **in progress**. The change is
-written into the specification and the interface document;
-`eco/function.patch` changes the RTL, the reference model and the bench on a
-copy of the frozen sources, and `make eco-bench` passes bench, coverage
-(100% lines, 99.4% branches) and mutants (29 of 30, 18 of 20 in control) on
-the patched copy, with nine planted faults of the new logic each caught
-(`make eco-faults`). A trial on run 17's layout mapped the change onto 19
-spare cells (`flow/eco_function.tcl`), routed its 48 nets with every other
-wire held (`make eco-route`), and passed sign-off `equiv`, `frozen` and
-`slack` with 0 cells added, removed or moved. Its run on release 1.2's
-layout has not been made.
+the metal layers alone on release 1.2's base layers) is **not signed off and
+not tagged**. The change is written into the specification and the interface
+document; `eco/function.patch` changes the RTL, the reference model and the
+bench on a copy of the frozen sources, and `make eco-bench` passes bench,
+coverage and mutants on the patched copy, with nine planted faults of the new
+logic each caught. Run 21 (`runs/21-release-1.3.rst`) made the change on
+release 1.2's final layout as released: 19 spare cells taken by
+`flow/eco_function.tcl`, 51 nets routed with every other wire held (one of
+them a held neighbour released to clear two corner-spacing violations), no
+spare hold cell needed, and no cell added, removed, moved or resized. Its
+views are in `views/` (commit 38abf46). `make signoff-eco13 SIGNOFF_RECORD=--record` gave **SIGNOFF PASS** with
+`signoff/correlator_eco.toml`: `frozen` passed with `cells_added`,
+`cells_removed`, `cells_moved` and `cells_resized` 0 and `nets_rerouted` 51,
+`equiv` against the synthesis of the changed RTL, and `lvs` and `drc` on the
+changed GDS; its figures are now `runs/signoff.csv` (release 1.2's are in tag
+`v1.2`). Every own check passed on the changed layout and failed on its bad inputs,
+the spare check with the spares in use among them, and the rebuilt base gave
+release 1.2's digests. Still open for release
+1.3: the clean rebuild with its base digests, the release run, the
+whole-die DRC with seeds chosen for its GDS, and the tag.
 
 **Release 1.1** is tag `v1.1` and is signed off (runs 14 to 16). It is built
 from RTL e4f3ecf and the flow of commit be8faf5. Against release 1.0 it takes
@@ -62,20 +71,21 @@ um2 of standard cells in place of 4,375, with hold at +10.8 ps (runs 10 to
 ### Targets of release 1.2
 
 These targets are the project's. The release 1.2 column comes from run 18,
-the clean rebuild column from run 19.
+the clean rebuild column from run 19, and the release 1.3 column from run 21,
+whose targets are every row of release 1.2's with no cell added.
 
-| Figure | Release 1.1 (run 14) | Release 1.2 target | Release 1.2 (run 18) | Clean rebuild (run 19) | Source |
-|---|---|---|---|---|---|
-| Spare cell area | none | 82 to 122 um2, at most 64 flip-flops | 101.4 um2, 40 flip-flops | 101.4 um2, 40 flip-flops | own check `check-spares` |
-| Largest distance from a logic cell to a spare of each gate kind, and from a register to a spare flip-flop of its clock | none | at most 25 um | 21.8 um; 19.4 um (`clk`), 9.7 um (`reg_clk`) | the same | own check `check-spares` |
-| Clock insertion maximum FF / SS | 198.9 / 301.0 ps | at most 200 / 350 ps | 199.9 / 295.1 ps | 199.9 / 295.1 ps | own check `clock_tree` |
-| Setup WNS at SS, `func` / `shift` | +30.8 / +184.9 ps | at least +30 / +150 ps | +37.9 / +184.5 ps | +37.9 / +184.5 ps | sign-off |
-| Hold WNS at FF, both modes | +10.8 ps | at least +10 ps | +10.5 ps | +10.5 ps | sign-off |
-| Hold buffers (`make hold-buffers`) | 1,616 | at most 2,000 | 1,630 | 1,630 | own check |
-| Standard-cell area less the spares | 4,078.6 um2 | at most 4,100 um2 | 4,079.8 um2 (4,181.2 minus 101.4) | 4,079.8 um2 | sign-off |
-| Logic power on the workload | 17.09 mW | at most 17.3 mW | 17.17 mW (47.56 minus 30.39) | 17.17 mW | sign-off power |
-| Base digests of the final DEF's components and netlist | none | equal in a clean rebuild | `runs/18-base-digest.txt` | equal to release 1.2's | own check `base-digest` |
-| Every other row of the table below | within its limit | within its limit | within its limit | within its limit | as below |
+| Figure | Release 1.1 (run 14) | Release 1.2 target | Release 1.2 (run 18) | Clean rebuild (run 19) | Release 1.3 (run 21) | Source |
+|---|---|---|---|---|---|---|
+| Spare cell area | none | 82 to 122 um2, at most 64 flip-flops | 101.4 um2, 40 flip-flops | 101.4 um2, 40 flip-flops | 101.4 um2, 40 flip-flops, 19 of the 984 in use | own check `check-spares` |
+| Largest distance from a logic cell to a spare of each gate kind, and from a register to a spare flip-flop of its clock | none | at most 25 um | 21.8 um; 19.4 um (`clk`), 9.7 um (`reg_clk`) | the same | to a free spare: 24.7 um; 24.7 um (`clk`), 9.7 um (`reg_clk`) | own check `check-spares` |
+| Clock insertion maximum FF / SS | 198.9 / 301.0 ps | at most 200 / 350 ps | 199.9 / 295.1 ps | 199.9 / 295.1 ps | 199.9 / 295.1 ps | own check `clock_tree` |
+| Setup WNS at SS, `func` / `shift` | +30.8 / +184.9 ps | at least +30 / +150 ps | +37.9 / +184.5 ps | +37.9 / +184.5 ps | +37.9 / +184.4 ps | sign-off |
+| Hold WNS at FF, both modes | +10.8 ps | at least +10 ps | +10.5 ps | +10.5 ps | +10.6 ps | sign-off |
+| Hold buffers (`make hold-buffers`) | 1,616 | at most 2,000 | 1,630 | 1,630 | 1,630 | own check |
+| Standard-cell area less the spares | 4,078.6 um2 | at most 4,100 um2 | 4,079.8 um2 (4,181.2 minus 101.4) | 4,079.8 um2 | 4,079.8 um2 (4,181.2 minus 101.4) | sign-off |
+| Logic power on the workload | 17.09 mW | at most 17.3 mW | 17.17 mW (47.56 minus 30.39) | 17.17 mW | 17.17 mW (47.56 minus 30.39) | sign-off power |
+| Base digests of the final DEF's components and netlist | none | equal in a clean rebuild | `runs/18-base-digest.txt` | equal to release 1.2's | not run (clean rebuild open) | own check `base-digest` |
+| Every other row of the table below | within its limit | within its limit | within its limit | within its limit | within its limit | as below |
 
 ### Targets of release 1.1
 
@@ -96,33 +106,34 @@ These targets are the project's, not the specification's limits.
 The release 1.1 column comes from run 14 (RTL e4f3ecf, flow be8faf5, views
 bb49ab1, record aa48edb), the release 1.2 column from run 18 (RTL e4f3ecf,
 flow 8954fe5, views b553196, record 2cc8745), unless a cell names another
-source. Release 1.0's figures are in its tag. Release 1.3 has not been run.
+source. The release 1.3 column comes from run 21 (the change on run 18's
+base, views 38abf46, record f0d8569). Release 1.0's figures are in its tag.
 
-| Target | Limit | Release 1.1 (run 14) | Release 1.2 (run 18) | Release 1.3 | Source |
+| Target | Limit | Release 1.1 (run 14) | Release 1.2 (run 18) | Release 1.3 (run 21) | Source |
 |---|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 ns | setup WNS +30.8 ps SS, +163.6 TT, +237.6 FF (func); +184.9 ps SS (shift) | setup WNS +37.9 ps SS, +167.4 TT, +237.9 FF (func); +184.5 ps SS (shift) | not run | sign-off |
-| Hold, 8 ps uncertainty | 0 ps | +10.8 ps FF, +13.3 TT, +16.9 SS, both modes | +10.5 ps FF, +13.7 TT, +19.0 SS, both modes | not run | sign-off |
-| Throughput | 2 postcards per cycle | 2.0 | 2.0 | not run | sign-off bench `test=workload` |
-| Postcards lost | 0 | 0 | 0 | not run | sign-off bench |
-| Records dropped with the export ready | 0 | 0 | 0 | not run | sign-off bench |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 ns | setup WNS +30.8 ps SS, +163.6 TT, +237.6 FF (func); +184.9 ps SS (shift) | setup WNS +37.9 ps SS, +167.4 TT, +237.9 FF (func); +184.5 ps SS (shift) | setup WNS +37.9 ps SS, +167.4 TT, +238.0 FF (func); +184.4 ps SS (shift) | sign-off |
+| Hold, 8 ps uncertainty | 0 ps | +10.8 ps FF, +13.3 TT, +16.9 SS, both modes | +10.5 ps FF, +13.7 TT, +19.0 SS, both modes | +10.6 ps FF, +13.7 TT, +19.0 SS, both modes | sign-off |
+| Throughput | 2 postcards per cycle | 2.0 | 2.0 | 2.0 | sign-off bench `test=workload` |
+| Postcards lost | 0 | 0 | 0 | 0 | sign-off bench |
+| Records dropped with the export ready | 0 | 0 | 0 | 0 | sign-off bench |
 | Postcard to table write | at most 8 cycles | 6 (by design) | 6 (by design) | 6 (by design) | interface document |
-| Coverage | 90% of lines and branches | 100% lines, 99.4% branches | 100% lines, 99.4% branches | not run | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90.0% | 96.7%, 90.0% | not run | sign-off mutants |
-| Static IR drop, SRAMs at 1.5 mW | at most 3% | 2.76% (19.3 mV) | 2.76% (19.3 mV) | not run | sign-off ir |
-| Power on the workload | none | 47.5 mW (SRAMs 30.4, clock 5.4) | 47.6 mW (SRAMs 30.4, clock 5.4) | not run | sign-off power |
-| Slew, capacitance | Liberty limits | worst slew 226.6 ps SS against 320 ps, worst load 15.08 fF against 23.04 fF | worst slew 242.5 ps SS against 320 ps, worst load 17.3 fF (FF) against 23.04 fF | not run | sign-off electrical |
-| Starting utilization | 50% | 49.7% at the floorplan; 52.5% routed | 49.7% at the floorplan; 53.1% routed | not run | own floorplan check; sign-off |
-| Outline | 4:1, at most 19,411 um2 | 278.64 x 69.66 um, 19,410 um2 | 278.64 x 69.66 um, 19,410 um2 | not run | sign-off goals |
-| DRC | none | 0 markers of judged rules in the run's 40 windows; all 196 windows read with 42 seeds, each run with 0 judged markers (run 16) | 0 markers of judged rules in the run's 40 windows; all 196 windows read with 40 seeds, each run with 0 judged markers (run 20) | not run | sign-off drc |
-| SLVT share of cells | at most 35% | 14.92% | 14.44% | not run | own check `vt_share` |
-| Routing layers | M1 to M7 | nothing above M7 in GDS, DEF and abstract | nothing above M7 in GDS, DEF and abstract | not run | own checks `top_layer`, `abstract_gds` |
-| M6 strap share | at most 20% of tracks | 14.40% | 14.40% | not run | own check `strap_share` |
-| M7 strap share | at most 25% of tracks | 24.44% | 24.44% | not run | own check `strap_share` |
-| Clock insertion delay (integration notes) | 350 ps slow, 200 ps fast | max 301.0 / mean 250.4 ps slow, max 198.9 / mean 164.8 ps fast | max 295.1 / mean 251.2 ps slow, max 199.9 / mean 165.6 ps fast | not run | own check `clock_tree` |
-| Clock skew | none | 67.6 ps (sign-off), port skew 36.9 ps, clock pin slew 38.5 ps | 59.4 ps (sign-off), port skew 35.7 ps, clock pin slew 48.9 ps | not run | sign-off clocks |
-| Abstract against GDS | match | outline, 1,317 pin shapes and every other M1 to M7 shape under obstructions | the same abstract file as release 1.1; outline, pin shapes and every other M1 to M7 shape under obstructions | not run | own check `abstract_gds` |
-| Timing models against the block | at most 3 ps optimistic | at most 0.7 ps optimistic with `BUFx2`, `BUFx4` and `BUFx8` drivers and 2, 5 and 15 fF loads, 2.4 ps with a `BUFx2` on the clock pins, SS and FF | at most 0.7 ps optimistic in those conditions, 2.4 ps with a `BUFx2` on the clock pins | not run | own check `model_compare` |
-| Size | 48,000 cells planned | 25,337 at synthesis, 30,040 placed | 25,337 at synthesis, 31,037 placed (984 spares) | not run | sign-off |
+| Coverage | 90% of lines and branches | 100% lines, 99.4% branches | 100% lines, 99.4% branches | 100% lines, 99.4% branches (changed RTL) | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90.0% | 96.7%, 90.0% | 96.7%, 90.0% (changed RTL), and 9 of 9 planted faults of the new logic caught | sign-off mutants |
+| Static IR drop, SRAMs at 1.5 mW | at most 3% | 2.76% (19.3 mV) | 2.76% (19.3 mV) | 2.76% (19.3 mV) | sign-off ir |
+| Power on the workload | none | 47.5 mW (SRAMs 30.4, clock 5.4) | 47.6 mW (SRAMs 30.4, clock 5.4) | 47.6 mW (SRAMs 30.4, clock 5.4) | sign-off power |
+| Slew, capacitance | Liberty limits | worst slew 226.6 ps SS against 320 ps, worst load 15.08 fF against 23.04 fF | worst slew 242.5 ps SS against 320 ps, worst load 17.3 fF (FF) against 23.04 fF | worst slew 242.5 ps SS against 320 ps, worst load 17.3 fF (FF) against 23.04 fF | sign-off electrical |
+| Starting utilization | 50% | 49.7% at the floorplan; 52.5% routed | 49.7% at the floorplan; 53.1% routed | 49.7% at the floorplan; 53.1% routed | own floorplan check; sign-off |
+| Outline | 4:1, at most 19,411 um2 | 278.64 x 69.66 um, 19,410 um2 | 278.64 x 69.66 um, 19,410 um2 | 278.64 x 69.66 um, 19,410 um2 (sign-off `frozen`: outline unchanged) | sign-off goals |
+| DRC | none | 0 markers of judged rules in the run's 40 windows; all 196 windows read with 42 seeds, each run with 0 judged markers (run 16) | 0 markers of judged rules in the run's 40 windows; all 196 windows read with 40 seeds, each run with 0 judged markers (run 20) | 0 markers of judged rules in the run's 40 windows; the whole die not yet read | sign-off drc |
+| SLVT share of cells | at most 35% | 14.92% | 14.44% | 14.44% | own check `vt_share` |
+| Routing layers | M1 to M7 | nothing above M7 in GDS, DEF and abstract | nothing above M7 in GDS, DEF and abstract | nothing above M7 in GDS, DEF and abstract | own checks `top_layer`, `abstract_gds` |
+| M6 strap share | at most 20% of tracks | 14.40% | 14.40% | 14.40% | own check `strap_share` |
+| M7 strap share | at most 25% of tracks | 24.44% | 24.44% | 24.44% | own check `strap_share` |
+| Clock insertion delay (integration notes) | 350 ps slow, 200 ps fast | max 301.0 / mean 250.4 ps slow, max 198.9 / mean 164.8 ps fast | max 295.1 / mean 251.2 ps slow, max 199.9 / mean 165.6 ps fast | max 295.1 / mean 251.2 ps slow, max 199.9 / mean 165.6 ps fast | own check `clock_tree` |
+| Clock skew | none | 67.6 ps (sign-off), port skew 36.9 ps, clock pin slew 38.5 ps | 59.4 ps (sign-off), port skew 35.7 ps, clock pin slew 48.9 ps | 59.4 ps (sign-off), port skew 35.7 ps, clock pin slew 48.9 ps | sign-off clocks |
+| Abstract against GDS | match | outline, 1,317 pin shapes and every other M1 to M7 shape under obstructions | the same abstract file as release 1.1; outline, pin shapes and every other M1 to M7 shape under obstructions | the same abstract file as release 1.2 | own check `abstract_gds` |
+| Timing models against the block | at most 3 ps optimistic | at most 0.7 ps optimistic with `BUFx2`, `BUFx4` and `BUFx8` drivers and 2, 5 and 15 fF loads, 2.4 ps with a `BUFx2` on the clock pins, SS and FF | at most 0.7 ps optimistic in those conditions, 2.4 ps with a `BUFx2` on the clock pins | at most 0.7 ps optimistic in those conditions, 2.4 ps with a `BUFx2` on the clock pins | own check `model_compare` |
+| Size | 48,000 cells planned | 25,337 at synthesis, 30,040 placed | 25,337 at synthesis, 31,037 placed (984 spares) | 25,251 at synthesis of the changed RTL; 31,037 placed, as release 1.2 | sign-off |
 
 ### Closed
 
@@ -144,8 +155,18 @@ source. Release 1.0's figures are in its tag. Release 1.3 has not been run.
 - Views are a stage of their own, written again only when their inputs
   change.
 - The ECO route of a metal-only change (`doc/eco_route.rst`): only the
-  listed nets are routed, every other net is held as special wires, and the
-  result is compared net by net with the layout before the change.
+  listed nets are routed, every other net is held as special wires, a held
+  net that shares a violation with the change is released with its reason,
+  and the result is compared net by net with the layout before the change.
+- Release 1.3 made on release 1.2's base (run 21): 19 spares taken so that
+  every logic cell keeps a free spare of each kind within 25 um (design
+  review SP7), 51 nets rerouted with their reasons, no cell added, removed,
+  moved or resized (sign-off `frozen`), SIGNOFF PASS with
+  `signoff/correlator_eco.toml`, the spare check with the spares in use
+  (rule `used`), and views written again and compared with release 1.2's
+  (`make model-shift`: no value moved more than 5 ps). The ECO stage's GDS
+  stream, which lost every cell's layout until run 21's first sign-off, now
+  fails on such a loss (design review SP8).
 
 - Specification, interface, integration notes and design review (`doc/`),
   with the findings of the full passes (rows L1 to L7), of the release 1.0
@@ -198,9 +219,11 @@ source. Release 1.0's figures are in its tag. Release 1.3 has not been run.
 
 ### Open
 
-- Release 1.3 has not been run on release 1.2's layout. Its sign-off, clean
-  rebuild, release run, whole-die DRC, views and integration notes are the
-  next work.
+- Release 1.3 is signed off by run 21 but not released: the clean rebuild
+  from an empty build with base digests equal to release 1.2's, `make
+  release-eco13`, the whole-die DRC with seeds chosen for its GDS (`make
+  drc-draws drc-cover drc-seeds drc-windows` on `build/eco13`), and the tag
+  `v1.3` are the next work.
 - The fast clock insertion maximum of release 1.2 is 199.9 ps, 0.1 ps under
   the integration notes' 200 ps (runs 18 and 19). The limit holds, with no
   margin for a later tree.
