@@ -15,6 +15,8 @@ DRC_SEEDS ?= 1 2 5 7 8 12 13 14 16 20 21 33 34 35 38 40 42 44 50 52 58 61 67 68 
 DRC_SEED_PREFIX ?= $(CHECKS_PROJECT)/build/signoff/drc_seed
 DRC_RUN_FOLDER ?= $(CHECKS_PROJECT)/build/signoff/correlator
 DRC_JOBS ?= 4
+# The sign-off configuration whose drc runs, and whose [files] gds is DRC_GDS
+DRC_CONFIG ?= $(CHECKS_PROJECT)/signoff/correlator.toml
 DRC_TABLES = $(addsuffix .json,$(addprefix $(DRC_SEED_PREFIX),$(DRC_SEEDS)))
 
 .PHONY: drc-seeds drc-windows drc-windows-test drc-draws drc-cover
@@ -42,7 +44,7 @@ drc-draws:
 	  seed={}; out=$(DRC_DRAW_PREFIX)$$seed; table=$$out.json; \
 	  if grep -q "\"gds\": \"'$$hash'\"" $$table 2>/dev/null; then echo "drc-draws: seed $$seed: table at hand"; exit 0; fi; \
 	  rm -rf $$out; mkdir -p $$out; \
-	  setsid $(or $(SIGNOFF),signoff) run $(CHECKS_PROJECT)/signoff/correlator.toml --only drc --seed $$seed -j 1 \
+	  setsid $(or $(SIGNOFF),signoff) run $(DRC_CONFIG) --only drc --seed $$seed -j 1 \
 	    --out $$out > $$out.log 2>&1 & pid=$$!; \
 	  waited=0; last=; \
 	  while :; do \
@@ -67,7 +69,7 @@ drc-cover:
 drc-seeds:
 	@status=0; for seed in $(DRC_SEEDS); do \
 	  mkdir -p $(DRC_SEED_PREFIX)$$seed; \
-	  $(or $(SIGNOFF),signoff) run $(CHECKS_PROJECT)/signoff/correlator.toml --only drc --seed $$seed -j $(DRC_JOBS) \
+	  $(or $(SIGNOFF),signoff) run $(DRC_CONFIG) --only drc --seed $$seed -j $(DRC_JOBS) \
 	    --out $(DRC_SEED_PREFIX)$$seed > $(DRC_SEED_PREFIX)$$seed.log 2>&1 || status=1; \
 	  echo "drc-seeds: seed $$seed: $$(grep -E '^(PASS|FAIL|ERROR) +drc' $(DRC_SEED_PREFIX)$$seed.log)"; \
 	  if $(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/drc_windows.py --table $(DRC_SEED_PREFIX)$$seed.json \
