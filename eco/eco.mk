@@ -183,8 +183,8 @@ release-eco13: eco13-views
 
 # Whole-die DRC of release 1.3's GDS, as drc.mk does it for release 1.2's, with the ECO's
 # configuration and its own tables: make drc-eco13-draws, drc-eco13-cover, drc-eco13-seeds,
-# drc-eco13-windows. The seeds are chosen for run 21's GDS.
-ECO13_DRC_SEEDS ?= to-be-chosen
+# drc-eco13-windows. Their seed list, ECO13_DRC_SEEDS, is in scripts/checks/drc.mk, beside release
+# 1.2's, so that choosing it leaves this file, an input of the eco13 stage, as it is.
 ECO13_DRC := DRC_CONFIG=$(abspath $(ECO_CONFIG)) DRC_GDS=$(abspath $(ECO13_BUILD))/correlator.gds \
   DRC_RUN_FOLDER=$(abspath $(BUILD))/signoff/correlator_eco DRC_DRAW_PREFIX=$(abspath $(BUILD))/signoff/drc13_draw \
   DRC_SEED_PREFIX=$(abspath $(BUILD))/signoff/drc13_seed DRC_SEEDS="$(ECO13_DRC_SEEDS)"

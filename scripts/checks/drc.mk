@@ -12,9 +12,14 @@
 # DRC_DRAW_SEEDS; the lists of releases 1.0 and 1.1 are in their tags.
 DRC_SEEDS ?= 1 2 5 7 8 12 13 14 16 20 21 33 34 35 38 40 42 44 50 52 58 61 67 68 75 80 90 105 109 127 \
   128 149 150 184 446 455 483 511 533 721
+# Chosen for release 1.3's GDS (the eco13 stage's) by make drc-eco13-draws drc-eco13-cover; the
+# targets drc-eco13-* of eco/eco.mk run it
+ECO13_DRC_SEEDS ?= to-be-chosen
 DRC_SEED_PREFIX ?= $(CHECKS_PROJECT)/build/signoff/drc_seed
 DRC_RUN_FOLDER ?= $(CHECKS_PROJECT)/build/signoff/correlator
 DRC_JOBS ?= 4
+# Seed runs side by side, each with DRC_JOBS threads
+DRC_SEED_LOOPS ?= 1
 # The sign-off configuration whose drc runs, and whose [files] gds is DRC_GDS
 DRC_CONFIG ?= $(CHECKS_PROJECT)/signoff/correlator.toml
 DRC_TABLES = $(addsuffix .json,$(addprefix $(DRC_SEED_PREFIX),$(DRC_SEEDS)))
@@ -67,18 +72,17 @@ drc-cover:
 	  --draws $(addsuffix .json,$(addprefix $(DRC_DRAW_PREFIX),$(DRC_DRAW_SEEDS)))
 
 drc-seeds:
-	@status=0; for seed in $(DRC_SEEDS); do \
-	  mkdir -p $(DRC_SEED_PREFIX)$$seed; \
+	@echo $(DRC_SEEDS) | tr ' ' '\n' | xargs -P $(DRC_SEED_LOOPS) -I{} sh -c '\
+	  seed={}; out=$(DRC_SEED_PREFIX)$$seed; status=0; mkdir -p $$out; \
 	  $(or $(SIGNOFF),signoff) run $(DRC_CONFIG) --only drc --seed $$seed -j $(DRC_JOBS) \
-	    --out $(DRC_SEED_PREFIX)$$seed > $(DRC_SEED_PREFIX)$$seed.log 2>&1 || status=1; \
-	  echo "drc-seeds: seed $$seed: $$(grep -E '^(PASS|FAIL|ERROR) +drc' $(DRC_SEED_PREFIX)$$seed.log)"; \
-	  if $(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/drc_windows.py --table $(DRC_SEED_PREFIX)$$seed.json \
-	    $(DRC_SEED_PREFIX)$$seed >> $(DRC_SEED_PREFIX)$$seed.log 2>&1; then \
-	    rm -rf $(DRC_SEED_PREFIX)$$seed; \
+	    --out $$out > $$out.log 2>&1 || status=1; \
+	  echo "drc-seeds: seed $$seed: $$(grep -E "^(PASS|FAIL|ERROR) +drc" $$out.log)"; \
+	  if $(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/drc_windows.py --table $$out.json $$out >> $$out.log 2>&1; then \
+	    rm -rf $$out; \
 	  else \
 	    echo "drc-seeds: seed $$seed: FAIL no table, folder kept"; status=1; \
 	  fi; \
-	done; exit $$status
+	  exit $$status' || { echo "drc-seeds: FAIL, see above"; exit 1; }
 
 drc-windows:
 	$(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/drc_windows.py $(DRC_RUN_FOLDER) $(DRC_TABLES)
