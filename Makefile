@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/correlator.toml
 export TMPDIR ?= /tmp
 
-.PHONY: all ci bench early signoff release picture picture-spares pin-map model-shift model-shift-test
+.PHONY: all ci bench early signoff release picture picture-spares picture-eco13 pin-map model-shift model-shift-test
 
 all: place
 
@@ -62,6 +62,12 @@ release: final views
 SPARES_PICTURE_ODB ?= $(FINAL_BUILD)/correlator.odb
 picture-spares:
 	openroad -python -exit -threads 2 flow/picture.py --odb $(SPARES_PICTURE_ODB) --png doc/layout_spares.png --width 2400 --spares
+
+# layout picture of release 1.3's change: its rerouted nets drawn over pale cells, the spares that it
+# took marked
+picture-eco13:
+	openroad -python -exit -threads 2 flow/picture.py --odb $(ECO13_BUILD)/correlator.odb --png doc/layout_eco13.png \
+	  --width 2400 --change-nets $(ECO13_BUILD)/routed_nets.tsv --change-cells $(ECO13_BUILD)/used_spares.tsv
 
 # Shift of the committed timing models against those of an earlier release
 MODEL_SHIFT_BEFORE ?= v1.1

@@ -19,6 +19,8 @@ MACRO = (170, 170, 170)
 MACRO_EDGE = (60, 60, 60)
 PIN_SIDE = (200, 60, 60)
 SPARE = (230, 0, 200)
+CHANGE_WIRE = (210, 0, 0)
+CHANGE_CELL = (0, 0, 0)
 STRAP = (225, 230, 245)
 BACKGROUND = (255, 255, 255)
 
@@ -41,6 +43,8 @@ def main():
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--spares", action="store_true", help="mark the spare cells and frame their clusters")
+    parser.add_argument("--change-nets", help="table of a metal-only change's routed nets, drawn over pale cells")
+    parser.add_argument("--change-cells", help="table of the spare cells that the change took, marked and framed")
     args = parser.parse_args()
 
     db = odb.dbDatabase.create()
@@ -84,6 +88,8 @@ def main():
             if name.startswith(prefix):
                 colour = unit_colour
                 break
+        if args.change_nets:
+            colour = tuple(255 - (255 - part) // 4 for part in colour)
         fill(inst.getBBox(), colour)
 
     # mark the spare cells and frame each cluster
@@ -109,6 +115,38 @@ def main():
                          odb.Rect(box.xMax() - margin, box.yMin(), box.xMax(), box.yMax())):
                 fill(side, SPARE)
         print(f"picture: {len(clusters)} spare clusters framed")
+
+    # draw the wires of a metal-only change's nets and mark the spares it took
+    if args.change_nets:
+        names = [line.split("\t")[0] for line in open(args.change_nets) if line.strip() and not line.startswith("#")]
+        shapes = 0
+        for name in names:
+            net = block.findNet(name) or block.findNet(name.replace("\\", ""))
+            if net is None:
+                raise SystemExit(f"picture: FAIL no net {name} in {args.odb}")
+            wire = net.getWire()
+            if wire is None:
+                continue
+            paths = odb.dbWirePathItr()
+            paths.begin(wire)
+            path = odb.dbWirePath()
+            piece = odb.dbWirePathShape()
+            while paths.getNextPath(path):
+                while paths.getNextShape(piece):
+                    fill(piece.shape.getBox(), CHANGE_WIRE)
+                    shapes += 1
+        print(f"picture: {len(names)} nets of the change drawn, {shapes} wire and via shapes")
+    if args.change_cells:
+        names = [line.split("\t")[0] for line in open(args.change_cells) if line.strip() and not line.startswith("#")]
+        margin = int(1.5 / scale)
+        for name in names:
+            inst = block.findInst(name)
+            if inst is None:
+                raise SystemExit(f"picture: FAIL no cell {name} in {args.odb}")
+            box = inst.getBBox()
+            fill(odb.Rect(box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin),
+                 CHANGE_CELL)
+        print(f"picture: {len(names)} cells of the change marked")
 
     # draw the SRAMs with their pin side marked
     for inst in block.getInsts():
