@@ -8,7 +8,9 @@ clock, resets, register port and scan on the west edge. Signals use M2 to M7,
 and nothing of the block is above M7.
 
 The figures in these notes come from run 18 (``runs/18-release-1.2.rst``), the
-layout of release 1.2, unless a table names another source.
+layout of release 1.2, unless a table names another source. Release 1.3
+(runs 21 and 22) repeats them, except where the table of changes by release
+below says otherwise.
 
 Pins
 ----
@@ -80,9 +82,10 @@ Views
 ``make views`` writes every view from the final database and its extracted
 parasitics into ``build/views``. The abstract and the four timing models are
 also committed in ``views/``, and sign-off holds the committed copies equal to
-the ones just built. The committed views come from run 18's final files,
-the layout of release 1.2. The views of releases 1.0 and 1.1 are those of
-their tags.
+the ones just built. The committed views come from run 21's changed
+layout, release 1.3 (``make eco13-views``), which the clean rebuild of run 22
+wrote again byte for byte; the abstract is release 1.2's. The views of
+releases 1.0 to 1.2 are those of their tags.
 
 .. list-table::
    :header-rows: 1
@@ -159,8 +162,8 @@ in place of the ``BUFx4``, and then takes the top's budgets from the block's
 clock arrivals under the same driver. The check fails if a model is more
 than 3 ps optimistic in any port group under any of these conditions, or if
 a model lacks the supply pins. The tables give the model's slack minus the
-block's for each group on run 18's layout, so a positive value is
-optimistic.
+block's for each group on the layout of release 1.3 (run 22, the same
+models as run 21's), so a positive value is optimistic.
 
 .. list-table::
    :header-rows: 1
@@ -179,7 +182,7 @@ optimistic.
      - +0.0
      - +0.2
      - -0.1
-     - +0.0
+     - -0.0
      - +0.4
    * - Postcard inputs
      - hold
@@ -187,7 +190,7 @@ optimistic.
      - +0.0
      - -0.6
      - -0.1
-     - -0.0
+     - +0.0
      - -0.5
    * - ``export_tready``
      - setup
@@ -224,10 +227,10 @@ optimistic.
    * - Scan inputs
      - setup
      - -0.1
-     - +0.0
-     - +0.0
      - -0.0
      - +0.0
+     - -0.0
+     - -0.0
      - +0.0
    * - Scan inputs
      - hold
@@ -235,7 +238,7 @@ optimistic.
      - +0.0
      - -0.6
      - -0.1
-     - -0.0
+     - +0.0
      - -0.5
 
 .. list-table::
@@ -256,7 +259,7 @@ optimistic.
      - +0.1
      - +0.0
      - +0.0
-     - -0.0
+     - +0.0
    * - Export outputs
      - min
      - -0.0
@@ -272,7 +275,7 @@ optimistic.
      - -0.2
      - +0.0
      - -0.0
-     - -0.1
+     - +0.0
    * - Register port outputs
      - min
      - -0.0
@@ -295,13 +298,13 @@ optimistic.
      - -0.0
      - +0.2
      - -0.0
-     - +0.0
+     - -0.0
      - +0.2
 
 The models follow the slew of the data pins but not that of the clock pins,
 which the calibration drives with the ``BUFx4`` alone. A clock pin slew away
 from the ``BUFx4``'s (47.3 ps on ``clk`` at SS, 21.8 ps at FF, run 07)
-therefore costs accuracy, up to 2.4 ps with a ``BUFx2`` on run 18's layout. Keep the
+therefore costs accuracy, up to 2.4 ps with a ``BUFx2`` on release 1.3's layout. Keep the
 slew at the clock pins near the ``BUFx4``'s, or allow a margin of that size.
 
 .. list-table::
@@ -341,7 +344,7 @@ slew at the clock pins near the ``BUFx4``'s, or allow a margin of that size.
      - setup
      - -0.7
      - +0.7
-     - -0.2
+     - -0.3
      - +0.2
    * - Register port inputs
      - hold
@@ -530,8 +533,10 @@ Changes by release
        again from the changed layout and checked as above; against release
        1.2 they moved by at most 3.1 ps at SS (the clock-to-output of
        ``reg_rdata[29]``) and 1.5 ps at FF (``make model-shift``, run 21).
-       Release 1.3 is not signed off yet; the other figures of these notes
-       are release 1.2's.
+       Release 1.3 is signed off (runs 21 to 23). Its sign-off figures
+       are release 1.2's but for the hold slack at FF, +10.6 ps in place
+       of +10.5 ps, and the setup slack of ``shift`` at SS, +184.4 ps in
+       place of +184.5 ps.
    * - 1.2
      - 984 spare cells (101.4 um2, 40 of them scan flip-flops) in 44
        clusters, for later changes made in the metal layers alone. Function,

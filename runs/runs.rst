@@ -229,3 +229,23 @@ standard-cell area without the 20 SRAMs (5,618 um2).
      - 0 judged markers in the run's 40 windows; 0 router markers
      - 4,181.2 um2 (101.4 of spares, 19 in use)
      - ``21-release-1.3.rst``
+   * - 22
+     - clean checkout of 9784d54, then 7aac241
+     - release 1.3 from an empty build: release 1.2's base, the change, ``make signoff-eco13`` and the release run, both SIGNOFF PASS; base digests equal to release 1.2's, views equal to run 21's
+     - +37.9 ps (sign-off, SS)
+     - 0
+     - +10.6 ps (sign-off, FF)
+     - 0
+     - 0 judged markers in the run's 40 windows; 0 router markers
+     - 4,181.2 um2 (101.4 of spares, 19 in use)
+     - ``22-clean-checkout-release-1.3.rst``
+   * - 23
+     - run 22's changed GDS; scripts of 7aac241
+     - sign-off drc with 40 seeds chosen by ``make drc-eco13-draws drc-eco13-cover``, ``make drc-eco13-windows``
+     - as run 22
+     - as run 22
+     - as run 22
+     - as run 22
+     - all 196 windows read by sign-off drc, 0 judged markers in every run
+     - 4,181.2 um2 (101.4 of spares, 19 in use)
+     - ``23-drc-whole-die.rst``

@@ -16,48 +16,60 @@ SRAM macros.
 The picture (`flow/final_picture.tcl`) shows the routed layout of run 18,
 release 1.2: the 20 SRAMs along the north edge and the logic band below
 them. `doc/layout_spares.png` (`make picture-spares`) marks the 984 spare
-cells of the same layout and frames their 44 clusters. The placed design of
-run 02, coloured by unit, is in `doc/layout.png` (`make picture`).
+cells of the same layout and frames their 44 clusters. Release 1.3 changes
+only metal on that layout: `doc/layout_eco13.png` (`make picture-eco13`)
+draws its 51 rerouted nets in red over pale cells and frames in black the 19
+spares that it took, all in the west strip by the register port (run 22).
+The placed design of run 02, coloured by unit, is in `doc/layout.png`
+(`make picture`).
+
+![Release 1.3's change](doc/layout_eco13.png)
 
 ## Status
 
-**Release 1.2** is tag `v1.2` and is **signed off**. It adds 984 spare cells
+**Release 1.3** is tag `v1.3` and is **signed off**. It adds the
+`STATUS[1]` `DROPPED` flag and `ID` 0x4C544302, made in the metal layers
+alone on release 1.2's base layers, with pins and outline unchanged. The
+change is written into the specification and the interface document;
+`eco/function.patch` changes the RTL, the reference model and the bench on a
+copy of the frozen sources, and `make eco-bench` passes bench, coverage and
+mutants on the patched copy, with nine planted faults of the new logic each
+caught. Run 21 (`runs/21-release-1.3.rst`) made the change on release 1.2's
+final layout as released: 19 spare cells taken by `flow/eco_function.tcl`,
+51 nets routed with every other wire held (one of them a held neighbour
+released to clear two corner-spacing violations), no spare hold cell needed,
+and no cell added, removed, moved or resized. `make signoff-eco13
+SIGNOFF_RECORD=--record` gave **SIGNOFF PASS** with
+`signoff/correlator_eco.toml`: `frozen` passed with `cells_added`,
+`cells_removed`, `cells_moved` and `cells_resized` 0 and `nets_rerouted` 51,
+`equiv` against the synthesis of the changed RTL, and `lvs` and `drc` on the
+changed GDS; its figures are `runs/signoff.csv` (commit f0d8569; release
+1.2's are in tag `v1.2`), and its views are in `views/` (commit 38abf46).
+Every own check passed on the changed layout and failed on its bad inputs,
+the spare check with the spares in use among them. A full rebuild from a
+clean checkout (run 22, `runs/22-clean-checkout-release-1.3.rst`) rebuilt
+release 1.2's base with equal digests, made the same change on it (the same
+19 spares and 51 nets, and views byte for byte those of `views/`), and
+passed `make signoff-eco13`, whose record check compared it with run 21,
+and `signoff run --release`. Run 23 (`runs/23-drc-whole-die.rst`) read
+every window of run 22's changed GDS with sign-off drc: the run's draw and
+40 seeds, each run passing with no marker of a judged rule.
+
+**Release 1.2** is tag `v1.2` and is signed off. It adds 984 spare cells
 (101.4 um2, 40 of them scan flip-flops) to release 1.1 for later changes in
 the metal layers, with no change of function, pins or outline. It is built
 from RTL e4f3ecf and the flow of commit 8954fe5. `make signoff
 SIGNOFF_RECORD=--record` on run 18 (`runs/18-release-1.2.rst`) gave
-**SIGNOFF PASS** with an empty pending list and every own check passing,
-`make check-spares` among them; its figures are `runs/signoff.csv` (commit
-2cc8745), its views are in `views/` (commit b553196) and its base digests
-are `runs/18-base-digest.txt`. A full rebuild from a clean checkout (run 19,
+SIGNOFF PASS with an empty pending list and every own check passing,
+`make check-spares` among them; its figures (commit 2cc8745) and views
+(commit b553196) are in tag `v1.2`, and its base digests are
+`runs/18-base-digest.txt`. A full rebuild from a clean checkout (run 19,
 `runs/19-clean-checkout-release.rst`) made the same final DEF and netlist,
 with equal base digests, and passed `make signoff`, whose record check
 compared it with run 18, and `signoff run --release`. Run 20
 (`runs/20-drc-whole-die.rst`) read every window of run 18's GDS with sign-off
 drc: the run's draw and 40 seeds, each run passing with no marker of a judged
 rule.
-
-**Release 1.3** (the `STATUS[1]` `DROPPED` flag and `ID` 0x4C544302, made in
-the metal layers alone on release 1.2's base layers) is **not signed off and
-not tagged**. The change is written into the specification and the interface
-document; `eco/function.patch` changes the RTL, the reference model and the
-bench on a copy of the frozen sources, and `make eco-bench` passes bench,
-coverage and mutants on the patched copy, with nine planted faults of the new
-logic each caught. Run 21 (`runs/21-release-1.3.rst`) made the change on
-release 1.2's final layout as released: 19 spare cells taken by
-`flow/eco_function.tcl`, 51 nets routed with every other wire held (one of
-them a held neighbour released to clear two corner-spacing violations), no
-spare hold cell needed, and no cell added, removed, moved or resized. Its
-views are in `views/` (commit 38abf46). `make signoff-eco13 SIGNOFF_RECORD=--record` gave **SIGNOFF PASS** with
-`signoff/correlator_eco.toml`: `frozen` passed with `cells_added`,
-`cells_removed`, `cells_moved` and `cells_resized` 0 and `nets_rerouted` 51,
-`equiv` against the synthesis of the changed RTL, and `lvs` and `drc` on the
-changed GDS; its figures are now `runs/signoff.csv` (release 1.2's are in tag
-`v1.2`). Every own check passed on the changed layout and failed on its bad inputs,
-the spare check with the spares in use among them, and the rebuilt base gave
-release 1.2's digests. Still open for release
-1.3: the clean rebuild with its base digests, the release run, the
-whole-die DRC with seeds chosen for its GDS, and the tag.
 
 **Release 1.1** is tag `v1.1` and is signed off (runs 14 to 16). It is built
 from RTL e4f3ecf and the flow of commit be8faf5. Against release 1.0 it takes
@@ -72,7 +84,8 @@ um2 of standard cells in place of 4,375, with hold at +10.8 ps (runs 10 to
 
 These targets are the project's. The release 1.2 column comes from run 18,
 the clean rebuild column from run 19, and the release 1.3 column from run 21,
-whose targets are every row of release 1.2's with no cell added.
+whose targets are every row of release 1.2's with no cell added; run 22, the
+clean rebuild of release 1.3, repeated each of its figures.
 
 | Figure | Release 1.1 (run 14) | Release 1.2 target | Release 1.2 (run 18) | Clean rebuild (run 19) | Release 1.3 (run 21) | Source |
 |---|---|---|---|---|---|---|
@@ -84,7 +97,7 @@ whose targets are every row of release 1.2's with no cell added.
 | Hold buffers (`make hold-buffers`) | 1,616 | at most 2,000 | 1,630 | 1,630 | 1,630 | own check |
 | Standard-cell area less the spares | 4,078.6 um2 | at most 4,100 um2 | 4,079.8 um2 (4,181.2 minus 101.4) | 4,079.8 um2 | 4,079.8 um2 (4,181.2 minus 101.4) | sign-off |
 | Logic power on the workload | 17.09 mW | at most 17.3 mW | 17.17 mW (47.56 minus 30.39) | 17.17 mW | 17.17 mW (47.56 minus 30.39) | sign-off power |
-| Base digests of the final DEF's components and netlist | none | equal in a clean rebuild | `runs/18-base-digest.txt` | equal to release 1.2's | not run (clean rebuild open) | own check `base-digest` |
+| Base digests of the final DEF's components and netlist | none | equal in a clean rebuild | `runs/18-base-digest.txt` | equal to release 1.2's | equal to release 1.2's (run 21 on run 18's base; run 22 from an empty build) | own check `base-digest` |
 | Every other row of the table below | within its limit | within its limit | within its limit | within its limit | within its limit | as below |
 
 ### Targets of release 1.1
@@ -107,7 +120,9 @@ The release 1.1 column comes from run 14 (RTL e4f3ecf, flow be8faf5, views
 bb49ab1, record aa48edb), the release 1.2 column from run 18 (RTL e4f3ecf,
 flow 8954fe5, views b553196, record 2cc8745), unless a cell names another
 source. The release 1.3 column comes from run 21 (the change on run 18's
-base, views 38abf46, record f0d8569). Release 1.0's figures are in its tag.
+base, views 38abf46, record f0d8569), whose figures run 22 repeated from an
+empty build, and its DRC cell from run 23. Release 1.0's figures are in its
+tag.
 
 | Target | Limit | Release 1.1 (run 14) | Release 1.2 (run 18) | Release 1.3 (run 21) | Source |
 |---|---|---|---|---|---|
@@ -124,7 +139,7 @@ base, views 38abf46, record f0d8569). Release 1.0's figures are in its tag.
 | Slew, capacitance | Liberty limits | worst slew 226.6 ps SS against 320 ps, worst load 15.08 fF against 23.04 fF | worst slew 242.5 ps SS against 320 ps, worst load 17.3 fF (FF) against 23.04 fF | worst slew 242.5 ps SS against 320 ps, worst load 17.3 fF (FF) against 23.04 fF | sign-off electrical |
 | Starting utilization | 50% | 49.7% at the floorplan; 52.5% routed | 49.7% at the floorplan; 53.1% routed | 49.7% at the floorplan; 53.1% routed | own floorplan check; sign-off |
 | Outline | 4:1, at most 19,411 um2 | 278.64 x 69.66 um, 19,410 um2 | 278.64 x 69.66 um, 19,410 um2 | 278.64 x 69.66 um, 19,410 um2 (sign-off `frozen`: outline unchanged) | sign-off goals |
-| DRC | none | 0 markers of judged rules in the run's 40 windows; all 196 windows read with 42 seeds, each run with 0 judged markers (run 16) | 0 markers of judged rules in the run's 40 windows; all 196 windows read with 40 seeds, each run with 0 judged markers (run 20) | 0 markers of judged rules in the run's 40 windows; the whole die not yet read | sign-off drc |
+| DRC | none | 0 markers of judged rules in the run's 40 windows; all 196 windows read with 42 seeds, each run with 0 judged markers (run 16) | 0 markers of judged rules in the run's 40 windows; all 196 windows read with 40 seeds, each run with 0 judged markers (run 20) | 0 markers of judged rules in the run's 40 windows; all 196 windows read with 40 seeds, each run with 0 judged markers (run 23) | sign-off drc |
 | SLVT share of cells | at most 35% | 14.92% | 14.44% | 14.44% | own check `vt_share` |
 | Routing layers | M1 to M7 | nothing above M7 in GDS, DEF and abstract | nothing above M7 in GDS, DEF and abstract | nothing above M7 in GDS, DEF and abstract | own checks `top_layer`, `abstract_gds` |
 | M6 strap share | at most 20% of tracks | 14.40% | 14.40% | 14.40% | own check `strap_share` |
@@ -158,6 +173,11 @@ base, views 38abf46, record f0d8569). Release 1.0's figures are in its tag.
   listed nets are routed, every other net is held as special wires, a held
   net that shares a violation with the change is released with its reason,
   and the result is compared net by net with the layout before the change.
+- Release 1.3 released: the clean rebuild of run 22 with base digests equal
+  to release 1.2's and the same change, `make signoff-eco13` and
+  `signoff run --release` both SIGNOFF PASS, and the whole die of its GDS
+  read by sign-off drc in run 23 with seeds chosen for that GDS (`make
+  drc-eco13-draws drc-eco13-cover drc-eco13-seeds drc-eco13-windows`).
 - Release 1.3 made on release 1.2's base (run 21): 19 spares taken so that
   every logic cell keeps a free spare of each kind within 25 um (design
   review SP7), 51 nets rerouted with their reasons, no cell added, removed,
@@ -196,9 +216,10 @@ base, views 38abf46, record f0d8569). Release 1.0's figures are in its tag.
   routed, extracted wires, in rounds until the fast hold WNS is 10 ps
   (run 18: two rounds, +10.5 ps at sign-off); `make hold-buffers` counts
   the cells by class.
-- Hand-off views (`make views`): GDS, abstract, a late and an early timing
-  model for each corner, netlist, SPEF for each corner and SDC for each mode,
-  from run 18's layout. Each model is written in a session with its own
+- Hand-off views (`make views`, and `make eco13-views` for release 1.3): GDS,
+  abstract, a late and an early timing model for each corner, netlist, SPEF
+  for each corner and SDC for each mode, from the release's layout (run 21's
+  for release 1.3, repeated byte for byte by run 22). Each model is written in a session with its own
   corner alone, from an SDC without drivers or loads on the ports. The
   models are calibrated against the block over input slew and output load,
   and give `VDD` and `VSS` as supply pins. Where two calibration drivers give
@@ -210,22 +231,18 @@ base, views 38abf46, record f0d8569). Release 1.0's figures are in its tag.
   the block, each with bad inputs in `tests/cases/`; the models are checked
   at drivers and loads that their calibration does not use.
 - `make signoff`: the sign-off run and the own checks, each own check also on
-  its bad input. `runs/signoff.csv` holds run 18's figures.
+  its bad input; `make signoff-eco13` does the same for release 1.3.
+  `runs/signoff.csv` holds run 21's figures (release 1.3).
 - DRC over the whole die by sign-off drc with seeds: seed look-ups
   (`make drc-draws drc-cover`), each seed run in its own output folder and
-  tabulated (`make drc-seeds drc-windows`). Runs 09, 16 and 20 read all 196
-  windows of the GDS of releases 1.0, 1.1 and 1.2, with no marker of a
-  judged rule.
+  tabulated (`make drc-seeds drc-windows`, `DRC_SEED_LOOPS` seeds side by
+  side). Runs 09, 16, 20 and 23 read all 196 windows of the GDS of releases
+  1.0, 1.1, 1.2 and 1.3, with no marker of a judged rule.
 
 ### Open
 
-- Release 1.3 is signed off by run 21 but not released: the clean rebuild
-  from an empty build with base digests equal to release 1.2's, `make
-  release-eco13`, the whole-die DRC with seeds chosen for its GDS (`make
-  drc-draws drc-cover drc-seeds drc-windows` on `build/eco13`), and the tag
-  `v1.3` are the next work.
-- The fast clock insertion maximum of release 1.2 is 199.9 ps, 0.1 ps under
-  the integration notes' 200 ps (runs 18 and 19). The limit holds, with no
+- The fast clock insertion maximum of releases 1.2 and 1.3 is 199.9 ps,
+  0.1 ps under the integration notes' 200 ps (runs 18, 19, 21 and 22). The limit holds, with no
   margin for a later tree.
 - Four spare flip-flops of cluster 09, at the south edge under the export
   logic, hang 39 to 69 um from their leaves, because the free leaves near
@@ -233,6 +250,15 @@ base, views 38abf46, record f0d8569). Release 1.0's figures are in its tag.
   limit.
 - The random mutant draw of sign-off does not land in release 1.3's new
   logic; only the nine planted faults of `make eco-faults` test it.
+- Release 1.3's GDS has 34 more V5.M6.AUX.2 markers and 2 more M4.S.3
+  markers than release 1.2's over the whole die (run 23 against run 20).
+  Sign-off does not judge these rules, and the markers were not traced to
+  the change's wires.
+- The own checks of `make signoff-eco13` call `make` with the changed layout
+  as `FINAL_BUILD`, which rewrites the settings files of the `eco13` and
+  `views` stages; the next plain `make` writes them back and the stages stay
+  up to date, as they are judged by content (run 22); a stage `make` run in
+  the same checkout while those checks run would see their settings.
 
 - Clock insertion at FF is 198.9 ps in release 1.1 against its target of
   190 ps (within the integration notes' 200 ps). Four tree trials missed it
@@ -254,9 +280,10 @@ base, views 38abf46, record f0d8569). Release 1.0's figures are in its tag.
   layers V1 to V6. The abstract's obstructions end at x = 277.56 um, 1.08 um
   short of the east edge. The GDS has no metal in that strip, and the east
   edge carries no pins.
-- The drc seed list of `scripts/checks/drc.mk` is chosen for run 18's GDS.
-  The draws follow the layout, so a new GDS needs its seeds chosen again
-  (`make drc-draws drc-cover`).
+- The drc seed lists of `scripts/checks/drc.mk` are chosen for the GDS of
+  run 18 (release 1.2) and of run 22 (release 1.3); the cover chose the same
+  40 seeds for both. The draws follow the layout, so a new GDS needs its
+  seeds chosen again (`make drc-draws drc-cover`).
 - `power/instances.tsv` of sign-off power lists each SRAM at its Liberty
   pin power only (15 to 26 uW). The report's macro power (30.4 mW) and the
   drop analysis (about 1.5 mW per SRAM) carry the integration notes' 1.5 mW.
@@ -303,7 +330,9 @@ floorplan check.
 | `make hold-need` | the hold delay that each endpoint behind hold buffers needs at FF, its parts, and its slack at the clock tree and global route stages; `hold-need-test` runs it on bad inputs |
 | `make signoff` | every stage to GDS, the full sign-off run and the own checks; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv` |
 | `make release` | the sign-off run with the release bars, on the full build |
-| `make drc-seeds drc-windows` | sign-off drc with each seed of `scripts/checks/drc.mk`, each in its own folder, which is tabulated and removed; then the windows read and the markers by rule over the run's folder and the tables. `drc-windows-test` runs the tabulator and the seed cover on bad inputs |
+| `make drc-seeds drc-windows` | sign-off drc with each seed of `scripts/checks/drc.mk`, each in its own folder, which is tabulated and removed, `DRC_SEED_LOOPS` seeds side by side; then the windows read and the markers by rule over the run's folder and the tables. `drc-windows-test` runs the tabulator and the seed cover on bad inputs |
+| `make drc-eco13-draws drc-eco13-cover drc-eco13-seeds drc-eco13-windows` | the same on release 1.3's GDS (`build/eco13/correlator.gds`) with `signoff/correlator_eco.toml`, the run folder of `make signoff-eco13` and tables of their own; the seed list is `ECO13_DRC_SEEDS` |
+| `make picture-eco13` | `doc/layout_eco13.png`, release 1.3's rerouted nets and the spares it took on its layout |
 | `make drc-draws drc-cover` | seed look-ups: each starts sign-off drc with a seed, stops it once its windows are cut and places them on the die's grid, judging nothing; then the seeds that read every window that the run of `make signoff` did not |
 
 ## Layout
@@ -317,7 +346,7 @@ floorplan check.
 | `murphi/` | protocol models |
 | `scripts/checks/` | the project's own checks |
 | `scripts/docs/` | generators of document tables |
-| `views/` | committed hand-off views: abstract and timing models of run 18 (release 1.2) |
+| `views/` | committed hand-off views: abstract and timing models of run 21 (release 1.3; the abstract is release 1.2's) |
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and a record of each |
