@@ -9,6 +9,9 @@ package correlator_model_pkg;
   localparam int COUNTERS = 10;
   localparam int CLEAR_CYCLES = 128;
 
+  // The model keeps its own identifier, so that a wrong ID_VALUE in the package is caught.
+  localparam logic [31:0] BLOCK_ID = 32'h4C54_4302;
+
   // counter slots, lane 1 at CNT_LANE1 above lane 0
   localparam int CNT_POSTCARDS = 0;
   localparam int CNT_RECORDS = 1;
@@ -73,6 +76,18 @@ package correlator_model_pkg;
     logic        epoch_exact;
     logic        clearing;
   } snapshot_t;
+
+  // drop that sets DROPPED at its edge, and clear that acts at one edge of its window
+  typedef struct {
+    longint at;
+    int     lane;
+    bit     sure;
+  } drop_t;
+
+  typedef struct {
+    longint first;
+    longint last;
+  } clear_t;
 
   // CRC-32 of IEEE 802.3, reflected, over a byte string
   function automatic logic [31:0] crc32_bytes(byte unsigned bytes[$]);
@@ -234,6 +249,10 @@ package correlator_model_pkg;
 
     snapshot_t snapshot[HISTORY];
 
+    // drops that may have set DROPPED, oldest first, and the STATUS writes and resets that clear it
+    drop_t drops[$];
+    clear_t dropped_clears[$];
+
     // problems of the model itself, not of the design
     int model_errors;
     string last_model_error;
@@ -325,6 +344,8 @@ package correlator_model_pkg;
       accepted_records = 0;
       kept_records = 0;
       last_lane0_drop_edge = -1;
+      // clear DROPPED behind the reset synchronizer
+      dropped_clears.push_back('{edge_count + 1, edge_count + 2});
     endfunction
 
     // rst_n rose on a clk edge: the edge before the first sure one may be accepted too
@@ -380,6 +401,9 @@ package correlator_model_pkg;
             if (!tready && !expected[index].optional) begin
               count(expected[index].lane * CNT_LANE1 + CNT_DROPS, 0, 1);
             end
+            if (!tready) begin
+              drops.push_back('{edge_count + 1, expected[index].lane, 1'b0});
+            end
           end
         end
       end
@@ -425,6 +449,17 @@ package correlator_model_pkg;
       snapshot[slot].clearing = clearing();
       held_hi[slot] = entered_upper - accepted_records;
       held_lo[slot] = entered_sure - accepted_records - 16;
+
+      // forget the drops and clears that no read can reach any more
+      while (dropped_clears.size() > 0 && dropped_clears[0].last < edge_count - HISTORY) begin
+        while (drops.size() > 0 && drops[0].at < dropped_clears[0].first) begin
+          void'(drops.pop_front());
+        end
+        if (drops.size() > 0 && drops[0].at < dropped_clears[0].last) begin
+          break;
+        end
+        void'(dropped_clears.pop_front());
+      end
     endfunction
 
     function void sample_lane(int lane, logic [223:0] data);
@@ -711,6 +746,9 @@ package correlator_model_pkg;
       if (item.entered && !item.ready && !item.optional && !item.stale) begin
         count(item.lane * CNT_LANE1 + CNT_DROPS, 0, -1);
       end
+      if (item.entered && !item.ready && !item.stale) begin
+        drop_resolved(item.lane, item.buffer_edge + 1, 0);
+      end
     endfunction
 
     // a record found missing: returns an empty string when the drop is allowed
@@ -721,6 +759,7 @@ package correlator_model_pkg;
         return "record missing although export_tready was high at its buffer edge_count";
       end
       count(item.lane * CNT_LANE1 + CNT_DROPS, 1, 0);
+      drop_resolved(item.lane, item.buffer_edge + 1, 1);
       if (kept_records - item.accepted_before < 254) begin
         problem = $sformatf("record dropped with at most %0d records in the buffer",
                             kept_records - item.accepted_before);
@@ -729,6 +768,80 @@ package correlator_model_pkg;
         last_lane0_drop_edge = item.buffer_edge;
       end
       return problem;
+    endfunction
+
+    // index of the last drop at or before an edge, or -1
+    function int last_drop(longint at);
+      int low;
+      int high;
+      low = 0;
+      high = drops.size();
+      while (low < high) begin
+        int middle;
+        middle = (low + high) / 2;
+        if (drops[middle].at <= at) begin
+          low = middle + 1;
+        end else begin
+          high = middle;
+        end
+      end
+      return low - 1;
+    endfunction
+
+    function void drop_resolved(int lane, longint at, bit dropped);
+      for (int index = last_drop(at); index >= 0 && drops[index].at == at; index--) begin
+        if (drops[index].lane == lane) begin
+          if (dropped) begin
+            drops[index].sure = 1;
+          end else begin
+            drops.delete(index);
+          end
+          return;
+        end
+      end
+      model_error($sformatf("no drop noted for lane %0d at edge %0d", lane, at));
+    endfunction
+
+    // A clear at edge c takes the drops before c, and a drop at c itself stays.
+    function bit cleared_surely(longint drop_at, longint at);
+      foreach (dropped_clears[index]) begin
+        if (dropped_clears[index].first > drop_at && dropped_clears[index].last <= at) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    function bit cleared_maybe(longint drop_at, longint at);
+      foreach (dropped_clears[index]) begin
+        if (dropped_clears[index].last > drop_at && dropped_clears[index].first <= at) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // DROPPED after an edge, 1 in some outcome and 1 in every outcome
+    function bit dropped_may(longint at);
+      int index;
+      index = last_drop(at);
+      return index >= 0 && !cleared_surely(drops[index].at, at);
+    endfunction
+
+    function bit dropped_must(longint at);
+      for (int index = last_drop(at); index >= 0; index--) begin
+        if (drops[index].sure) begin
+          return !cleared_maybe(drops[index].at, at);
+        end
+      end
+      return 0;
+    endfunction
+
+    function string dropped_text(longint at);
+      if (dropped_must(at)) begin
+        return "1";
+      end
+      return dropped_may(at) ? "0 or 1" : "0";
     endfunction
 
     function bit lane1_kept_over_lane0(expected_t item);
@@ -818,6 +931,9 @@ package correlator_model_pkg;
       int counter;
       reset_inside = reset_edge > request_edge;
       counter = counter_slot(address);
+      if (address == ADDR_STATUS && data[1]) begin
+        dropped_clears.push_back('{reset_inside ? reset_edge : request_edge + 1, edge_count});
+      end
       if (address == ADDR_CONTROL) begin
         control_pending = 0;
       end
@@ -869,6 +985,10 @@ package correlator_model_pkg;
         model_error("abandoned counter clear is not modelled");
         return;
       end
+      if (address == ADDR_STATUS && data[1]) begin
+        model_error("abandoned STATUS clear is not modelled");
+        return;
+      end
       if (address == ADDR_CONTROL || address == ADDR_THRESHOLD || address == ADDR_EPOCH_SHIFT ||
           address == ADDR_FLUSH_TIME || address == ADDR_BATCH_BEATS) begin
         choice_open[address] = 1;
@@ -916,7 +1036,7 @@ package correlator_model_pkg;
       end
 
       if (address == ADDR_ID) begin
-        return value == ID_VALUE ? "" : $sformatf("%h", ID_VALUE);
+        return value == BLOCK_ID ? "" : $sformatf("%h", BLOCK_ID);
       end
 
       if (choice_open[address]) begin
@@ -972,11 +1092,12 @@ package correlator_model_pkg;
           entry = snapshot[slot];
           upper = held_hi[slot] > 256 ? 256 : held_hi[slot];
           lower = held_lo[slot] < 0 ? 0 : held_lo[slot];
-          if (value[0] == entry.clearing && value[15:1] == 0 && value[31:25] == 0 &&
-              held >= lower && held <= upper) begin
+          if (value[0] == entry.clearing && value[15:2] == 0 && value[31:25] == 0 &&
+              (value[1] ? dropped_may(at) : !dropped_must(at)) && held >= lower && held <= upper) begin
             return "";
           end
-          expectation = $sformatf("clearing %0d, %0d to %0d records", entry.clearing, lower, upper);
+          expectation = $sformatf("clearing %0d, dropped %s, %0d to %0d records", entry.clearing,
+                                  dropped_text(at), lower, upper);
         end
         return expectation;
       end

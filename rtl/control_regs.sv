@@ -46,6 +46,7 @@ module control_regs
   logic [4:0]                 epoch_shift;
   logic [30:0]                prescaler;
   logic [COUNTERS-1:0][31:0]  counter;
+  logic                       dropped;
 
   logic                       write_strobe;
   logic [30:0]                epoch_mask;
@@ -124,6 +125,18 @@ module control_regs
     end
   end
 
+  // hold a drop until a write of STATUS[1] clears it
+  // A drop in the clearing write's cycle wins, so that no drop goes unseen.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      dropped <= 1'b0;
+    end else if (lane0_drop | lane1_drop) begin
+      dropped <= 1'b1;
+    end else if (write_strobe && access_address == ADDR_STATUS && access_wdata[1]) begin
+      dropped <= 1'b0;
+    end
+  end
+
   // select the counter read
   always_comb begin
     counter_read = 32'd0;
@@ -143,7 +156,7 @@ module control_regs
       ADDR_EPOCH_SHIFT: read_data = {27'd0, epoch_shift};
       ADDR_FLUSH_TIME: read_data = {16'd0, flush_time};
       ADDR_BATCH_BEATS: read_data = {24'd0, batch_beats};
-      ADDR_STATUS: read_data = {7'd0, 1'b0, buffer_level, 15'd0, clearing};
+      ADDR_STATUS: read_data = {7'd0, 1'b0, buffer_level, 14'd0, dropped, clearing};
       ADDR_EPOCH: read_data = {25'd0, epoch};
       default: read_data = counter_read;
     endcase

@@ -62,7 +62,7 @@ package correlator_pkg;
   localparam logic [7:0] ADDR_EXPORT_BEATS = 8'h20;
   localparam logic [7:0] ADDR_EXPORT_RECORDS = 8'h21;
 
-  localparam logic [31:0] ID_VALUE = 32'h4C54_4301;
+  localparam logic [31:0] ID_VALUE = 32'h4C54_4302;
 
   // reset values
   localparam logic [1:0] CONTROL_RESET = 2'b11;

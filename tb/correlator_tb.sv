@@ -2005,6 +2005,157 @@ module correlator_tb;
     check_outcomes(lane, old_value[lane], $sformatf("CONTROL %0d to %0d", old_value, new_value));
   endtask
 
+  // STATUS while the export stalls at a full buffer, with DROPPED as given
+  function automatic logic [31:0] full_status(bit dropped);
+    return {7'd0, 9'd254, 14'd0, dropped, 1'b0};
+  endfunction
+
+  task automatic expect_status(logic [31:0] expected, string what);
+    logic [31:0] status;
+    reg_read(ADDR_STATUS, status);
+    if (status !== expected) begin
+      fail($sformatf("%s: STATUS %h, expected %h", what, status, expected));
+    end
+  endtask
+
+  // clk edges from the rise of reg_req to its access, found by clearing DROPS among drops in every cycle
+  task automatic measure_access_latency(output longint latency);
+    logic [31:0] count;
+    longint request_edge;
+    longint last_sample;
+    fork
+      reg_write_word(ADDR_LANE0_DROPS, 32'hFFFF_FFFF);
+      begin
+        wait (reg_req === 1'b1);
+        request_edge = clk_edges;
+        step();
+        for (int cycle = 0; cycle < 60; cycle++) begin
+          last_sample = clk_edges + 1;
+          send_one(0, new_flow(-1));
+        end
+      end
+    join
+    idle(10);
+    reg_read(ADDR_LANE0_DROPS, count);
+
+    // the clear keeps the drop of its own cycle, and the last drop counts at last_sample + 7
+    latency = last_sample + 8 - longint'(count) - request_edge;
+    if (count == 0 || count >= 60) begin
+      fail($sformatf("DROPS cleared to %0d, outside the run of drops", count));
+    end
+    note($sformatf("access made %0d clk edges after reg_req rises", latency));
+  endtask
+
+  // one STATUS access with a single drop planned at offset edges from the access edge
+  task automatic status_with_drop(bit write, logic [31:0] data, int lane, longint latency, int offset,
+                                  output logic [31:0] read_data);
+    logic [31:0] returned;
+    fork
+      reg_access(write, ADDR_STATUS, data, returned);
+      begin
+        longint sample_edge;
+        wait (reg_req === 1'b1);
+        sample_edge = clk_edges + latency + offset - 7;
+        step();
+        while (clk_edges + 1 < sample_edge) begin
+          step();
+        end
+        if (clk_edges + 1 != sample_edge) begin
+          fail($sformatf("drop at offset %0d planned too close to the request", offset));
+        end
+        send_one(lane, new_flow(-1));
+      end
+    join
+    read_data = returned;
+  endtask
+
+  task automatic single_drop(int lane);
+    send_one(lane, new_flow(-1));
+    idle(10);
+  endtask
+
+  task automatic check_dropped();
+    longint latency;
+    logic [31:0] status;
+
+    note("DROPPED is 0 before any drop");
+    expect_status(32'd0, "no drop since reset");
+
+    note("drops at a full buffer set DROPPED");
+    export_tready = 0;
+    flood(200);
+    idle(10);
+    expect_status(full_status(1), "drops on both lanes");
+    measure_access_latency(latency);
+
+    note("writes that do not clear DROPPED");
+    reg_write_word(ADDR_STATUS, 32'hFFFF_FFFD);
+    expect_status(full_status(1), "STATUS written with bit 1 clear");
+    reg_write_word(ADDR_ID, 32'hFFFF_FFFF);
+    reg_write_word(ADDR_EPOCH, 32'h0000_0002);
+    reg_write_word(ADDR_LANE1_DROPS, 32'h0000_0002);
+    expect_status(full_status(1), "bit 1 written to other addresses");
+
+    note("reg_rst_n leaves DROPPED");
+    reg_step();
+    reg_rst_n = 0;
+    reg_step(5);
+    reg_rst_n = 1;
+    expect_status(full_status(1), "after reg_rst_n");
+
+    note("a write of STATUS[1] clears DROPPED and nothing else");
+    reg_write_word(ADDR_STATUS, 32'h0000_0002);
+    expect_status(full_status(0), "STATUS written with bit 1 alone");
+    for (int lane = 0; lane < 2; lane++) begin
+      single_drop(lane);
+      expect_status(full_status(1), $sformatf("one drop on lane %0d", lane));
+      reg_write_word(ADDR_STATUS, 32'hFFFF_FFFF);
+      expect_status(full_status(0), "STATUS written with all ones");
+    end
+
+    note("a drop near the edge of the clearing write");
+    for (int offset = -2; offset <= 2; offset++) begin
+      status_with_drop(1, 32'h0000_0002, offset & 1, latency, offset, status);
+      expect_status(full_status(offset >= 0), $sformatf("drop %0d edges from the clearing write", offset));
+      reg_write_word(ADDR_STATUS, 32'h0000_0002);
+    end
+
+    note("a read of STATUS near the edge that sets DROPPED");
+    for (int offset = -2; offset <= 2; offset++) begin
+      status_with_drop(0, 32'd0, offset & 1, latency, offset, status);
+      if (status !== full_status(offset < 0)) begin
+        fail($sformatf("read with a drop %0d edges from its access: STATUS %h, expected %h", offset,
+                       status, full_status(offset < 0)));
+      end
+      expect_status(full_status(1), "the read after");
+      reg_write_word(ADDR_STATUS, 32'h0000_0002);
+    end
+
+    note("rst_n clears DROPPED");
+    single_drop(1);
+    expect_status(full_status(1), "one drop before rst_n");
+    core_reset(6);
+    export_tready = 1;
+    wait_clear();
+    expect_status(32'd0, "after rst_n");
+
+    note("a write of STATUS during rst_n");
+    export_tready = 0;
+    flood(140);
+    idle(10);
+    expect_status(full_status(1), "drops before rst_n");
+    fork
+      core_reset(30);
+      begin
+        step(4);
+        reg_write_word(ADDR_STATUS, 32'hFFFF_FFFF);
+      end
+    join
+    export_tready = 1;
+    wait_clear();
+    expect_status(32'd0, "after rst_n with a write of STATUS");
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
     logic [7:0] unused_addresses[$];
@@ -2120,6 +2271,7 @@ module correlator_tb;
     export_tready = 1;
     drain();
     reg_check(ADDR_STATUS);
+    check_dropped();
 
     note("THRESHOLD written while postcards flow, from empty tables");
     core_reset(5);
