@@ -43,7 +43,11 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE :=
 
 # Floorplan
-# The outline is sized by flow/floorplan.tcl unless DIE_AREA and CORE_AREA are given.
+# The outline of releases 1.0 to 1.3, fixed so that added cells move no pin and change no abstract:
+# 4:1 with margins of four rows and 250 rows in the core. flow/floorplan.tcl fails when the
+# synthesized cells need more of the core than FLOORPLAN_UTILIZATION.
+export DIE_AREA = 0 0 278.640 69.660
+export CORE_AREA = 1.080 1.080 277.560 68.580
 export FLOORPLAN_UTILIZATION = 50
 export FLOORPLAN_ASPECT = 4
 export SRAM_CHANNEL = 8.0
