@@ -3,6 +3,7 @@
 import argparse
 import re
 import sys
+from decimal import Decimal, InvalidOperation
 
 import odb
 
@@ -60,6 +61,29 @@ def load(path, lefs):
     return db, block
 
 
+def outline_setting(settings, name, dbu):
+    """A DIE_AREA or CORE_AREA setting as four corners in database units"""
+    value = setting(settings, name)
+    if value is None:
+        return None
+    try:
+        numbers = [Decimal(word) for word in value.split()]
+    except InvalidOperation:
+        numbers = []
+    if len(numbers) != 4 or not all(number.is_finite() for number in numbers):
+        miss("fixed_outline", f"{name} is '{value}', not four numbers")
+        return None
+    units = [number * dbu for number in numbers]
+    if any(unit != unit.to_integral_value() for unit in units):
+        miss("fixed_outline", f"{name} {value} is off the database unit of 1/{dbu} um")
+        return None
+    return tuple(int(unit) for unit in units)
+
+
+def microns(corners, dbu):
+    return " ".join(str(Decimal(corner) / Decimal(dbu)) for corner in corners)
+
+
 def area(box, dbu):
     return box.dx() * box.dy() / dbu / dbu
 
@@ -97,10 +121,15 @@ def main():
     core = block.getCoreArea()
     say(f"reading {args.placed}")
 
-    # Utilization at the floorplan
-    target = setting(settings, "FLOORPLAN_UTILIZATION")
+    # Read the floorplan before taps and placement
+    floorplan_block = None
     if args.floorplan:
         _, floorplan_block = load(args.floorplan, args.lef)
+        say(f"reading {args.floorplan}")
+
+    # Utilization at the floorplan
+    target = setting(settings, "FLOORPLAN_UTILIZATION")
+    if floorplan_block is not None:
         value = utilization(floorplan_block, dbu)
         source = "floorplan"
     else:
@@ -122,6 +151,20 @@ def main():
             passed("outline", f"{width:.3f} x {height:.3f} um, {ratio:.3f}:1 with the long edges east-west")
         else:
             miss("outline", f"{width:.3f} x {height:.3f} um is {ratio:.3f}:1, not {aspect}:1 east-west")
+
+    # Compare die and core with the fixed outline, to the database unit
+    fixed = {"die": outline_setting(settings, "DIE_AREA", dbu), "core": outline_setting(settings, "CORE_AREA", dbu)}
+    designs = [("placed design", block)] + ([("floorplan", floorplan_block)] if floorplan_block is not None else [])
+    outline_misses = 0
+    for source, design in designs:
+        for part, box in (("die", design.getDieArea()), ("core", design.getCoreArea())):
+            corners = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+            if fixed[part] is not None and corners != fixed[part]:
+                miss("fixed_outline", f"the {part} of the {source} is {microns(corners, dbu)} um, fixed at {microns(fixed[part], dbu)} um")
+                outline_misses += 1
+    if outline_misses == 0 and None not in fixed.values():
+        passed("fixed_outline", f"die {microns(fixed['die'], dbu)} um and core {microns(fixed['core'], dbu)} um "
+               f"in the {' and the '.join(source for source, _ in designs)}, to 1/{dbu} um")
 
     # SRAM row
     srams = [inst for inst in block.getInsts() if inst.getMaster().getName() == SRAM]

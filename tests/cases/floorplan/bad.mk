@@ -1,4 +1,6 @@
 # Floorplan settings that break the rules
+export DIE_AREA = 0 0 278.640 69.660
+export CORE_AREA = 1.080 1.080 277.560 68.580
 export FLOORPLAN_UTILIZATION = 50
 export FLOORPLAN_ASPECT = 4
 export MACRO_ROWS_HALO_X = 1.0

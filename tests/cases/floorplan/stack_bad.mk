@@ -1,4 +1,6 @@
 # Floorplan settings that hold for stack_bad.def, so that only its planted fault above M7 fails
+export DIE_AREA = 0 0 280.000 70.000
+export CORE_AREA = 2.000 22.830 277.724 63.600
 export FLOORPLAN_UTILIZATION = 50
 export FLOORPLAN_ASPECT = 4
 export SRAM_CHANNEL = 8.0
