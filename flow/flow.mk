@@ -88,7 +88,7 @@ floorplan-check-test: platform
 	  echo "floorplan-check-test: the bad floorplan passed"; exit 1; \
 	fi
 	@grep "floorplan_check: FAIL" $(FLOW_BUILD)/checks/floorplan_bad.log
-	@for rule in utilization outline sram_north sram_orientation keepout_channels pins routing_layers; do \
+	@for rule in utilization outline fixed_outline sram_north sram_orientation keepout_channels pins routing_layers; do \
 	  grep -q "FAIL $$rule:" $(FLOW_BUILD)/checks/floorplan_bad.log || { echo "floorplan-check-test: $$rule was not caught"; exit 1; }; \
 	done
 	@if openroad -python -exit -threads 8 $(FLOW_PROJECT)/scripts/checks/floorplan_check.py \
@@ -103,4 +103,19 @@ floorplan-check-test: platform
 	  { echo "floorplan-check-test: stack was not caught"; exit 1; }
 	@grep -q "floorplan_check: [0-9]* misses (stack)$$" $(FLOW_BUILD)/checks/floorplan_stack_bad.log || \
 	  { echo "floorplan-check-test: stack_bad.def failed a rule other than stack"; exit 1; }
+	@# Check a 4:1 outline of another size, and a core one database unit off, against fixed figures
+	@for settings in outline_bad outline_near; do \
+	  if openroad -python -exit -threads 8 $(FLOW_PROJECT)/scripts/checks/floorplan_check.py \
+	    --lef $(PLATFORM_BUILD)/asap7/lef/asap7_tech_1x_201209.lef \
+	    --lef $(PLATFORM_BUILD)/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	    --lef $(PLATFORM_BUILD)/asap7/lef/fakeregfile_128x64.lef \
+	    --placed $(FLOW_PROJECT)/tests/cases/floorplan/outline_bad.def \
+	    --settings $(FLOW_PROJECT)/tests/cases/floorplan/$$settings.mk > $(FLOW_BUILD)/checks/floorplan_$$settings.log 2>&1; then \
+	    echo "floorplan-check-test: outline_bad.def passed against $$settings.mk"; exit 1; \
+	  fi; \
+	  grep "floorplan_check: FAIL fixed_outline:" $(FLOW_BUILD)/checks/floorplan_$$settings.log || \
+	    { echo "floorplan-check-test: fixed_outline was not caught against $$settings.mk"; exit 1; }; \
+	  grep -q "floorplan_check: [0-9]* misses (fixed_outline)$$" $(FLOW_BUILD)/checks/floorplan_$$settings.log || \
+	    { echo "floorplan-check-test: outline_bad.def failed a rule other than fixed_outline against $$settings.mk"; exit 1; }; \
+	done
 	@echo "floorplan-check-test: the bad floorplan was rejected for each planted fault"
