@@ -32,7 +32,9 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=stalls", "+test=resets", "+test=table", "+test=registers",
-                 "+test=flush", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
+                 "+test=flush", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3",
+                 "+test=registers +reg_period_ns=10.07", "+test=resets +reg_period_ns=9.93 +reg_start_ns=0.5",
+                 "+test=random +seed=4 +reg_period_ns=10.03 +reg_start_ns=7.1"]
   },
   "spec": "doc/specification.rst",
   "model": "model/correlator_model.sv",

@@ -32,6 +32,7 @@ module correlator_tb;
   // clocks, resets and pins
   real clk_period;
   real reg_period;
+  real reg_start;
   real drive_delay;
   real reg_drive_delay;
   logic clk;
@@ -93,6 +94,18 @@ module correlator_tb;
   longint reg_edges;
   longint clk_edges_at_reg_edge;
   real watchdog_ns;
+  bit sampled_rst_n;
+  bit sampled_valid[2];
+  logic [223:0] sampled_data[2];
+  bit sampled_tready;
+  bit rst_n_on_edge;
+
+  // reg_clk phase against clk
+  realtime last_clk_rise;
+  realtime last_reg_rise;
+  bit request_seen;
+  bit phase_sweep;
+  int request_phases[10];
 
   // export monitor
   bit export_judged;
@@ -239,11 +252,16 @@ module correlator_tb;
     end
   end
 
-  // reg_clk runs on its own phase, never on a clk edge
+  // reg_clk starts on its own phase, which a period other than 10 ns moves from edge to edge
   initial begin
     reg_clk = 1'b0;
     reg_period = 10.0;
-    #(3.37);
+    reg_start = 3.37;
+    if ($value$plusargs("reg_period_ns=%f", reg_period)) begin
+    end
+    if ($value$plusargs("reg_start_ns=%f", reg_start)) begin
+    end
+    #(reg_start);
     forever begin
       reg_clk = 1'b1;
       #(reg_period / 2.0);
@@ -254,12 +272,52 @@ module correlator_tb;
 
   always @(posedge clk) begin
     clk_edges = clk_edges + 1;
+    last_clk_rise = $realtime;
+    check_input_timing();
   end
 
   always @(posedge reg_clk) begin
     reg_edges = reg_edges + 1;
     clk_edges_at_reg_edge = clk_edges;
+    last_reg_rise = $realtime;
+    note_request_phase();
   end
+
+  // count the clk phases at which u_request_sync sees the request rise
+  function automatic void note_request_phase();
+    int bin;
+    if (reg_req !== 1'b1 || reg_rst_n !== 1'b1) begin
+      request_seen = 0;
+      return;
+    end
+    if (request_seen) begin
+      return;
+    end
+    request_seen = 1;
+    bin = int'($floor(10.0 * ($realtime - last_clk_rise) / clk_period));
+    if (bin >= 0 && bin < 10) begin
+      request_phases[bin]++;
+    end
+  endfunction
+
+  // report the phases, and fail a swept run that left a tenth of the clk period out
+  function automatic void report_request_phases();
+    int reached;
+    string counts;
+    reached = 0;
+    counts = "";
+    for (int bin = 0; bin < 10; bin++) begin
+      if (request_phases[bin] > 0) begin
+        reached++;
+      end
+      counts = {counts, $sformatf(" %0d", request_phases[bin])};
+    end
+    note($sformatf("reg_clk %0.3f ns from %0.3f ns, requests by tenth of the clk period:%s",
+                   reg_period, reg_start, counts));
+    if (phase_sweep && reached < 10) begin
+      fail($sformatf("requests reached %0d of 10 clk phases in a swept run", reached));
+    end
+  endfunction
 
   // clk monitor, a quarter period before each rising edge
   initial begin
@@ -293,11 +351,42 @@ module correlator_tb;
     $finish;
   end
 
+  // The model samples the clk-side inputs a quarter period before each edge, so an input
+  // that changes between that sample and the edge reaches the block but not the model. A
+  // rise of rst_n on the edge itself is allowed where the test says so, because the model
+  // then treats the first accept as uncertain.
+  function automatic void check_input_timing();
+    if (model == null) begin
+      return;
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      bit valid;
+      logic [223:0] data;
+      valid = lane == 0 ? postcard0_valid : postcard1_valid;
+      data = lane == 0 ? postcard0_data : postcard1_data;
+      if (valid !== sampled_valid[lane] || (valid && data !== sampled_data[lane])) begin
+        fail($sformatf("postcard%0d input changed between the model's sample and the clk edge", lane));
+      end
+    end
+    if (export_tready !== sampled_tready) begin
+      fail("export_tready changed between the model's sample and the clk edge");
+    end
+    if (rst_n !== sampled_rst_n && !rst_n_on_edge) begin
+      fail("rst_n changed between the model's sample and the clk edge");
+    end
+  endfunction
+
   // export checks and model step for the edge that comes next
   function automatic void monitor_edge();
     longint now;
     bit handshake;
     now = clk_edges + 1;
+    sampled_rst_n = rst_n;
+    sampled_valid[0] = postcard0_valid;
+    sampled_valid[1] = postcard1_valid;
+    sampled_data[0] = postcard0_data;
+    sampled_data[1] = postcard1_data;
+    sampled_tready = export_tready;
     model.tick(rst_n, postcard0_valid, postcard0_data, postcard1_valid, postcard1_data, export_tready);
     if (model.edge_count != now) begin
       fail($sformatf("model edge %0d out of step", model.edge_count));
@@ -592,6 +681,13 @@ module correlator_tb;
     end
   endtask
 
+  // Return to the clk drive time after work on reg_clk. Callers go on to drive clk-side
+  // inputs, and reg_clk's phase against clk differs from one edge to the next.
+  task automatic clk_align();
+    @(posedge clk);
+    #(drive_delay);
+  endtask
+
   task automatic lanes(bit valid0, logic [223:0] data0, bit valid1, logic [223:0] data1);
     postcard0_valid = valid0;
     postcard0_data = data0;
@@ -688,6 +784,7 @@ module correlator_tb;
       fail("reg_ack stuck high");
     end
     reg_busy = 0;
+    clk_align();
   endtask
 
   task automatic reg_read(logic [7:0] address, output logic [31:0] data);
@@ -735,6 +832,7 @@ module correlator_tb;
         reg_rst_n = 1;
       end
     join
+    clk_align();
   endtask
 
   // stream bookkeeping once the export has gone quiet
@@ -1270,6 +1368,7 @@ module correlator_tb;
       waited++;
     end
     reg_busy = 0;
+    clk_align();
   endtask
 
   // a request abandoned at reg_rst_n, then one to another address raised during the reset
@@ -1317,6 +1416,7 @@ module correlator_tb;
       waited++;
     end
     reg_busy = 0;
+    clk_align();
   endtask
 
   task automatic test_resets();
@@ -1346,8 +1446,10 @@ module correlator_tb;
     step(5);
     // rst_n rises on the clk edge itself, so either synchronizer outcome is allowed
     @(posedge clk);
+    rst_n_on_edge = 1;
     rst_n = 1'b1;
     #(drive_delay);
+    rst_n_on_edge = 0;
     step();
     model.release_uncertain();
     outcomes.delete();
@@ -2018,16 +2120,42 @@ module correlator_tb;
     end
   endtask
 
-  // clk edges from the rise of reg_req to its access, found by clearing DROPS among drops in every cycle
-  task automatic measure_access_latency(output longint latency);
+  // Predict the clk edge on which the core makes the access of a request raised now.
+  // request_q takes reg_req on the next reg_clk edge, u_request_sync takes request_q on the
+  // first clk edge after that and passes it on at the next, and the access acts on the edge
+  // after. A clk edge at the time of the reg_clk edge may take request_q either way, so the
+  // access then falls on one of two edges. Times are whole picoseconds.
+  function automatic void predict_access(output longint first_edge, output longint last_edge);
+    longint reg_edge_ps;
+    longint clk_edge_ps;
+    longint clk_period_ps;
+    longint edge_index;
+    reg_edge_ps = longint'(last_reg_rise * 1000.0) + 2 * longint'(reg_period * 500.0);
+    clk_period_ps = 2 * longint'(clk_period * 500.0);
+    clk_edge_ps = longint'(last_clk_rise * 1000.0) + clk_period_ps;
+    edge_index = clk_edges + 1;
+    while (clk_edge_ps < reg_edge_ps) begin
+      clk_edge_ps += clk_period_ps;
+      edge_index++;
+    end
+    first_edge = edge_index + 2;
+    last_edge = clk_edge_ps == reg_edge_ps ? edge_index + 3 : edge_index + 2;
+  endfunction
+
+  // check the predicted access edge against the one that clearing DROPS among drops in every cycle shows
+  task automatic check_access_edge();
     logic [31:0] count;
     longint request_edge;
+    longint first_edge;
+    longint last_edge;
     longint last_sample;
+    longint access_edge;
     fork
       reg_write_word(ADDR_LANE0_DROPS, 32'hFFFF_FFFF);
       begin
         wait (reg_req === 1'b1);
         request_edge = clk_edges;
+        predict_access(first_edge, last_edge);
         step();
         for (int cycle = 0; cycle < 60; cycle++) begin
           last_sample = clk_edges + 1;
@@ -2039,23 +2167,34 @@ module correlator_tb;
     reg_read(ADDR_LANE0_DROPS, count);
 
     // the clear keeps the drop of its own cycle, and the last drop counts at last_sample + 7
-    latency = last_sample + 8 - longint'(count) - request_edge;
+    access_edge = last_sample + 8 - longint'(count);
     if (count == 0 || count >= 60) begin
       fail($sformatf("DROPS cleared to %0d, outside the run of drops", count));
     end
-    note($sformatf("access made %0d clk edges after reg_req rises", latency));
+    note($sformatf("access made %0d clk edges after reg_req rises, predicted %0d to %0d",
+                   access_edge - request_edge, first_edge - request_edge, last_edge - request_edge));
+    if (access_edge < first_edge || access_edge > last_edge) begin
+      fail($sformatf("access at edge %0d, predicted %0d to %0d", access_edge, first_edge, last_edge));
+    end
   endtask
 
-  // one STATUS access with a single drop planned at offset edges from the access edge
-  task automatic status_with_drop(bit write, logic [31:0] data, int lane, longint latency, int offset,
-                                  output logic [31:0] read_data);
+  // One STATUS access with a single drop planned at offset edges from its predicted access
+  // edge. either is set when the drop's side of that edge depends on how the request
+  // synchronizer resolves.
+  task automatic status_with_drop(bit write, logic [31:0] data, int lane, int offset,
+                                  output logic [31:0] read_data, output bit either);
     logic [31:0] returned;
+    either = 0;
     fork
       reg_access(write, ADDR_STATUS, data, returned);
       begin
         longint sample_edge;
+        longint first_edge;
+        longint last_edge;
         wait (reg_req === 1'b1);
-        sample_edge = clk_edges + latency + offset - 7;
+        predict_access(first_edge, last_edge);
+        either = last_edge != first_edge && offset == 0;
+        sample_edge = first_edge + offset - 7;
         step();
         while (clk_edges + 1 < sample_edge) begin
           step();
@@ -2075,8 +2214,8 @@ module correlator_tb;
   endtask
 
   task automatic check_dropped();
-    longint latency;
     logic [31:0] status;
+    bit either;
 
     note("DROPPED is 0 before any drop");
     expect_status(32'd0, "no drop since reset");
@@ -2086,7 +2225,7 @@ module correlator_tb;
     flood(200);
     idle(10);
     expect_status(full_status(1), "drops on both lanes");
-    measure_access_latency(latency);
+    check_access_edge();
 
     note("writes that do not clear DROPPED");
     reg_write_word(ADDR_STATUS, 32'hFFFF_FFFD);
@@ -2115,15 +2254,22 @@ module correlator_tb;
 
     note("a drop near the edge of the clearing write");
     for (int offset = -2; offset <= 2; offset++) begin
-      status_with_drop(1, 32'h0000_0002, offset & 1, latency, offset, status);
-      expect_status(full_status(offset >= 0), $sformatf("drop %0d edges from the clearing write", offset));
+      status_with_drop(1, 32'h0000_0002, offset & 1, offset, status, either);
+      if (either) begin
+        note("clearing write with its request on a clk edge, either outcome allowed");
+        reg_read(ADDR_STATUS, status);
+      end else begin
+        expect_status(full_status(offset >= 0), $sformatf("drop %0d edges from the clearing write", offset));
+      end
       reg_write_word(ADDR_STATUS, 32'h0000_0002);
     end
 
     note("a read of STATUS near the edge that sets DROPPED");
     for (int offset = -2; offset <= 2; offset++) begin
-      status_with_drop(0, 32'd0, offset & 1, latency, offset, status);
-      if (status !== full_status(offset < 0)) begin
+      status_with_drop(0, 32'd0, offset & 1, offset, status, either);
+      if (either) begin
+        note("read with its request on a clk edge, either outcome allowed");
+      end else if (status !== full_status(offset < 0)) begin
         fail($sformatf("read with a drop %0d edges from its access: STATUS %h, expected %h", offset,
                        status, full_status(offset < 0)));
       end
@@ -2544,6 +2690,20 @@ module correlator_tb;
     drive_delay = 0.1;
     reg_drive_delay = 0.2;
     watchdog_ns = 200000.0;
+    sampled_rst_n = 1'b0;
+    sampled_valid[0] = 1'b0;
+    sampled_valid[1] = 1'b0;
+    sampled_data[0] = '0;
+    sampled_data[1] = '0;
+    sampled_tready = 1'b0;
+    rst_n_on_edge = 1'b0;
+    last_clk_rise = 0.0;
+    last_reg_rise = 0.0;
+    request_seen = 0;
+    phase_sweep = $test$plusargs("reg_period_ns=");
+    for (int bin = 0; bin < 10; bin++) begin
+      request_phases[bin] = 0;
+    end
     export_judged = 0;
     rst_low = 0;
     rst_low_since = 0;
@@ -2609,6 +2769,7 @@ module correlator_tb;
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    report_request_phases();
     note($sformatf("%0d cycles, %0d records exported, %0d dropped, %0d errors", clk_edges,
                    records_exported, records_dropped[0] + records_dropped[1], errors));
     if (errors == 0) begin
