@@ -103,6 +103,10 @@ module correlator_tb;
   // reg_clk phase against clk
   realtime last_clk_rise;
   realtime last_reg_rise;
+  longint last_reset_edge;
+  longint last_reg_reset_edge;
+  int transfers_timed;
+  int transfers_untimed;
   bit request_seen;
   bit phase_sweep;
   int request_phases[10];
@@ -273,6 +277,9 @@ module correlator_tb;
   always @(posedge clk) begin
     clk_edges = clk_edges + 1;
     last_clk_rise = $realtime;
+    if (rst_n !== 1'b1 || reg_rst_n !== 1'b1) begin
+      last_reset_edge = clk_edges;
+    end
     check_input_timing();
   end
 
@@ -280,6 +287,9 @@ module correlator_tb;
     reg_edges = reg_edges + 1;
     clk_edges_at_reg_edge = clk_edges;
     last_reg_rise = $realtime;
+    if (reg_rst_n !== 1'b1) begin
+      last_reg_reset_edge = reg_edges;
+    end
     note_request_phase();
   end
 
@@ -724,6 +734,16 @@ module correlator_tb;
                             output logic [31:0] read_data);
     longint request_edge;
     longint ack_edge;
+    longint request_reg_edge;
+    longint access_first;
+    longint access_last;
+    longint ack_first;
+    longint ack_last;
+    longint ack_reg_edge;
+    longint release_first;
+    longint release_last;
+    longint drop_first;
+    longint drop_last;
     int waited;
     string expectation;
     wait (!reg_busy);
@@ -739,6 +759,9 @@ module correlator_tb;
     reg_wdata = data;
     reg_req = 1;
     request_edge = clk_edges;
+    request_reg_edge = reg_edges;
+    predict_access(access_first, access_last);
+    predict_ack(access_first, access_last, ack_first, ack_last);
     if (write) begin
       model.write_begin(address, data);
       if (address == ADDR_BATCH_BEATS) begin
@@ -754,8 +777,11 @@ module correlator_tb;
       waited++;
     end while (reg_ack !== 1'b1 && waited < 40);
     ack_edge = clk_edges_at_reg_edge;
+    ack_reg_edge = reg_edges;
     read_data = reg_rdata;
     reg_req = 0;
+    predict_release(release_first, release_last);
+    predict_ack(release_first, release_last, drop_first, drop_last);
     if (reg_ack !== 1'b1) begin
       fail($sformatf("no reg_ack for %s of address %h", write ? "write" : "read", address));
     end else if (write) begin
@@ -782,6 +808,21 @@ module correlator_tb;
     end
     if (reg_ack === 1'b1) begin
       fail("reg_ack stuck high");
+    end
+
+    // judge the handshake's timing unless a reset was near it
+    if (last_reset_edge + 4 >= request_edge || last_reg_reset_edge + 3 >= request_reg_edge) begin
+      transfers_untimed++;
+    end else begin
+      transfers_timed++;
+      if (ack_reg_edge < ack_first || ack_reg_edge > ack_last) begin
+        fail($sformatf("reg_ack rose on reg_clk edge %0d, predicted %0d to %0d", ack_reg_edge,
+                       ack_first, ack_last));
+      end
+      if (reg_edges < drop_first || reg_edges > drop_last) begin
+        fail($sformatf("reg_ack fell on reg_clk edge %0d, predicted %0d to %0d", reg_edges,
+                       drop_first, drop_last));
+      end
     end
     reg_busy = 0;
     clk_align();
@@ -2120,26 +2161,78 @@ module correlator_tb;
     end
   endtask
 
-  // Predict the clk edge on which the core makes the access of a request raised now.
-  // request_q takes reg_req on the next reg_clk edge, u_request_sync takes request_q on the
-  // first clk edge after that and passes it on at the next, and the access acts on the edge
-  // after. A clk edge at the time of the reg_clk edge may take request_q either way, so the
-  // access then falls on one of two edges. Times are whole picoseconds.
-  function automatic void predict_access(output longint first_edge, output longint last_edge);
-    longint reg_edge_ps;
-    longint clk_edge_ps;
-    longint clk_period_ps;
-    longint edge_index;
-    reg_edge_ps = longint'(last_reg_rise * 1000.0) + 2 * longint'(reg_period * 500.0);
-    clk_period_ps = 2 * longint'(clk_period * 500.0);
-    clk_edge_ps = longint'(last_clk_rise * 1000.0) + clk_period_ps;
-    edge_index = clk_edges + 1;
-    while (clk_edge_ps < reg_edge_ps) begin
-      clk_edge_ps += clk_period_ps;
-      edge_index++;
+  // Edge times in whole picoseconds, as the clock processes make them
+  function automatic longint clk_period_ps();
+    return 2 * longint'(clk_period * 500.0);
+  endfunction
+
+  function automatic longint reg_period_ps();
+    return 2 * longint'(reg_period * 500.0);
+  endfunction
+
+  function automatic longint clk_edge_time(longint edge_index);
+    return longint'(last_clk_rise * 1000.0) + (edge_index - clk_edges) * clk_period_ps();
+  endfunction
+
+  function automatic longint reg_edge_time(longint edge_index);
+    return longint'(last_reg_rise * 1000.0) + (edge_index - reg_edges) * reg_period_ps();
+  endfunction
+
+  // A synchronizer's first stage takes a level that another clock's edge changed at time_ps
+  // on its first edge after that time, or on either of two edges when one falls on it.
+  // These give the index range of that first-stage edge.
+  function automatic void clk_sample_edges(longint time_ps, output longint first_edge,
+                                           output longint last_edge);
+    first_edge = clk_edges + 1;
+    while (clk_edge_time(first_edge) < time_ps) begin
+      first_edge++;
     end
-    first_edge = edge_index + 2;
-    last_edge = clk_edge_ps == reg_edge_ps ? edge_index + 3 : edge_index + 2;
+    last_edge = clk_edge_time(first_edge) == time_ps ? first_edge + 1 : first_edge;
+  endfunction
+
+  function automatic void reg_sample_edges(longint time_ps, output longint first_edge,
+                                           output longint last_edge);
+    first_edge = reg_edges + 1;
+    while (reg_edge_time(first_edge) < time_ps) begin
+      first_edge++;
+    end
+    last_edge = reg_edge_time(first_edge) == time_ps ? first_edge + 1 : first_edge;
+  endfunction
+
+  // Predict the clk edge on which the core makes the access of a request raised now.
+  // request_q takes reg_req on the next reg_clk edge, u_request_sync passes it on one clk
+  // edge after its first stage takes it, and the access acts on the edge after that.
+  function automatic void predict_access(output longint first_edge, output longint last_edge);
+    clk_sample_edges(reg_edge_time(reg_edges + 1), first_edge, last_edge);
+    first_edge += 2;
+    last_edge += 2;
+  endfunction
+
+  // Predict the reg_clk edge on which reg_ack follows ack_core, which changes on a clk edge
+  // of the given range: u_ack_sync's first stage, its second, then reg_ack.
+  function automatic void predict_ack(longint first_clk_edge, longint last_clk_edge,
+                                      output longint first_edge, output longint last_edge);
+    longint first;
+    longint last;
+    reg_sample_edges(clk_edge_time(first_clk_edge), first_edge, last);
+    reg_sample_edges(clk_edge_time(last_clk_edge), first, last_edge);
+    first_edge += 2;
+    last_edge += 2;
+  endfunction
+
+  // Predict the clk edge on which ack_core falls after reg_req falls now: request_q on the
+  // next reg_clk edge, u_request_sync's two stages, then ack_core.
+  function automatic void predict_release(output longint first_edge, output longint last_edge);
+    predict_access(first_edge, last_edge);
+  endfunction
+
+  // report the handshakes whose timing was predicted
+  function automatic void report_transfer_timing();
+    note($sformatf("reg_ack timing predicted and met in %0d transfers, %0d with a reset nearby not timed",
+                   transfers_timed, transfers_untimed));
+    if (transfers_timed == 0 && transfers_untimed > 0) begin
+      fail("no register transfer was timed");
+    end
   endfunction
 
   // check the predicted access edge against the one that clearing DROPS among drops in every cycle shows
@@ -2699,6 +2792,10 @@ module correlator_tb;
     rst_n_on_edge = 1'b0;
     last_clk_rise = 0.0;
     last_reg_rise = 0.0;
+    last_reset_edge = 0;
+    last_reg_reset_edge = 0;
+    transfers_timed = 0;
+    transfers_untimed = 0;
     request_seen = 0;
     phase_sweep = $test$plusargs("reg_period_ns=");
     for (int bin = 0; bin < 10; bin++) begin
@@ -2770,6 +2867,7 @@ module correlator_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     report_request_phases();
+    report_transfer_timing();
     note($sformatf("%0d cycles, %0d records exported, %0d dropped, %0d errors", clk_edges,
                    records_exported, records_dropped[0] + records_dropped[1], errors));
     if (errors == 0) begin
