@@ -20,10 +20,10 @@ all: place
 -include scripts/checks/digest.mk
 -include eco/eco.mk
 
-# bench, lock and design rules, coverage and mutants on the RTL
+# bench, lock and design rules, coverage, mutants and the planted faults on the RTL
 BENCH_JOBS ?= 8
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(BENCH_JOBS) --out $(BUILD)/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants,faults -j $(BENCH_JOBS) --out $(BUILD)/signoff/bench
 
 # constraints and taps on the placed database
 early: place

@@ -121,6 +121,43 @@ reason = "no writable register field lies above bit 15 (interface, register map)
 [power]
 workload = "test=workload"
 
+# planted faults of DROPPED and ID
+[[fault]]
+patch = "tests/faults/dropped_set_stuck_0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dropped_set_stuck_1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dropped_one_lane.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dropped_clear_any_data.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dropped_clear_any_address.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dropped_clear_first.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dropped_no_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/status_read_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/id_bit.patch"
+fails = "bench"
+
 [[rebuilt]]
 committed = "views/correlator.lef"
 built = "build/views/correlator.lef"
