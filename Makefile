@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/correlator.toml
 export TMPDIR ?= /tmp
 
-.PHONY: all ci bench early signoff release picture picture-spares picture-eco13 pin-map model-shift model-shift-test
+.PHONY: all ci bench early signoff release picture picture-spares pin-map model-shift model-shift-test
 
 all: place
 
@@ -18,7 +18,6 @@ all: place
 -include scripts/checks/models.mk
 -include scripts/checks/drc.mk
 -include scripts/checks/digest.mk
--include eco/eco.mk
 
 # bench, lock and design rules, coverage, mutants and the planted faults on the RTL
 BENCH_JOBS ?= 8
@@ -34,9 +33,9 @@ PICTURE_ODB ?= $(FLOW_RESULTS)/3_place.odb
 picture:
 	openroad -python -exit -threads 2 flow/picture.py --odb $(PICTURE_ODB) --png doc/layout.png
 
-# landing checks: bench on the frozen and on the changed sources, flow through placement, early
-# sign-off, floorplan rules
-ci: bench eco-bench place early floorplan-check floorplan-check-test
+# landing checks: bench with the planted faults, flow through placement, early sign-off, floorplan
+# rules
+ci: bench place early floorplan-check floorplan-check-test
 
 # Full sign-off from a clean checkout: the sign-off run on the final layout, then the project's own
 # checks on the same layout, and each own check on its bad input, where it must fail. Every part runs even when an earlier one fails, and the target fails
@@ -44,7 +43,7 @@ ci: bench eco-bench place early floorplan-check floorplan-check-test
 SIGNOFF_RECORD ?=
 SIGNOFF_OWN := checks scan-shift-final floorplan-check-final check-abstract check-models base-digest \
   checks-selftest scan-shift-test floorplan-check-test check-abstract-test check-models-test \
-  views-residual-test base-digest-test model-shift-test
+  views-residual-test base-digest-test model-shift-test eco-route-neighbours-test
 signoff: final views
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/correlator || status=1; \
@@ -62,12 +61,6 @@ release: final views
 SPARES_PICTURE_ODB ?= $(FINAL_BUILD)/correlator.odb
 picture-spares:
 	openroad -python -exit -threads 2 flow/picture.py --odb $(SPARES_PICTURE_ODB) --png doc/layout_spares.png --width 2400 --spares
-
-# layout picture of release 1.3's change: its rerouted nets drawn over pale cells, the spares that it
-# took marked
-picture-eco13:
-	openroad -python -exit -threads 2 flow/picture.py --odb $(ECO13_BUILD)/correlator.odb --png doc/layout_eco13.png \
-	  --width 2400 --change-nets $(ECO13_BUILD)/routed_nets.tsv --change-cells $(ECO13_BUILD)/used_spares.tsv
 
 # Shift of the committed timing models against those of an earlier release
 MODEL_SHIFT_BEFORE ?= v1.1

@@ -16,7 +16,8 @@ ECO_NETS ?=
 ECO_BEFORE ?=
 ECO_OUT ?= $(ECO_BUILD)/correlator
 
-.PHONY: eco-route eco-route-compare eco-route-views eco-route-xor eco-route-demo eco-route-compare-test eco-route-xor-test
+.PHONY: eco-route eco-route-compare eco-route-views eco-route-xor eco-route-demo eco-route-compare-test eco-route-xor-test \
+  eco-route-neighbours-test
 
 eco-route:
 	@mkdir -p $(ECO_BUILD)
@@ -124,3 +125,17 @@ eco-route-compare-test:
 	fi
 	@grep -E 'FAIL NETS .*: wiring' $(ECO_BUILD)/tampered.log
 	@echo "eco-route-compare-test: the moved wire of a net outside the change was rejected"
+
+# The release of held neighbours must fail on a violation with a supply and on one that no net of
+# the change touches
+ECO_CASES := $(ECO_PROJECT)/tests/cases/eco
+ECO_TEST := $(ECO_BUILD)/test
+eco-route-neighbours-test:
+	@mkdir -p $(ECO_TEST)
+	@for case in supply outside; do \
+	  if python3 $(ECO_PROJECT)/flow/eco_route_neighbours.py --report $(ECO_CASES)/neighbours_$$case.rpt \
+	    --nets $(ECO_CASES)/neighbours_nets.tsv --out $(ECO_TEST)/neighbours_$$case.tsv > $(ECO_TEST)/neighbours_$$case.log 2>&1; then \
+	    echo "eco-route-neighbours-test: FAIL $$case passed"; exit 1; \
+	  fi; \
+	  grep -m 1 FAIL $(ECO_TEST)/neighbours_$$case.log; echo "eco-route-neighbours-test: $$case fails as it should"; \
+	done

@@ -65,8 +65,7 @@ check-clock-tree:
 	  --tree $(CHECKS_CLOCK_TREE) --limit-slow $(CHECKS_LATENCY_SLOW) --limit-fast $(CHECKS_LATENCY_FAST) \
 	  --out $(CHECKS_BUILD)/clock_tree
 
-# The sources of a metal-only change are a patched copy whose design.json names its files from the
-# project root
+# Root of the design.json that names the sources, each from the project root
 CHECKS_XSTATE_ROOT ?= $(CHECKS_PROJECT)
 check-xstate:
 	$(CHECKS_SCRIPTS)/xstate.sh --root $(CHECKS_XSTATE_ROOT) --rtl-root $(CHECKS_PROJECT) --netlist $(CHECKS_NETLIST) --lib-dir $(CHECKS_LIB_DIR) \

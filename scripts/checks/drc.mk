@@ -9,14 +9,10 @@
 # chosen again.
 
 # Chosen for run 18's GDS (release 1.2) by make drc-draws drc-cover over the look-ups of
-# DRC_DRAW_SEEDS; the lists of releases 1.0 and 1.1 are in their tags.
+# DRC_DRAW_SEEDS; the lists of releases 1.0 and 1.1 are in their tags, and release 1.3's, the same
+# 40 seeds, in tag v1.3.
 DRC_SEEDS ?= 1 2 5 7 8 12 13 14 16 20 21 33 34 35 38 40 42 44 50 52 58 61 67 68 75 80 90 105 109 127 \
   128 149 150 184 446 455 483 511 533 721
-# Chosen for release 1.3's GDS (run 22's eco13 stage) by make drc-eco13-draws drc-eco13-cover over
-# the look-ups of DRC_DRAW_SEEDS: the same 40 seeds as release 1.2's list above. The targets
-# drc-eco13-* of eco/eco.mk run it.
-ECO13_DRC_SEEDS ?= 1 2 5 7 8 12 13 14 16 20 21 33 34 35 38 40 42 44 50 52 58 61 67 68 75 80 90 105 109 \
-  127 128 149 150 184 446 455 483 511 533 721
 DRC_SEED_PREFIX ?= $(CHECKS_PROJECT)/build/signoff/drc_seed
 DRC_RUN_FOLDER ?= $(CHECKS_PROJECT)/build/signoff/correlator
 DRC_JOBS ?= 4

@@ -1,1 +1,0 @@
-.files += ["rtl/missing.sv"]
