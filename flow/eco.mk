@@ -127,15 +127,21 @@ eco-route-compare-test:
 	@echo "eco-route-compare-test: the moved wire of a net outside the change was rejected"
 
 # The release of held neighbours must fail on a violation with a supply and on one that no net of
-# the change touches
+# the change touches, and release the held signal net of run 21's violation
 ECO_CASES := $(ECO_PROJECT)/tests/cases/eco
 ECO_TEST := $(ECO_BUILD)/test
+eco_neighbours = python3 $(ECO_PROJECT)/flow/eco_route_neighbours.py --report $(ECO_CASES)/neighbours_$(1).rpt \
+  --nets $(ECO_CASES)/neighbours_nets.tsv --out $(ECO_TEST)/neighbours_$(1).tsv > $(ECO_TEST)/neighbours_$(1).log 2>&1
 eco-route-neighbours-test:
 	@mkdir -p $(ECO_TEST)
 	@for case in supply outside; do \
-	  if python3 $(ECO_PROJECT)/flow/eco_route_neighbours.py --report $(ECO_CASES)/neighbours_$$case.rpt \
-	    --nets $(ECO_CASES)/neighbours_nets.tsv --out $(ECO_TEST)/neighbours_$$case.tsv > $(ECO_TEST)/neighbours_$$case.log 2>&1; then \
+	  if $(call eco_neighbours,$$case); then \
 	    echo "eco-route-neighbours-test: FAIL $$case passed"; exit 1; \
 	  fi; \
 	  grep -m 1 FAIL $(ECO_TEST)/neighbours_$$case.log; echo "eco-route-neighbours-test: $$case fails as it should"; \
 	done
+	@$(call eco_neighbours,held) || { cat $(ECO_TEST)/neighbours_held.log; echo "eco-route-neighbours-test: FAIL held did not pass"; exit 1; }
+	@awk -F'\t' '$$1 == "u_regs/_1300_" && $$2 ~ /^held neighbour of access_wdata/ { found = 1 } END { exit !found }' \
+	  $(ECO_TEST)/neighbours_held.tsv || \
+	  { echo "eco-route-neighbours-test: FAIL held did not release u_regs/_1300_"; exit 1; }
+	@echo "eco-route-neighbours-test: held releases u_regs/_1300_ as it should"
