@@ -17,7 +17,7 @@ ECO_BEFORE ?=
 ECO_OUT ?= $(ECO_BUILD)/correlator
 
 .PHONY: eco-route eco-route-compare eco-route-views eco-route-xor eco-route-demo eco-route-compare-test eco-route-xor-test \
-  eco-route-neighbours-test
+  eco-route-neighbours-test eco-function eco-route-neighbours eco-hold
 
 eco-route:
 	@mkdir -p $(ECO_BUILD)
@@ -145,3 +145,75 @@ eco-route-neighbours-test:
 	  $(ECO_TEST)/neighbours_held.tsv || \
 	  { echo "eco-route-neighbours-test: FAIL held did not release u_regs/_1300_"; exit 1; }
 	@echo "eco-route-neighbours-test: held releases u_regs/_1300_ as it should"
+
+# Change of function on the spare cells of a routed layout
+# ECO_CHANGE names the change's own Tcl steps, which flow/eco_function.tcl sources after its survey
+# of cells and spares. A spare is taken only if every cell near it keeps a free spare of its kind
+# within ECO_SPARE_KEEP, unless none within ECO_SPARE_REACH does (um). The change, its nets and the
+# spares it took go to ECO_CHANGE_BUILD.
+ECO_CHANGE ?=
+ECO_START ?= $(FINAL_BUILD)/correlator.odb
+ECO_START_DEF ?= $(FINAL_BUILD)/correlator.def
+ECO_CHANGE_BUILD ?= $(abspath $(BUILD))/eco_change
+ECO_SPARE_KEEP ?= 25
+ECO_SPARE_REACH ?= 80
+eco-function:
+	@for file in "$(ECO_CHANGE)" "$(ECO_START)"; do \
+	  test -n "$$file" && test -f "$$file" || { echo "eco-function: FAIL missing input '$$file'"; exit 1; }; \
+	done
+	@mkdir -p $(ECO_CHANGE_BUILD)
+	ECO_CHANGE=$(abspath $(ECO_CHANGE)) ECO_START_DB=$(ECO_START) ECO_NETS=$(ECO_CHANGE_BUILD)/nets.tsv \
+	  ECO_PATCHED_DB=$(ECO_CHANGE_BUILD)/patched.odb ECO_USED=$(ECO_CHANGE_BUILD)/used_spares.tsv \
+	  ECO_SPARE_KEEP=$(ECO_SPARE_KEEP) ECO_SPARE_REACH=$(ECO_SPARE_REACH) \
+	  openroad -no_init -exit -threads 2 $(ECO_PROJECT)/flow/eco_function.tcl > $(ECO_CHANGE_BUILD)/function.log 2>&1 || \
+	  { tail -20 $(ECO_CHANGE_BUILD)/function.log; exit 1; }
+	@grep -E '^eco_function: [0-9]+' $(ECO_CHANGE_BUILD)/function.log
+
+# Route the change, releasing held neighbours if needed
+# If the router leaves violations between a net of the change and a held net, the route runs again
+# with those held neighbours released too, each listed with its reason. The router cannot move a
+# held wire, and spent all 64 passes on two such corners in release 1.3 (design review SP9), so the
+# first attempt stops at ECO_FIRST_ITERATIONS.
+ECO_FIRST_ITERATIONS ?= 20
+eco-route-neighbours:
+	@test -f $(ECO_CHANGE_BUILD)/patched.odb || { echo "eco-route-neighbours: FAIL no $(ECO_CHANGE_BUILD)/patched.odb, run make eco-function"; exit 1; }
+	@rm -rf $(ECO_CHANGE_BUILD)/route $(ECO_CHANGE_BUILD)/route_retry
+	@if $(MAKE) --no-print-directory eco-route ECO_BUILD=$(ECO_CHANGE_BUILD)/route ECO_IN=$(ECO_CHANGE_BUILD)/patched.odb \
+	  ECO_NETS=$(ECO_CHANGE_BUILD)/nets.tsv ECO_OUT=$(ECO_CHANGE_BUILD)/correlator ECO_ITERATIONS=$(ECO_FIRST_ITERATIONS); then \
+	  cp $(ECO_CHANGE_BUILD)/nets.tsv $(ECO_CHANGE_BUILD)/routed_nets.tsv; \
+	else \
+	  echo "eco-route-neighbours: violations left, releasing held neighbours"; \
+	  python3 $(ECO_PROJECT)/flow/eco_route_neighbours.py --report $(ECO_CHANGE_BUILD)/route/work/eco_route_drc.rpt \
+	    --nets $(ECO_CHANGE_BUILD)/nets.tsv --out $(ECO_CHANGE_BUILD)/routed_nets.tsv && \
+	  $(MAKE) --no-print-directory eco-route ECO_BUILD=$(ECO_CHANGE_BUILD)/route_retry ECO_IN=$(ECO_CHANGE_BUILD)/patched.odb \
+	    ECO_NETS=$(ECO_CHANGE_BUILD)/routed_nets.tsv ECO_OUT=$(ECO_CHANGE_BUILD)/correlator || exit 1; \
+	fi
+	$(MAKE) --no-print-directory eco-route-compare eco-route-views ECO_BUILD=$(ECO_CHANGE_BUILD)/route \
+	  ECO_NETS=$(ECO_CHANGE_BUILD)/routed_nets.tsv ECO_BEFORE=$(ECO_START_DEF) ECO_OUT=$(ECO_CHANGE_BUILD)/correlator
+
+# Repair hold from the spare hold cells alone
+# The base layers take no new cell, so an endpoint of the routed change under ECO_HOLD_TARGET (ps)
+# at the fast corner gets the nearest free spare HB4 ahead of it, and the nets of those cells are
+# routed as the change's were. The netlist of the result is written last.
+ECO_HOLD_TARGET ?= 10
+eco-hold:
+	@for file in $(ECO_CHANGE_BUILD)/correlator.odb $(ECO_CHANGE_BUILD)/correlator.spef $(ECO_CHANGE_BUILD)/used_spares.tsv; do \
+	  test -f $$file || { echo "eco-hold: FAIL no $$file, run make eco-function eco-route-neighbours"; exit 1; }; \
+	done
+	ECO_HOLD_DB=$(ECO_CHANGE_BUILD)/correlator.odb ECO_HOLD_SPEF=$(ECO_CHANGE_BUILD)/correlator.spef \
+	  ECO_HOLD_LIBS="$(call views_libs,FF)" ECO_HOLD_SDC=$(ECO_PROJECT)/constraints/func.sdc \
+	  ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) ECO_HOLD_NETS=$(ECO_CHANGE_BUILD)/hold_nets.tsv ECO_HOLD_OUT=$(ECO_CHANGE_BUILD)/held.odb \
+	  ECO_USED=$(ECO_CHANGE_BUILD)/used_spares.tsv \
+	  openroad -no_init -exit -threads 4 $(ECO_PROJECT)/flow/eco_hold.tcl > $(ECO_CHANGE_BUILD)/hold.log 2>&1 || \
+	  { tail -20 $(ECO_CHANGE_BUILD)/hold.log; exit 1; }
+	@grep -E '^eco_hold' $(ECO_CHANGE_BUILD)/hold.log
+	@if [ -s $(ECO_CHANGE_BUILD)/hold_nets.tsv ]; then \
+	  cp $(ECO_CHANGE_BUILD)/correlator.def $(ECO_CHANGE_BUILD)/correlator_before_hold.def && \
+	  $(MAKE) --no-print-directory eco-route eco-route-compare eco-route-views ECO_BUILD=$(ECO_CHANGE_BUILD)/hold_route \
+	    ECO_IN=$(ECO_CHANGE_BUILD)/held.odb ECO_NETS=$(ECO_CHANGE_BUILD)/hold_nets.tsv \
+	    ECO_BEFORE=$(ECO_CHANGE_BUILD)/correlator_before_hold.def ECO_OUT=$(ECO_CHANGE_BUILD)/correlator || exit 1; \
+	else \
+	  echo "eco-hold: every endpoint at or over $(ECO_HOLD_TARGET) ps, nothing to route"; \
+	fi
+	echo 'read_db $(ECO_CHANGE_BUILD)/correlator.odb; write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $(ECO_CHANGE_BUILD)/correlator.v' | \
+	  openroad -no_init -exit -threads 2 > $(ECO_CHANGE_BUILD)/netlist.log 2>&1 || { tail -20 $(ECO_CHANGE_BUILD)/netlist.log; exit 1; }

@@ -1,4 +1,11 @@
-# Release 1.3 change on the spare cells
+# Change of function on the spare cells
+
+# Check the change's script
+# ECO_CHANGE names the change's own steps, sourced after the survey below. They take spares with
+# the procedures here and rewire the logic; release 1.3's steps are in tag v1.3's copy of this file.
+if {![info exists ::env(ECO_CHANGE)] || ![file isfile $::env(ECO_CHANGE)]} {
+  utl::error FLW 989 "eco_function: no change script, ECO_CHANGE=[expr {[info exists ::env(ECO_CHANGE)] ? $::env(ECO_CHANGE) : {}}]"
+}
 
 read_db $::env(ECO_START_DB)
 set block [ord::get_db_block]
@@ -210,66 +217,11 @@ proc eco_and3 {near output a b c} {
 eco_survey
 puts "eco_function: [llength $eco_cells] logic cells, [dict size $eco_spares] spare kinds"
 
-# Places of the logic that the change joins
-set strobe [$block findInst u_regs/_4191_]
-if {$strobe eq "NULL"} {
-  utl::error FLW 994 "eco_function: no write strobe gate u_regs/_4191_"
-}
-set decode_near [eco_centre $strobe]
-foreach bit {0 1} {
-  set hold_flop($bit) NULL
-  foreach iterm [[eco_net "read_data\[$bit\]"] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set hold_flop($bit) $iterm
-    }
-  }
-  if {$hold_flop($bit) eq "NULL"} {
-    utl::error FLW 995 "eco_function: read_data\[$bit\] has no load"
-  }
-}
-set read_near [eco_centre [$hold_flop(1) getInst]]
-
-# Address decodes of STATUS (0x06) and ID (0x00)
-foreach bit {0 1 2 3 4 5 6 7} {
-  set address($bit) [eco_net "access_address\[$bit\]"]
-}
-eco_nor2 $decode_near high76 $address(7) $address(6)
-eco_nor2 $decode_near high54 $address(5) $address(4)
-eco_nor2 $decode_near low30 $address(3) $address(0)
-eco_and3 $decode_near page $eco_out(high76) $eco_out(high54) $eco_out(low30)
-eco_and3 $decode_near is_status $address(2) $address(1) $eco_out(page)
-eco_nor2 $decode_near low21 $address(2) $address(1)
-eco_gate [list ao21 [list A1 $eco_out(low21) A2 $eco_out(page) B low]] $decode_near is_id
-
-# Clear on a write of STATUS with data bit 1
-eco_gate [list ao21 [list A1 $eco_out(is_status) A2 [eco_net "access_wdata\[1\]"] B low]] $decode_near status_bit1
-eco_and3 $decode_near clear [eco_net access] [eco_net access_write] $eco_out(status_bit1)
-
-# DROPPED register on a spare flip-flop of clk
-# SDFH has QN alone, so the register's state is the inverse of QN.
-set flop [eco_take flop_clk $decode_near]
-set state_n [[$flop findITerm QN] getNet]
-eco_note $state_n "QN of [$flop getName], now the DROPPED register"
-set flop_near [eco_centre $flop]
-eco_nor2 $flop_near no_drop [eco_net lane0_drop] [eco_net lane1_drop]
-eco_gate [list inv [list A $eco_out(no_drop)]] $flop_near drop
-eco_nor2 $flop_near kept $state_n $eco_out(clear)
-eco_gate [list oa211 [list A1 $eco_out(drop) A2 $eco_out(kept) B [eco_net core_reset_n] C high]] $flop_near dropped_next
-[$flop findITerm D] connect $eco_out(dropped_next)
-eco_note $eco_out(dropped_next) "drives [$flop getName]/D"
-
-# Read data: ID bit 0 now 0, ID bit 1 now 1, STATUS bit 1 is DROPPED
-eco_gate [list inv [list A $state_n]] $flop_near dropped
-eco_gate [list inv [list A [eco_net "read_data\[0\]"]]] $read_near read_bit0_n
-eco_nor2 $read_near read_bit0 $eco_out(read_bit0_n) $eco_out(is_id)
-eco_gate [list ao21 [list A1 $eco_out(is_status) A2 $eco_out(dropped) B [eco_net "read_data\[1\]"]]] $read_near status_bit1_read
-eco_gate [list ao21 [list A1 $eco_out(is_id) A2 high B $eco_out(status_bit1_read)]] $read_near read_bit1
-foreach bit {0 1} {
-  set load $hold_flop($bit)
-  eco_note [$load getNet] "lost the load [[$load getInst] getName]/[[$load getMTerm] getName]"
-  $load disconnect
-  $load connect $eco_out(read_bit$bit)
-  eco_note $eco_out(read_bit$bit) "drives [[$load getInst] getName]/[[$load getMTerm] getName]"
+# Make the change
+puts "eco_function: change from $::env(ECO_CHANGE)"
+source $::env(ECO_CHANGE)
+if {[dict size $eco_nets] == 0} {
+  utl::error FLW 993 "eco_function: $::env(ECO_CHANGE) changed no net"
 }
 
 # Keep the used spares out of later repair
