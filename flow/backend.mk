@@ -52,18 +52,10 @@ ROUTE_SETTINGS := \
   ROUTE_HOLD_MARGIN=11 \
   ROUTE_HOLD_TARGET=10 \
   ROUTE_HOLD_ROUNDS=3
-ROUTE_SETTINGS_FILE := $(FLOW_STAMPS)/route.settings
-$(shell mkdir -p $(FLOW_STAMPS) && echo '$(ROUTE_SETTINGS)' | cmp -s - $(ROUTE_SETTINGS_FILE) || \
-  echo '$(ROUTE_SETTINGS)' > $(ROUTE_SETTINGS_FILE))
 
 # Final views
 BACKEND_SETTINGS += \
   PRE_FINAL_REPORT_TCL=$(FLOW_PROJECT)/flow/final_pre_report.tcl
-
-# Keep the settings in a file of their own, so that the stages follow them and not every edit here
-BACKEND_SETTINGS_FILE := $(FLOW_STAMPS)/backend.settings
-$(shell mkdir -p $(FLOW_STAMPS) && echo '$(BACKEND_SETTINGS) $(BACKEND_DONT_USE)' | cmp -s - $(BACKEND_SETTINGS_FILE) || \
-  echo '$(BACKEND_SETTINGS) $(BACKEND_DONT_USE)' > $(BACKEND_SETTINGS_FILE))
 
 BACKEND_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk BUILD_DIR=$(abspath $(BUILD)) \
@@ -75,14 +67,14 @@ BACKEND_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Mak
 # lane 0 lay 26.1 um from the nearest spare OA211. The spares take 100 um2 (2.5% of release 1.1's cell area) with 40 flip-flops, and
 # a spare flip-flop joins a leaf whose latest sink is 10 ps or more ahead of the tree's latest.
 SPARE_SETTINGS := SPARE_RADIUS=17.5 SPARE_BIN=2.5 SPARE_AREA=100 SPARE_FLOPS=40 SPARE_FLOP_NEAR=7.5 SPARE_FLOP_REACH=32.5
-SPARE_SETTINGS_FILE := $(FLOW_STAMPS)/spare.settings
-$(shell mkdir -p $(FLOW_STAMPS) && echo '$(SPARE_SETTINGS)' | cmp -s - $(SPARE_SETTINGS_FILE) || \
-  echo '$(SPARE_SETTINGS)' > $(SPARE_SETTINGS_FILE))
 
-SCAN_INPUTS := $(FLOW_STAMPS)/place.sha256 $(SPARE_SETTINGS_FILE) $(addprefix $(FLOW_PROJECT)/flow/,scan_stitch.tcl spares.tcl)
+# Inputs and settings of each stage
+# Each stage hashes its settings with its inputs, so that it follows them and not every edit here.
+SCAN_INPUTS := $(FLOW_STAMPS)/place.sha256 $(addprefix $(FLOW_PROJECT)/flow/,scan_stitch.tcl spares.tcl)
 CTS_INPUTS := $(FLOW_STAMPS)/scan.sha256 $(FLOW_PROJECT)/constraints/func.sdc \
-  $(addprefix $(FLOW_PROJECT)/flow/,cts_pre.tcl cts_post.tcl cts_wire_rc.tcl scan_restitch.tcl) $(BACKEND_SETTINGS_FILE)
-ROUTE_INPUTS := $(FLOW_STAMPS)/cts.sha256 $(ROUTE_SETTINGS_FILE) \
+  $(addprefix $(FLOW_PROJECT)/flow/,cts_pre.tcl cts_post.tcl cts_wire_rc.tcl scan_restitch.tcl)
+CTS_SETTINGS := $(BACKEND_SETTINGS) $(BACKEND_DONT_USE)
+ROUTE_INPUTS := $(FLOW_STAMPS)/cts.sha256 \
   $(addprefix $(FLOW_PROJECT)/flow/,route_pre_global.tcl route_post_global.tcl route_post_detail.tcl)
 ECO_INPUTS := $(FLOW_STAMPS)/route.sha256 $(FLOW_PROJECT)/flow/pdn_eco.tcl $(FLOW_PROJECT)/flow/eco_fix.py
 FINAL_INPUTS := $(FLOW_STAMPS)/eco.sha256 $(addprefix $(FLOW_PROJECT)/flow/,final_pre_report.tcl final_picture.tcl def_tails.py)
@@ -102,13 +94,13 @@ SCAN_RUN := mkdir -p $(BACKEND_RESULTS) $(BACKEND_LOGS) $(SCAN_BUILD) && \
 BACKEND_AFTER ?= place
 
 scan: $(BACKEND_AFTER)
-	$(call flow_stage,scan,$(SCAN_INPUTS),$(BACKEND_RESULTS)/3_place.odb,$(SCAN_RUN))
+	$(call flow_stage,scan,$(SCAN_INPUTS),$(BACKEND_RESULTS)/3_place.odb,$(SCAN_RUN),$(SPARE_SETTINGS))
 
 cts: scan
-	$(call flow_stage,cts,$(CTS_INPUTS),$(BACKEND_RESULTS)/4_cts.odb,$(BACKEND_ORFS) clean_cts && $(BACKEND_ORFS) do-cts)
+	$(call flow_stage,cts,$(CTS_INPUTS),$(BACKEND_RESULTS)/4_cts.odb,$(BACKEND_ORFS) clean_cts && $(BACKEND_ORFS) do-cts,$(CTS_SETTINGS))
 
 route: cts
-	$(call flow_stage,route,$(ROUTE_INPUTS),$(BACKEND_RESULTS)/5_route.odb,$(BACKEND_ORFS) clean_route && $(BACKEND_ORFS) $(ROUTE_SETTINGS) do-route)
+	$(call flow_stage,route,$(ROUTE_INPUTS),$(BACKEND_RESULTS)/5_route.odb,$(BACKEND_ORFS) clean_route && $(BACKEND_ORFS) $(ROUTE_SETTINGS) do-route,$(ROUTE_SETTINGS))
 
 # Write the final views and a picture of the routed layout
 # flow/def_tails.py drops wire tails that the GDS writer would read shorter than the database.
@@ -250,17 +242,17 @@ define views_sdc
 endef
 
 # Write the views again only when the final files, their scripts or their settings change
-VIEWS_SETTINGS_FILE := $(FLOW_STAMPS)/views.settings
 VIEWS_SETTINGS := $(VIEWS_BUILD) $(VIEWS_CALIBRATION_DRIVERS) $(VIEWS_CALIBRATION_LOADS) $(VIEWS_SHIFT_LIMIT) \
   $(VIEWS_RESIDUAL_LIMIT) $(VIEWS_MODEL_KEEP)
-$(shell mkdir -p $(FLOW_STAMPS) && echo '$(VIEWS_SETTINGS)' | cmp -s - $(VIEWS_SETTINGS_FILE) || \
-  echo '$(VIEWS_SETTINGS)' > $(VIEWS_SETTINGS_FILE))
-VIEWS_INPUTS := $(VIEWS_SETTINGS_FILE) $(addprefix $(FINAL_BUILD)/correlator.,odb spef gds v) \
+VIEWS_INPUTS := $(addprefix $(FINAL_BUILD)/correlator.,odb spef gds v) \
   $(VIEWS_FUNC_SDC) $(VIEWS_SHIFT_SDC) $(VIEWS_TOP_SDC) \
   $(addprefix $(FLOW_PROJECT)/flow/,write_views.tcl calibrate_model.tcl calibrate_model.py write_sdc_view.tcl)
+# The stage's command names make through a variable: make runs a line that holds $(MAKE) itself even
+# under make -n, and this one would write the stage's hash without writing the views.
+VIEWS_RUN = $(MAKE) --no-print-directory views-write
 
 views: $(VIEWS_AFTER)
-	$(call flow_stage,views,$(VIEWS_INPUTS),$(VIEWS_BUILD)/correlator_fast_early.lib,$(MAKE) --no-print-directory views-write)
+	$(call flow_stage,views,$(VIEWS_INPUTS),$(VIEWS_BUILD)/correlator_fast_early.lib,$(VIEWS_RUN),$(VIEWS_SETTINGS))
 
 views-write:
 	@mkdir -p $(VIEWS_BUILD)

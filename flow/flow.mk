@@ -27,11 +27,14 @@ FLOORPLAN_INPUTS := $(FLOW_STAMPS)/synth.sha256 $(addprefix $(FLOW_PROJECT)/flow
   macro_place.tcl pdn.tcl pdn_finish.tcl)
 PLACE_INPUTS := $(FLOW_STAMPS)/floorplan.sha256 $(FLOW_PROJECT)/flow/io_pins.tcl
 
-# Run a stage when the content of its inputs has changed
-# $(1) stage, $(2) inputs, $(3) database it leaves, $(4) command
+# Run a stage when the content of its inputs or its settings has changed
+# $(1) stage, $(2) inputs, $(3) database it leaves, $(4) command, $(5) settings
+# The settings are hashed as text, so that no parse of the makefiles writes a file for them: an own
+# check that calls make with other values leaves every stage as it is.
 define flow_stage
 	@mkdir -p $(FLOW_STAMPS)
-	@hash=$$( (echo "$(FLOW_DONT_USE)"; for file in $(2); do echo "$$file"; cat "$$file"; done) | sha256sum | cut -d' ' -f1 ); \
+	@hash=$$( (echo "$(FLOW_DONT_USE)"; $(if $(strip $(5)),echo 'settings: $(strip $(5))';) \
+	  for file in $(2); do echo "$$file"; cat "$$file"; done) | sha256sum | cut -d' ' -f1 ); \
 	if [ -f "$(3)" ] && [ "$$(cat $(FLOW_STAMPS)/$(1).sha256 2>/dev/null)" = "$$hash" ]; then \
 	  echo "flow: $(1) is up to date"; \
 	else \
