@@ -5,7 +5,8 @@ SIGNOFF ?= signoff
 CONFIG := signoff/correlator.toml
 export TMPDIR ?= /tmp
 
-.PHONY: all ci bench early signoff release picture picture-spares pin-map model-shift model-shift-test
+.PHONY: all ci bench early signoff release picture picture-spares pin-map model-shift model-shift-test \
+  stage-inputs-test
 
 all: place
 
@@ -18,6 +19,12 @@ all: place
 -include scripts/checks/models.mk
 -include scripts/checks/drc.mk
 -include scripts/checks/digest.mk
+
+# Planted makefile fragment of stage-inputs-test, read when set
+STAGE_INPUTS_EXTRA_MK ?=
+ifneq ($(strip $(STAGE_INPUTS_EXTRA_MK)),)
+include $(STAGE_INPUTS_EXTRA_MK)
+endif
 
 # bench, lock and design rules, coverage, mutants and the planted faults on the RTL
 BENCH_JOBS ?= 8
@@ -34,8 +41,31 @@ picture:
 	openroad -python -exit -threads 2 flow/picture.py --odb $(PICTURE_ODB) --png doc/layout.png
 
 # landing checks: bench with the planted faults, flow through placement, early sign-off, floorplan
-# rules
-ci: bench place early floorplan-check floorplan-check-test
+# rules, stage inputs left alone by make
+ci: bench place early floorplan-check floorplan-check-test stage-inputs-test
+
+# No parse of the makefiles and no own check writes a stage's settings or inputs
+# The stamps and the tracked files are hashed before and after make -n of every stage and own check
+# and runs of the quick self-tests, all with other settings, and a toy stage must follow its
+# settings. A planted fragment that writes a settings file at each parse must then fail the same
+# test, on a build folder of its own so that the real stamps stay as they are.
+STAGE_INPUTS_BUILD := $(abspath $(BUILD))/checks/stage_inputs
+STAGE_INPUTS_PLANTED := $(CURDIR)/tests/cases/stage_inputs/settings_write.mk
+stage_inputs = scripts/checks/stage_inputs.sh --root $(CURDIR) --checks "$(SIGNOFF_OWN)"
+stage-inputs-test:
+	@rm -rf $(STAGE_INPUTS_BUILD)
+	@echo "stage-inputs-test: the makefiles as they are must pass"
+	@$(stage_inputs) --stamps $(FLOW_STAMPS) --out $(STAGE_INPUTS_BUILD)/clean
+	@echo "stage-inputs-test: with $(STAGE_INPUTS_PLANTED) the test must fail"
+	@test -f $(STAGE_INPUTS_PLANTED) || { echo "stage-inputs-test: FAIL no $(STAGE_INPUTS_PLANTED)"; exit 1; }
+	@if $(stage_inputs) --stamps $(STAGE_INPUTS_BUILD)/planted/build/flow/stamps --out $(STAGE_INPUTS_BUILD)/planted \
+	  BUILD=$(STAGE_INPUTS_BUILD)/planted/build STAGE_INPUTS_EXTRA_MK=$(STAGE_INPUTS_PLANTED) \
+	  > $(STAGE_INPUTS_BUILD)/planted.log 2>&1; then \
+	  tail -5 $(STAGE_INPUTS_BUILD)/planted.log; echo "stage-inputs-test: FAIL the parse-time write passed"; exit 1; \
+	fi
+	@grep -E 'stage_inputs: changed by [a-z_]+: stamp .*/route.settings' $(STAGE_INPUTS_BUILD)/planted.log || \
+	  { tail -5 $(STAGE_INPUTS_BUILD)/planted.log; echo "stage-inputs-test: FAIL the planted run failed without the settings file"; exit 1; }
+	@echo "stage-inputs-test: the parse-time write was caught, and the makefiles as they are write nothing"
 
 # Full sign-off from a clean checkout: the sign-off run on the final layout, then the project's own
 # checks on the same layout, and each own check on its bad input, where it must fail. Every part runs even when an earlier one fails, and the target fails
