@@ -3,7 +3,7 @@
 const
   -- clk edges between two reg_clk edges
   CLK_MIN: 2;
-  CLK_MAX: 10;
+  CLK_MAX: 12;
 
   -- shortest reset pulses, in edges of the synchronizing clock
   REG_RESET_MIN: 5;
