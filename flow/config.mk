@@ -44,8 +44,8 @@ export ADDER_MAP_FILE :=
 
 # Floorplan
 # The outline of releases 1.0 to 1.3, fixed so that added cells move no pin and change no abstract:
-# 4:1 with margins of four rows and 250 rows in the core. flow/floorplan.tcl fails when the
-# synthesized cells need more of the core than FLOORPLAN_UTILIZATION.
+# 4:1 with margins of four rows and 250 rows in the core. flow/floorplan.tcl warns when the
+# synthesized cells need more of the core than FLOORPLAN_UTILIZATION, and fails two points over it.
 export DIE_AREA = 0 0 278.640 69.660
 export CORE_AREA = 1.080 1.080 277.560 68.580
 export FLOORPLAN_UTILIZATION = 50

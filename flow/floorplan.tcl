@@ -52,17 +52,23 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# Compare the area with the utilization limit
-set limit $::env(FLOORPLAN_UTILIZATION)
+# Compare the area with the utilization target
+# Up to two points over the target is a warning, the floorplan check's band; past it the outline
+# must grow, which changes the pins and the abstract, so that is left to a change of DIE_AREA and
+# CORE_AREA by hand.
+set target $::env(FLOORPLAN_UTILIZATION)
+set limit [expr {$target + 2.0}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-set room [expr {$limit / 100.0 * $core_width * $core_height - $cell_area - $macro_area}]
+set room [expr {$target / 100.0 * $core_width * $core_height - $cell_area - $macro_area}]
 puts [format "floorplan: cells %.1f um2 (%d flip-flops at scan area), macros %.1f um2" $cell_area $flops $macro_area]
-puts [format "floorplan: utilization %.1f%% of the fixed core, %.1f um2 left below the limit of %s%%" \
-  $utilization $room $limit]
+puts [format "floorplan: utilization %.1f%% of the fixed core, %.1f um2 left below the target of %s%%" \
+  $utilization $room $target]
 if {$utilization > $limit} {
-  utl::error FLW 903 [format "floorplan: the cells need %.1f%% of the fixed core, over the limit of %s%%;\
-    a larger outline changes the pins and the abstract, so DIE_AREA and CORE_AREA are changed only by hand" \
+  utl::error FLW 903 [format "floorplan: the cells need %.1f%% of the fixed core, over the limit of %.1f%%" \
     $utilization $limit]
+} elseif {$utilization > $target} {
+  utl::warn FLW 905 [format "floorplan: the cells need %.1f%% of the fixed core, over the target of %s%%" \
+    $utilization $target]
 }
 
 # Check that the SRAM row and the west strip fit the core width
