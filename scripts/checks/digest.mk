@@ -6,9 +6,9 @@ DIGEST_BUILD ?= $(DIGEST_PROJECT)/build/checks
 DIGEST_DEF ?= $(DIGEST_PROJECT)/build/final/correlator.def
 DIGEST_NETLIST ?= $(DIGEST_PROJECT)/build/final/correlator.v
 
-# Compare with release 1.2's digests, whose base layers later releases keep. Set BASE_DIGEST_EXPECT
-# empty to write the digests alone.
-BASE_DIGEST_EXPECT ?= $(DIGEST_PROJECT)/runs/18-base-digest.txt
+# Write the digests, and compare them with a base release's where a metal-only change names its
+# file (runs/18-base-digest.txt for release 1.2's base, which release 1.3 kept)
+BASE_DIGEST_EXPECT ?=
 
 .PHONY: base-digest base-digest-test
 
