@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/correlator.toml
 export TMPDIR ?= /tmp
 
-.PHONY: all ci bench early signoff release picture picture-spares pin-map model-shift model-shift-test \
+.PHONY: all ci bench bench-period early signoff release picture picture-spares pin-map model-shift model-shift-test \
   stage-inputs-test
 
 all: place
@@ -30,6 +30,19 @@ endif
 BENCH_JOBS ?= 8
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants,faults -j $(BENCH_JOBS) --out $(BUILD)/signoff/bench
+
+# bench with clk at another period, from copies of design.json and of the configuration
+BENCH_PERIOD ?= 0.9
+BENCH_PERIOD_BUILD := $(BUILD)/period
+bench-period:
+	@mkdir -p $(BENCH_PERIOD_BUILD)
+	jq --argjson period $(BENCH_PERIOD) '(.clocks[] | select(.port == "clk")) |= (.period_ns = $$period | .target_ns = $$period)' \
+	  design.json > $(BENCH_PERIOD_BUILD)/design.json
+	sed 's#^design = "design.json"#design = "$(BENCH_PERIOD_BUILD)/design.json"#' $(CONFIG) > $(BENCH_PERIOD_BUILD)/correlator.toml
+	@grep -q '^design = "$(BENCH_PERIOD_BUILD)/design.json"' $(BENCH_PERIOD_BUILD)/correlator.toml || \
+	  { echo "bench-period: FAIL the configuration copy does not name $(BENCH_PERIOD_BUILD)/design.json"; exit 1; }
+	$(SIGNOFF) run $(BENCH_PERIOD_BUILD)/correlator.toml --only lock,design,bench -j $(BENCH_JOBS) \
+	  --out $(BUILD)/signoff/bench_period
 
 # constraints and taps on the placed database
 early: place
