@@ -275,12 +275,12 @@ module correlator_tb;
   end
 
   always @(posedge clk) begin
+    check_input_timing();
     clk_edges = clk_edges + 1;
     last_clk_rise = $realtime;
     if (rst_n !== 1'b1 || reg_rst_n !== 1'b1) begin
       last_reset_edge = clk_edges;
     end
-    check_input_timing();
   end
 
   always @(posedge reg_clk) begin
