@@ -462,3 +462,73 @@ their plusargs (see the README for the list).
        with it, listed with that violation as its reason.
      - Run 21 record (51 nets rerouted, one of them released this way);
        ``eco-route-neighbours-test``.
+   * - V1
+     - high
+     - Found by running the bench with ``clk`` at 0.9 ns for the next
+       release: five of nine runs failed (run 24). The tasks that work on
+       ``reg_clk`` returned 0.2 ns after a ``reg_clk`` edge, and a test that
+       then drove postcards or ``export_tready`` could drive them between
+       the model's sample and the ``clk`` edge, so the block took an input
+       that the model never saw. At 1.0 ns every ``reg_clk`` edge fell
+       0.87 ns after a ``clk`` edge, which hid this, and every crossing of
+       the register port had been simulated at that one phase. The
+       ``DROPPED`` edge tests also planned their drops from one measured
+       access edge, which holds only at a fixed phase. The RTL was not at
+       fault.
+     - The ``reg_clk`` tasks return at the ``clk`` drive time. The bench
+       fails any ``clk``-side input that changes between the model's sample
+       and the edge. Each transfer's access edge and its ``reg_ack`` edges
+       are predicted from the synchronizers' sampling rule and the edge
+       times. Three runs move ``reg_clk``'s period within 1% of 10 ns and
+       must see requests at every tenth of the ``clk`` period.
+     - Run 24: every run passes at 1.0 and 0.9 ns, with coverage, mutants
+       and the planted faults at 1.0 ns; ``test=registers +reg_period_ns=10.07``,
+       ``test=resets +reg_period_ns=9.93 +reg_start_ns=0.5`` and
+       ``test=random +seed=4 +reg_period_ns=10.03 +reg_start_ns=7.1``; the
+       register port model with 2 to 12 ``clk`` edges in a ``reg_clk``
+       period.
+   * - F1
+     - medium
+     - Release 1.3's RTL, model and bench existed only as a patch that the
+       build applied to a copy of release 1.2's sources, so ``rtl/`` at tag
+       ``v1.3`` is release 1.2's function, and an integrator who took it
+       would get a block without ``DROPPED`` and with the old ``ID``.
+     - ``rtl/``, ``model/`` and ``tb/`` hold release 1.3's function from
+       commit 13758d8 on. The targets that built release 1.3 on release
+       1.2's base are retired, and release 1.3 is built from its tag. The
+       nine planted faults of ``DROPPED`` and ``ID`` patch ``rtl/`` and run
+       in ``make bench``.
+     - ``make bench`` in CI (faults 9 of 9 caught, run 24); the README's
+       commands for building release 1.3 from ``v1.3``.
+   * - F3
+     - medium
+     - The makefiles wrote each stage's settings file while they were read,
+       so an own check that called ``make`` with other settings (those of
+       ``make signoff-eco13``) rewrote the settings files of the ``eco13``
+       and ``views`` stages. A stage built in the same checkout meanwhile
+       would have seen the check's settings.
+     - No reading of the makefiles writes anything. Each stage hashes its
+       settings as text with its input files, so it runs again exactly when
+       either changes, and only its own recipe writes its stamp.
+     - ``make stage-inputs-test`` in CI: ``make -n`` of every stage and of
+       every own check of ``make signoff``, with other settings, must leave
+       the stamps and the tracked files as they were, a trial stage must run
+       again on a change of its settings, and a planted fragment that writes
+       a settings file while read must fail it.
+   * - T5
+     - medium
+     - The floorplan script derived the outline from the synthesized area,
+       so a few hundred cells added by an RTL change for timing could change
+       the row count and move the outline, the pins and the abstract, and
+       the floorplan check tested only the 4:1 ratio.
+     - The outline of releases 1.0 to 1.3 is fixed in the flow settings
+       (die 278.64 x 69.66 um, core 276.48 x 67.5 um from 1.08 um). The
+       floorplan script reports the synthesized area against it, warns over
+       the 50% target and stops more than two points over it. The floorplan
+       check compares the die and core of the floorplan and of the placed
+       design with the fixed figures, to the database unit.
+     - ``make floorplan-check`` (rule ``fixed_outline``) and
+       ``floorplan-check-test`` (a 4:1 outline of 280 x 70 um, and a core
+       one database unit off, each failing that rule alone); release 1.2's
+       RTL placed with the fixed outline gives databases byte for byte those
+       of run 22 (run 24).

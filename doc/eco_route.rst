@@ -99,10 +99,11 @@ Method
    back, and its DEF must equal the spliced DEF to the byte.
 
 A held wire can stand where a new wire of the change must pass, and the
-router cannot move it. ``make eco13`` therefore stops its first route after
-20 passes when violations remain, and ``flow/eco_route_neighbours.py`` adds
-each held signal net that shares a violation with a net of the change to the
-list, with that violation as its reason. The route then runs again from the
+router cannot move it. ``make eco-route-neighbours`` therefore stops its
+first route after 20 passes when violations remain, and
+``flow/eco_route_neighbours.py`` adds each held signal net that shares a
+violation with a net of the change to the list, with that violation as its
+reason. The route then runs again from the
 changed layout with those nets released too. A violation with a supply net,
 or with no net of the change in it, is not mended this way and fails
 (``eco-route-neighbours-test``).

@@ -83,7 +83,7 @@ Views
 parasitics into ``build/views``. The abstract and the four timing models are
 also committed in ``views/``, and sign-off holds the committed copies equal to
 the ones just built. The committed views come from run 21's changed
-layout, release 1.3 (``make eco13-views``), which the clean rebuild of run 22
+layout, release 1.3 (``make eco13-views`` at tag ``v1.3``), which the clean rebuild of run 22
 wrote again byte for byte; the abstract is release 1.2's. The views of
 releases 1.0 to 1.2 are those of their tags.
 

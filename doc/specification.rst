@@ -216,6 +216,17 @@ handshake and cross as qualified data. The read data is held in a ``clk``
 register that only an access loads, and is copied into the ``reg_clk`` output
 register on the edge where the synchronized acknowledge first reads 1.
 
+In clock edges, ``request_q`` takes a request on the ``reg_clk`` edge after
+``reg_req`` rises. The first stage of ``u_request_sync`` takes it on the
+first ``clk`` edge after that one, and the access acts on the second ``clk``
+edge after that, where ``ack_core`` rises. The first stage of ``u_ack_sync``
+takes ``ack_core`` on the first ``reg_clk`` edge after it, and ``reg_ack``
+rises two ``reg_clk`` edges later. The release runs the same way. A
+synchronizer whose first stage has an edge at the very time of the other
+clock's edge may take either value there, so each of these edges is then one
+of two. The bench predicts each transfer's access and ``reg_ack`` edges by
+these rules, at every phase of ``reg_clk`` against ``clk``.
+
 The core half of the handshake is reset by ``reg_rst_n`` synchronized into
 ``clk``, not by ``rst_n``. An access already made therefore completes with
 its data during a core reset, no new access is made while the core is in
@@ -235,14 +246,13 @@ takes the flag as bit 1, so a read sees it through the same read-hold
 register as every other field. No other logic changes, so that the
 metal-only change can map the flag onto a handful of spare cells.
 
-The RTL, reference model and bench of release 1.2 stay frozen in ``rtl/``,
-``model/`` and ``tb/``. The change is kept as ``eco/function.patch`` against
-them. ``make eco-sources`` applies it to a copy in ``build/eco/src``, and
-refuses a patch that does not apply exactly where it was made. ``make
-eco-bench`` runs the lock, design, bench, coverage and mutants checks of the
-sign-off on that copy (``signoff/correlator_eco.toml``), and ``make
-eco-faults`` plants the faults of the flag and ``ID`` that the bench must
-catch.
+Release 1.3 was made on release 1.2's layout with the RTL, reference model
+and bench of release 1.2 frozen, and the change kept as a patch against them
+that the build applied to a copy. Tag ``v1.3`` holds that build. After the
+tag, ``rtl/``, ``model/`` and ``tb/`` hold release 1.3's function, and the
+nine planted faults of the flag and ``ID`` (``tests/faults/``) are part of
+the sign-off configuration, so ``make bench`` shows the bench catching each
+of them on the sources themselves.
 
 Clocks and resets
 -----------------
@@ -480,8 +490,8 @@ where a pipeline or a handshake carries state across cycles or clocks. They
 run outside CI, each in under five minutes.
 
 The register port model (``murphi/reg_port.m``) takes the four-phase
-handshake across ``reg_clk`` and ``clk``, with 2 to 10 ``clk`` edges between
-two ``reg_clk`` edges, every synchronizer first stage free to resolve old or
+handshake across ``reg_clk`` and ``clk``, with 2 to 12 ``clk`` edges between
+two ``reg_clk`` edges (10 at 1.0 ns, 11.1 on average at 0.9 ns), every synchronizer first stage free to resolve old or
 new when its input changed, and each reset asserted and released at any time.
 Every high level and every read value carries the tag of its transfer. It
 checks that every acknowledge belongs to the requester's current transfer,
@@ -587,8 +597,19 @@ At 50% utilization the 9,244 um2 of cells and SRAMs need a core of about
 18,500 um2, which at 4:1 is 272 x 68 um. The SRAM row and the west strip need
 260.7 + 15 um plus the core margin, so the row sets the outline: the die is
 278.64 x 69.66 um and the core 276.48 x 67.5 um (250 rows), at 49.5%
-utilization. The outline is sized by ``flow/floorplan.tcl`` from the
-synthesized area and is fixed at RTL freeze.
+utilization.
+
+This outline, that of releases 1.0 to 1.3, is fixed in ``flow/config.mk``
+as ``DIE_AREA`` 0 0 278.640 69.660 and ``CORE_AREA`` 1.080 1.080 277.560
+68.580, so that cells added by a later change of the RTL move no pin and
+change no abstract. ``flow/floorplan.tcl`` reports the synthesized area
+against the fixed core, with each flip-flop at its scan twin's area. It warns
+over the 50% target and stops the floorplan more than two points over it,
+the floorplan check's band, which on release 1.2's RTL leaves 98.1 um2 to the
+target and 471 um2 to the stop. It also stops when the SRAM row and the west
+strip no longer fit the core width. The floorplan check compares the die and
+core of the floorplan and of the placed design with the fixed figures, to
+the database unit.
 
 Below the SRAM row, in a band of about 32 um, the lane logic runs from its
 input registers under the lane's postcard pins to the read capture bank and

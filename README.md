@@ -17,9 +17,10 @@ The picture (`flow/final_picture.tcl`) shows the routed layout of run 18,
 release 1.2: the 20 SRAMs along the north edge and the logic band below
 them. `doc/layout_spares.png` (`make picture-spares`) marks the 984 spare
 cells of the same layout and frames their 44 clusters. Release 1.3 changes
-only metal on that layout: `doc/layout_eco13.png` (`make picture-eco13`)
-draws its 51 rerouted nets in red over pale cells and frames in black the 19
-spares that it took, all in the west strip by the register port (run 22).
+only metal on that layout: `doc/layout_eco13.png` (made at tag `v1.3` by
+`make picture-eco13`) draws its 51 rerouted nets in red over pale cells and
+frames in black the 19 spares that it took, all in the west strip by the
+register port (run 22).
 The placed design of run 02, coloured by unit, is in `doc/layout.png`
 (`make picture`).
 
@@ -27,14 +28,35 @@ The placed design of run 02, coloured by unit, is in `doc/layout.png`
 
 ## Status
 
+**Main** holds release 1.3's function in `rtl/`, `model/` and `tb/` (from
+commit 13758d8) and is the base of the next release, which will close the
+block with `clk` at 0.9 ns. No layout of these sources has been built or
+signed off: `design.json` and the locked limits stay at 1.0 ns, and `views/`
+and `runs/signoff.csv` are still release 1.3's, so `make signoff` on main
+would fail its `rebuilt` check until the next release's views are committed.
+Run 24 (`runs/24-bench-at-other-periods.rst`) found why the bench failed five
+of its nine runs with `clk` at 0.9 ns: the bench drove postcards and
+`export_tready` right after register transfers, at `reg_clk`'s phase, which
+at 0.9 ns can fall between the reference model's sample and the `clk` edge.
+The bench now returns to the `clk` drive time after every `reg_clk` task,
+fails any input that changes after the model's sample, predicts each
+transfer's access and `reg_ack` edges from the synchronizers' sampling rule,
+and sweeps `reg_clk` over every phase of `clk` in three added runs. On the
+sources of commit f08cd0b, which later commits leave as they are, `make
+bench` passes at 1.0 ns with coverage (100% of lines, 99.4% of branches),
+mutants (96.7% and 90.0%) and the nine planted faults of `DROPPED` and `ID`,
+and `make bench-period` passes the bench with `clk` at 0.9 ns (run 24). The
+RTL was not at fault. The outline of releases 1.0 to 1.3
+is now fixed in the flow settings and held by the floorplan check.
+
 **Release 1.3** is tag `v1.3` and is **signed off**. It adds the
 `STATUS[1]` `DROPPED` flag and `ID` 0x4C544302, made in the metal layers
 alone on release 1.2's base layers, with pins and outline unchanged. The
-change is written into the specification and the interface document;
-`eco/function.patch` changes the RTL, the reference model and the bench on a
-copy of the frozen sources, and `make eco-bench` passes bench, coverage and
-mutants on the patched copy, with nine planted faults of the new logic each
-caught. Run 21 (`runs/21-release-1.3.rst`) made the change on release 1.2's
+change is written into the specification and the interface document. At the
+tag, `eco/function.patch` changes the RTL, the reference model and the bench
+on a copy of the frozen sources, and `make eco-bench` passes bench, coverage
+and mutants on the patched copy, with nine planted faults of the new logic
+each caught. Run 21 (`runs/21-release-1.3.rst`) made the change on release 1.2's
 final layout as released: 19 spare cells taken by `flow/eco_function.tcl`,
 51 nets routed with every other wire held (one of them a held neighbour
 released to clear two corner-spacing violations), no spare hold cell needed,
@@ -53,7 +75,16 @@ release 1.2's base with equal digests, made the same change on it (the same
 passed `make signoff-eco13`, whose record check compared it with run 21,
 and `signoff run --release`. Run 23 (`runs/23-drc-whole-die.rst`) read
 every window of run 22's changed GDS with sign-off drc: the run's draw and
-40 seeds, each run passing with no marker of a judged rule.
+40 seeds, each run passing with no marker of a judged rule. Release 1.3 is
+built from its tag, whose targets are not on main:
+
+```
+git checkout v1.3
+make eco-bench eco-faults               # bench, coverage, mutants and the nine faults on the patched copy
+make signoff-eco13                      # release 1.2's base, the change, its views, sign-off and own checks
+make release-eco13                      # the release bars
+make drc-eco13-seeds drc-eco13-windows  # whole-die DRC of the changed GDS
+```
 
 **Release 1.2** is tag `v1.2` and is signed off. It adds 984 spare cells
 (101.4 um2, 40 of them scan flip-flops) to release 1.1 for later changes in
@@ -152,6 +183,27 @@ tag.
 
 ### Closed
 
+- Release 1.3's function in the sources (design review F1): `rtl/`,
+  `model/` and `tb/` carry `DROPPED` and `ID` 0x4C544302, the nine planted
+  faults of that logic patch `rtl/` and run in `make bench`, and the targets
+  that built release 1.3 on release 1.2's base are retired; release 1.3 is
+  built from its tag (above).
+- The bench at other periods and phases (design review V1, run 24): it
+  passes with `clk` at 1.0 and 0.9 ns, fails any `clk`-side input that
+  changes after the model's sample, predicts each transfer's access and
+  `reg_ack` edges from the synchronizers' sampling rule, and three runs sweep
+  `reg_clk`'s phase over every tenth of the `clk` period. The register port
+  model takes 2 to 12 `clk` edges in a `reg_clk` period (`make model`, run
+  24).
+- Stage settings (design review F3): no reading of the makefiles writes a
+  file; each stage hashes its settings as text with its inputs, and `make
+  stage-inputs-test` in CI shows that `make -n` of every stage and own check
+  with other settings changes nothing, with a planted bad fragment that it
+  must catch.
+- Fixed outline (design review T5): die 278.64 x 69.66 um and core 276.48 x
+  67.5 um in `flow/config.mk`, held by the floorplan check's
+  `fixed_outline` rule and its bad inputs; placing release 1.2's RTL with it
+  gave databases byte for byte those of run 22 (run 24).
 - Release 1.2, spare cells: 984 cells, 101.4 um2, 40 scan flip-flops in 44
   clusters that follow the logic's density, every logic cell within 21.8 um
   of a spare of each gate kind and every register within 19.4 um of a spare
@@ -177,11 +229,12 @@ tag.
   to release 1.2's and the same change, `make signoff-eco13` and
   `signoff run --release` both SIGNOFF PASS, and the whole die of its GDS
   read by sign-off drc in run 23 with seeds chosen for that GDS (`make
-  drc-eco13-draws drc-eco13-cover drc-eco13-seeds drc-eco13-windows`).
+  drc-eco13-draws drc-eco13-cover drc-eco13-seeds drc-eco13-windows` at tag
+  `v1.3`).
 - Release 1.3 made on release 1.2's base (run 21): 19 spares taken so that
   every logic cell keeps a free spare of each kind within 25 um (design
   review SP7), 51 nets rerouted with their reasons, no cell added, removed,
-  moved or resized (sign-off `frozen`), SIGNOFF PASS with
+  moved or resized (sign-off `frozen`), SIGNOFF PASS with the tag's
   `signoff/correlator_eco.toml`, the spare check with the spares in use
   (rule `used`), and views written again and compared with release 1.2's
   (`make model-shift`: no value moved more than 5 ps). The ECO stage's GDS
@@ -216,7 +269,7 @@ tag.
   routed, extracted wires, in rounds until the fast hold WNS is 10 ps
   (run 18: two rounds, +10.5 ps at sign-off); `make hold-buffers` counts
   the cells by class.
-- Hand-off views (`make views`, and `make eco13-views` for release 1.3): GDS,
+- Hand-off views (`make views`, and `make eco13-views` at tag `v1.3` for release 1.3): GDS,
   abstract, a late and an early timing model for each corner, netlist, SPEF
   for each corner and SDC for each mode, from the release's layout (run 21's
   for release 1.3, repeated byte for byte by run 22). Each model is written in a session with its own
@@ -231,8 +284,8 @@ tag.
   the block, each with bad inputs in `tests/cases/`; the models are checked
   at drivers and loads that their calibration does not use.
 - `make signoff`: the sign-off run and the own checks, each own check also on
-  its bad input; `make signoff-eco13` does the same for release 1.3.
-  `runs/signoff.csv` holds run 21's figures (release 1.3).
+  its bad input; `make signoff-eco13` at tag `v1.3` does the same for
+  release 1.3. `runs/signoff.csv` holds run 21's figures (release 1.3).
 - DRC over the whole die by sign-off drc with seeds: seed look-ups
   (`make drc-draws drc-cover`), each seed run in its own output folder and
   tabulated (`make drc-seeds drc-windows`, `DRC_SEED_LOOPS` seeds side by
@@ -249,16 +302,27 @@ tag.
   them are among the tree's latest. Their clock pin slew is within its
   limit.
 - The random mutant draw of sign-off does not land in release 1.3's new
-  logic; only the nine planted faults of `make eco-faults` test it.
+  logic; only the nine planted faults, which `make bench` runs, test it
+  (run 24).
+- The reference model still takes a register access anywhere between the
+  request and the acknowledge, which is wider than the one edge (two where
+  edges coincide) that the synchronizers allow. The bench's access-edge and
+  `reg_ack` predictions narrow this only in the `DROPPED` edge tests and the
+  handshake's own edges: an access made one `clk` edge late is caught by
+  `test=registers` alone (run 24). The model's counters and buffer level are
+  kept as bounds, not edge by edge, so they must be made exact before the
+  windows can be narrowed.
+- Main's sources have no layout yet. `make signoff` on main would build one,
+  and its `rebuilt` check fails until that layout's views are committed;
+  `make base-digest` now writes the digests and compares them only when
+  `BASE_DIGEST_EXPECT` names a base release's file.
 - Release 1.3's GDS has 34 more V5.M6.AUX.2 markers and 2 more M4.S.3
   markers than release 1.2's over the whole die (run 23 against run 20).
   Sign-off does not judge these rules, and the markers were not traced to
   the change's wires.
-- The own checks of `make signoff-eco13` call `make` with the changed layout
-  as `FINAL_BUILD`, which rewrites the settings files of the `eco13` and
-  `views` stages; the next plain `make` writes them back and the stages stay
-  up to date, as they are judged by content (run 22); a stage `make` run in
-  the same checkout while those checks run would see their settings.
+- At tag `v1.3`, the own checks of `make signoff-eco13` still rewrite the
+  settings files of the `eco13` and `views` stages (design review F3, fixed
+  on main).
 
 - Clock insertion at FF is 198.9 ps in release 1.1 against its target of
   190 ps (within the integration notes' 200 ps). Four tree trials missed it
@@ -280,10 +344,10 @@ tag.
   layers V1 to V6. The abstract's obstructions end at x = 277.56 um, 1.08 um
   short of the east edge. The GDS has no metal in that strip, and the east
   edge carries no pins.
-- The drc seed lists of `scripts/checks/drc.mk` are chosen for the GDS of
-  run 18 (release 1.2) and of run 22 (release 1.3); the cover chose the same
-  40 seeds for both. The draws follow the layout, so a new GDS needs its
-  seeds chosen again (`make drc-draws drc-cover`).
+- The drc seed list of `scripts/checks/drc.mk` is chosen for the GDS of
+  run 18 (release 1.2); the cover chose the same 40 seeds for run 22's GDS
+  (release 1.3). The draws follow the layout, so a new GDS needs its seeds
+  chosen again (`make drc-draws drc-cover`).
 - `power/instances.tsv` of sign-off power lists each SRAM at its Liberty
   pin power only (15 to 26 uW). The report's macro power (30.4 mW) and the
   drop analysis (about 1.5 mW per SRAM) carry the integration notes' 1.5 mW.
@@ -299,18 +363,33 @@ Icarus Verilog, KLayout with its Python module, and Rumur (Debian package
 platform is made from it into `build/` at run time.
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the
-bench, lock and design checks with coverage and mutants on the frozen
-sources and on release 1.3's patched copy (`make bench eco-bench`), the flow
-through placement, `signoff --early` on the placed database and the
-floorplan check.
+bench, lock and design checks with coverage, mutants and the planted faults
+(`make bench`), the flow through placement, `signoff --early` on the placed
+database, the floorplan check with its bad inputs, and `make
+stage-inputs-test`.
+
+The bench (`tb/correlator_tb.sv`, with the reference model in `model/`) has
+these runs, each named by its plusargs; sign-off adds `+period_ns` of `clk`.
+
+| Run | What it checks |
+|---|---|
+| `+test=workload` | both lanes valid for 14,000 cycles with `export_tready` high: throughput, no loss, the power activity; then the tables probed |
+| `+test=stalls` | floods with `export_tready` high, low and random, the drops of each lane, one lane alone, a beat held through a stall |
+| `+test=resets` | both resets at their minimum, in each cycle of a register transfer, during traffic, and the first accepted edge |
+| `+test=table` | one postcard, postcards to one set one to four cycles apart, saturating counts, BIN and PATH records, the latency bins with timestamp wrap, full sets, shared signatures, epoch steps and forwarding |
+| `+test=registers` | every register, counters cleared while they count, `DROPPED` at the edges of its set and clear, configuration written while postcards flow |
+| `+test=flush` | partial beats under `FLUSH_TIME` and `tlast` under `BATCH_BEATS` |
+| `+test=random +seed=1` to `3` | random traffic, stalls, configuration, reads, clears and `rst_n` |
+| `+test=registers +reg_period_ns=10.07`, `+test=resets +reg_period_ns=9.93 +reg_start_ns=0.5`, `+test=random +seed=4 +reg_period_ns=10.03 +reg_start_ns=7.1` | the same with `reg_clk` moved against `clk`, so that requests come at every tenth of the `clk` period, which each run must show |
 
 | Target | What it does |
 |---|---|
-| `make bench` | `signoff run --only lock,design,bench,coverage,mutants`; `BENCH_JOBS=4` runs it on four cores |
-| `make eco-sources eco-bench eco-faults` | release 1.3: the frozen sources with `eco/function.patch` in `build/eco/src`, then the same sign-off groups on them with `signoff/correlator_eco.toml`, then the planted faults of the new logic; `eco-sources-test` runs the patching on bad copies |
+| `make bench` | `signoff run --only lock,design,bench,coverage,mutants,faults`; `BENCH_JOBS=4` runs it on four cores |
+| `make bench-period` | the lock, design and bench checks with `clk` at `BENCH_PERIOD` ns (default 0.9), from copies of `design.json` and the configuration in `build/period` |
+| `make stage-inputs-test` | `make -n` of every stage and own check with other settings must change no stamp and no tracked file, a trial stage must run again when its settings change, and a planted fragment that writes settings while the makefiles are read must fail |
 | `make platform synth floorplan place` | the flow, stage by stage, each redone when its inputs' content changes |
 | `make early` | `signoff run --early` on the placed database |
-| `make floorplan-check` | outline, SRAM row, keep-outs, pin sides and layers, routing layers |
+| `make floorplan-check` | outline (4:1, and die and core equal to `DIE_AREA` and `CORE_AREA` to the database unit), SRAM row, keep-outs, pin sides and layers, routing layers; `floorplan-check-test` runs it on bad floorplans |
 | `make checks` | own checks on the final files: layers, strap share, Vt share, clock tree, X after reset, spare cells |
 | `make checks-selftest` | each own check on its bad input, where it must fail |
 | `make check-spares` | the spare cells of the final layout against the scan stage's record: kinds, area, ties, open outputs, clock leaves, scan chains, fixed places, the reach of every logic cell, and the spares that a change took (`CHECKS_SPARE_USED`); `check-spares-test` plants a fault for each rule |
@@ -322,8 +401,7 @@ floorplan check.
 | `make scan cts route eco final` | the back end: scan, clock tree, routing, ECO stage, final views |
 | `make scan-shift-final` | scan shift simulation on the final netlist |
 | `make eco-route eco-route-compare eco-route-views eco-route-xor` | a metal-only change: only the listed nets routed, every other net held as it was, the result compared net by net with the layout before the change, extracted, streamed to GDS and XORed with the release's GDS (`doc/eco_route.rst`); `eco-route-demo` makes a trial change, `eco-route-compare-test` and `eco-route-xor-test` run the checks on a bad input |
-| `make eco13` | release 1.3 on release 1.2's final layout, as a content-hashed stage: the change mapped onto the spare cells (`flow/eco_function.tcl`), each spare taken only where every cell near it keeps a free spare of its kind within 25 um; its nets routed with every other wire held, held neighbours of a violation released and routed again; extracted and streamed into `build/eco13`; hold repaired from spare hold cells alone (`flow/eco_hold.tcl`, `ECO13_HOLD_TARGET`); and the changed RTL synthesized for the equivalence check of `signoff/correlator_eco.toml`. `eco-route-neighbours-test` runs the release of neighbours on bad reports |
-| `make eco13-views signoff-eco13 release-eco13` | release 1.3: the views of the changed layout in `build/eco13/views`, then the sign-off with `signoff/correlator_eco.toml` and the own checks on the changed layout, the spares that the change took listed apart (`SIGNOFF_RECORD=--record` writes `runs/signoff.csv`), and the release run |
+| `make eco-function eco-route-neighbours eco-hold` | a change of function on the spare cells: `ECO_CHANGE` names the change's Tcl steps, which `flow/eco_function.tcl` runs on `ECO_START` after taking each spare only where every cell near it keeps a free spare of its kind within `ECO_SPARE_KEEP` um; then its nets routed with every other wire held, held neighbours of a violation released with their reasons (`eco-route-neighbours-test` runs the release on bad reports); then hold repaired from spare hold cells alone (`ECO_HOLD_TARGET`); results in `ECO_CHANGE_BUILD` |
 | `make base-digest` | digests of the final DEF's components and of the final netlist; `BASE_DIGEST_EXPECT` names a release's digest file to compare with, and `base-digest-test` runs the comparison on bad inputs |
 | `make picture-spares` | `doc/layout_spares.png`, the final layout with the spare cells marked and their clusters framed |
 | `make timing-groups hold-buffers exception-endpoints` | worst path of each timing group, hold buffers by endpoint, endpoints of each exception, on the final layout |
@@ -331,8 +409,6 @@ floorplan check.
 | `make signoff` | every stage to GDS, the full sign-off run and the own checks; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv` |
 | `make release` | the sign-off run with the release bars, on the full build |
 | `make drc-seeds drc-windows` | sign-off drc with each seed of `scripts/checks/drc.mk`, each in its own folder, which is tabulated and removed, `DRC_SEED_LOOPS` seeds side by side; then the windows read and the markers by rule over the run's folder and the tables. `drc-windows-test` runs the tabulator and the seed cover on bad inputs |
-| `make drc-eco13-draws drc-eco13-cover drc-eco13-seeds drc-eco13-windows` | the same on release 1.3's GDS (`build/eco13/correlator.gds`) with `signoff/correlator_eco.toml`, the run folder of `make signoff-eco13` and tables of their own; the seed list is `ECO13_DRC_SEEDS` |
-| `make picture-eco13` | `doc/layout_eco13.png`, release 1.3's rerouted nets and the spares it took on its layout |
 | `make drc-draws drc-cover` | seed look-ups: each starts sign-off drc with a seed, stops it once its windows are cut and places them on the die's grid, judging nothing; then the seeds that read every window that the run of `make signoff` did not |
 
 ## Layout
@@ -351,3 +427,4 @@ floorplan check.
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and a record of each |
 | `tests/cases/` | bad inputs on which each own check must fail |
+| `tests/faults/` | planted faults of the RTL, each of which the bench must catch (`make bench`) |
