@@ -897,6 +897,15 @@ package correlator_model_pkg;
       return counter_slot(address) >= 0;
     endfunction
 
+    // A lane's events are counted here on the edge that decides them, one edge before the
+    // block's counter takes them; the export's counts and every other register keep the
+    // block's edge.
+    function int count_lead(logic [7:0] address);
+      int counter;
+      counter = counter_slot(address);
+      return counter >= 0 && counter != CNT_EXPORT_BEATS && counter != CNT_EXPORT_RECORDS ? 1 : 0;
+    endfunction
+
     function int counter_slot(logic [7:0] address);
       case (address)
         ADDR_LANE0_POSTCARDS: return CNT_POSTCARDS;
@@ -926,13 +935,23 @@ package correlator_model_pkg;
     endfunction
 
     // request_edge: last clk edge before reg_req rose
-    function void write_end(logic [7:0] address, logic [31:0] data, longint request_edge);
+    // first_edge and last_edge, where the bench gives them, bound the edge of a counter's or
+    // DROPPED's clear as the synchronizers place it; else any edge to the acknowledge may be
+    // the one.
+    function void write_end(logic [7:0] address, logic [31:0] data, longint request_edge,
+                            longint first_edge = -1, longint last_edge = -1);
       bit reset_inside;
       int counter;
+      longint final_edge;
       reset_inside = reset_edge > request_edge;
       counter = counter_slot(address);
+      final_edge = edge_count;
+      if (!reset_inside && first_edge >= 0) begin
+        request_edge = first_edge - 1;
+        final_edge = last_edge;
+      end
       if (address == ADDR_STATUS && data[1]) begin
-        dropped_clears.push_back('{reset_inside ? reset_edge : request_edge + 1, edge_count});
+        dropped_clears.push_back('{reset_inside ? reset_edge : request_edge + 1, final_edge});
       end
       if (address == ADDR_CONTROL) begin
         control_pending = 0;
@@ -947,7 +966,7 @@ package correlator_model_pkg;
         old_base_hi[counter] = base_hi[counter];
         // a clear at the last possible edge_count keeps that edge_count's increment
         base_edge[counter] = from_edge;
-        base_lo[counter] = cum_lo[counter][int'((edge_count - 1) % HISTORY)];
+        base_lo[counter] = cum_lo[counter][int'((final_edge - 1) % HISTORY)];
         base_hi[counter] = cum_hi[counter][int'((from_edge - 1) % HISTORY)];
         return;
       end

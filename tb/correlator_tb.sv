@@ -744,6 +744,8 @@ module correlator_tb;
     longint release_last;
     longint drop_first;
     longint drop_last;
+    bit timed;
+    int lead;
     int waited;
     string expectation;
     wait (!reg_busy);
@@ -779,13 +781,23 @@ module correlator_tb;
     ack_edge = clk_edges_at_reg_edge;
     ack_reg_edge = reg_edges;
     read_data = reg_rdata;
+
+    // Judge the access at the edges that the synchronizers give it, unless a reset came near.
+    // A read returns the block's state after the edge before the access edge, and a clear acts
+    // on the access edge; the model's edges for both lead by its count lead.
+    timed = last_reset_edge + 4 < request_edge && last_reg_reset_edge + 3 < request_reg_edge;
+    lead = model.count_lead(address);
     reg_req = 0;
     predict_release(release_first, release_last);
     predict_ack(release_first, release_last, drop_first, drop_last);
     if (reg_ack !== 1'b1) begin
       fail($sformatf("no reg_ack for %s of address %h", write ? "write" : "read", address));
     end else if (write) begin
-      model.write_end(address, data, request_edge);
+      if (timed) begin
+        model.write_end(address, data, request_edge, access_first - lead, access_last - lead);
+      end else begin
+        model.write_end(address, data, request_edge);
+      end
       if (address == ADDR_FLUSH_TIME) begin
         flush_change_edge = clk_edges;
         if (flush_effective() < flush_before) begin
@@ -793,7 +805,12 @@ module correlator_tb;
         end
       end
     end else begin
-      expectation = model.read_check(address, read_data, request_edge - 1, ack_edge + 1);
+      if (!timed) begin
+        expectation = model.read_check(address, read_data, request_edge - 1, ack_edge + 1);
+      end else begin
+        expectation = model.read_check(address, read_data, access_first - 1 - lead,
+                                       access_last - 1 - lead);
+      end
       if (expectation != "") begin
         fail($sformatf("read of address %h returned %h, expected %s", address, read_data, expectation));
       end
@@ -811,7 +828,7 @@ module correlator_tb;
     end
 
     // judge the handshake's timing unless a reset was near it
-    if (last_reset_edge + 4 >= request_edge || last_reg_reset_edge + 3 >= request_reg_edge) begin
+    if (!timed || last_reset_edge + 4 >= request_edge || last_reg_reset_edge + 3 >= request_reg_edge) begin
       transfers_untimed++;
     end else begin
       transfers_timed++;
