@@ -479,8 +479,10 @@ their plusargs (see the README for the list).
        fails any ``clk``-side input that changes between the model's sample
        and the edge. Each transfer's access edge and its ``reg_ack`` edges
        are predicted from the synchronizers' sampling rule and the edge
-       times. Three runs move ``reg_clk``'s period within 1% of 10 ns and
-       must see requests at every tenth of the ``clk`` period.
+       times, and the model judges each read and clear at that access edge,
+       not anywhere in the handshake. Three runs move ``reg_clk``'s period
+       within 1% of 10 ns and must see requests at every tenth of the
+       ``clk`` period.
      - Run 24: every run passes at 1.0 and 0.9 ns, with coverage, mutants
        and the planted faults at 1.0 ns; ``test=registers +reg_period_ns=10.07``,
        ``test=resets +reg_period_ns=9.93 +reg_start_ns=0.5`` and

@@ -136,7 +136,9 @@ The same bench at 1.0 ns fails only in the swept runs: ``test=registers
 +reg_period_ns=10.03`` at edge 7,410. The sweeps alone would have found this
 fault without a change of ``clk``.
 
-No check was removed or loosened, and the model is unchanged.
+No check was removed or loosened. The fix left the model as it was; its
+windows for register accesses were narrowed afterwards (Model windows,
+below).
 
 Other dependence on the period
 ------------------------------
@@ -150,8 +152,8 @@ and "a read of ``STATUS`` near the edge that sets ``DROPPED``") measured the
 access edge of one transfer (12 ``clk`` edges after the request at 1.0 ns,
 14 at 0.9 ns) and planned the drops of ten later transfers from it. That
 count depends on the phase of the transfer's ``reg_clk`` edges against
-``clk``, so with the phase moving it changes from one transfer to the next. The bench now predicts
-each transfer's access edge from the synchronizers' sampling rule and the
+``clk``, so with the phase moving it changes from one transfer to the next.
+The bench now predicts each transfer's access edge from the synchronizers' sampling rule and the
 edge times (``predict_access``): ``request_q`` takes ``reg_req`` on the next
 ``reg_clk`` edge, the first stage of ``u_request_sync`` takes it on the first
 ``clk`` edge after that one, and the access acts two ``clk`` edges later. A
@@ -216,10 +218,45 @@ that sign-off allows, and they took 1.6 s of simulation together
      - 8 6 7 7 5 6 5 7 5 3
      - 7 6 8 6 6 7 5 5 4 5
 
+Model windows
+-------------
+
+Until this run the reference model took a register access anywhere from the
+request to the acknowledge: a read had to match the model's registers at some
+edge from the one before the request to the one after the acknowledge (about
+45 edges), and a counter's or ``DROPPED``'s clear could fall on any edge in
+between. With the access edge predicted, commit 7a16d27 judges every transfer
+made away from a reset on the model edge that the synchronizers give it,
+instead. A read returns the block's state after the edge before the access
+edge, and a clear acts on the access edge. The model counts a lane's events
+(postcards, records, drops and evictions) on the edge that decides them, and
+the block's counters take them one edge later from registered strobes, so for
+those eight counters the model's edge is one earlier (``count_lead``). The
+export's two counters and every other register keep the block's edge. Where a
+``clk`` edge falls at the time of the ``reg_clk`` edge, each window is two
+edges.
+
+The lead was measured before it was written down, with the windows as
+plusargs in a debug copy. Read on the model edge before the access edge,
+only ``LANE0_POSTCARDS`` and ``LANE1_POSTCARDS`` failed. Cleared on the model
+edge before the access edge, ``EXPORT_RECORDS`` and ``EXPORT_BEATS`` failed,
+and cleared on the access edge, ``LANE0_POSTCARDS`` failed. With the lead on
+the two postcard counters alone, ``LANE0_RECORDS``, ``LANE0_DROPS`` and
+``LANE1_RECORDS`` still failed (``LANE0_RECORDS`` read one count short). With
+the lead on all eight lane counters, every run passed at 0.9 and 1.0 ns.
+
+With the access made one ``clk`` edge late (``request_sync`` registered once
+more in a debug copy), the wide windows of commit 9cccd02 let 10 of the 12
+runs pass, at each period, and only the two ``test=registers`` runs failed.
+With the new windows 8 of the 12 fail at each period (all but
+``test=workload``, ``test=stalls``, ``test=table`` and ``test=flush``), the
+first at 0.9 ns with "read of address 18 returned 000012d6, expected 4821 to
+4821".
+
 Results
 -------
 
-The record runs were made at commit f08cd0b, whose sources, bench and
+The record runs were made at commit 7a16d27, whose sources, bench and
 configuration the later commits of this run leave as they are::
 
    make bench BENCH_JOBS=8                  # 1.0 ns, build/signoff/bench
@@ -343,18 +380,13 @@ of commit 9cccd02 (f08cd0b for the first) that were not committed:
 What this run leaves open
 -------------------------
 
-- The reference model still takes a register access anywhere from the
-  request to the acknowledge: a read must match the model's registers at
-  some edge from the one before the request to the one after the
-  acknowledge, and a write's counter clear or ``DROPPED`` clear may fall on
-  any edge in between. That is wider than the synchronizers allow, which is
-  one edge, or two when edges coincide. The access-edge and ``reg_ack``
-  predictions above do not replace it: with the access one edge late,
-  ``test=random +seed=4`` and ``test=workload`` still pass, and only
-  ``test=registers`` catches it. The model's counters and buffer level are
-  kept as lower and upper bounds per edge, not edge-exact, so narrowing these
-  windows to the predicted access edge needs the model's counting to be made
-  exact first.
+- Transfers with a reset within four ``clk`` or three ``reg_clk`` edges keep
+  the wide windows, and their ``reg_ack`` edges are not predicted: 58 and 59
+  of the transfers of ``test=resets``, and one to three in most other runs.
+- A write of ``CONTROL`` or ``THRESHOLD`` still leaves every postcard sampled
+  from the request to the acknowledge free to take either value, which the
+  threshold and control campaigns count. That window was not narrowed to the
+  access edge.
 - The ``reg_ack`` prediction is met whatever the access edge within a few
   ``clk`` cycles, because ``u_ack_sync`` samples on ``reg_clk``; it checks the
   synchronizer stages, not the access edge.

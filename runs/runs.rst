@@ -250,7 +250,7 @@ standard-cell area without the 20 SRAMs (5,618 um2).
      - 4,181.2 um2 (101.4 of spares, 19 in use)
      - ``23-drc-whole-die.rst``
    * - 24
-     - 13758d8 to f08cd0b; the outline comparison on release 1.2's RTL (8bff083 with the fixed outline)
+     - 13758d8 to 7a16d27; the outline comparison on release 1.2's RTL (8bff083 with the fixed outline)
      - the bench with ``clk`` at 1.0 and 0.9 ns and ``reg_clk`` swept, coverage, mutants and planted faults at 1.0 ns, the register port model; synthesis to placement with the fixed outline
      - no layout of main's sources
      - no layout

@@ -40,9 +40,9 @@ of its nine runs with `clk` at 0.9 ns: the bench drove postcards and
 at 0.9 ns can fall between the reference model's sample and the `clk` edge.
 The bench now returns to the `clk` drive time after every `reg_clk` task,
 fails any input that changes after the model's sample, predicts each
-transfer's access and `reg_ack` edges from the synchronizers' sampling rule,
-and sweeps `reg_clk` over every phase of `clk` in three added runs. On the
-sources of commit f08cd0b, which later commits leave as they are, `make
+transfer's access and `reg_ack` edges from the synchronizers' sampling rule
+and judges reads and clears at that access edge, and sweeps `reg_clk` over every phase of `clk` in three added runs. On the
+sources of commit 7a16d27, which later commits leave as they are, `make
 bench` passes at 1.0 ns with coverage (100% of lines, 99.4% of branches),
 mutants (96.7% and 90.0%) and the nine planted faults of `DROPPED` and `ID`,
 and `make bench-period` passes the bench with `clk` at 0.9 ns (run 24). The
@@ -304,14 +304,10 @@ tag.
 - The random mutant draw of sign-off does not land in release 1.3's new
   logic; only the nine planted faults, which `make bench` runs, test it
   (run 24).
-- The reference model still takes a register access anywhere between the
-  request and the acknowledge, which is wider than the one edge (two where
-  edges coincide) that the synchronizers allow. The bench's access-edge and
-  `reg_ack` predictions narrow this only in the `DROPPED` edge tests and the
-  handshake's own edges: an access made one `clk` edge late is caught by
-  `test=registers` alone (run 24). The model's counters and buffer level are
-  kept as bounds, not edge by edge, so they must be made exact before the
-  windows can be narrowed.
+- Register transfers with a reset nearby keep the model's wide windows, from
+  the request to the acknowledge, and a write of `CONTROL` or `THRESHOLD`
+  still leaves every postcard sampled during the handshake free to take
+  either value (run 24).
 - Main's sources have no layout yet. `make signoff` on main would build one,
   and its `rebuilt` check fails until that layout's views are committed;
   `make base-digest` now writes the digests and compares them only when
