@@ -196,7 +196,7 @@ phase of ``clk``: ``+test=registers +reg_period_ns=10.07``, ``+test=resets
 +reg_period_ns=9.93 +reg_start_ns=0.5`` and ``+test=random +seed=4
 +reg_period_ns=10.03 +reg_start_ns=7.1``. A run with ``+reg_period_ns`` fails
 if a tenth of the period sees no request. The bench has 12 runs, the most
-that sign-off allows, and they took 1.6 s of simulation together
+that sign-off allows, and they took 1.8 s of simulation together
 (``rtl_simulation_s`` of the record run at 1.0 ns) against the rule's 40 s.
 
 .. list-table::
@@ -297,14 +297,15 @@ The timed transfers at 0.9 ns were 40 (``test=workload``), 42
 (``test=table``), 50 (``test=flush``), 58 to 65 (``test=random``), 116
 (``test=stalls``), 119 and 120 (``test=resets``, with 58 and 59 near a
 reset and not timed) and 286 (``test=registers``), all met. The 12 runs
-simulated 1.7 s together at 0.9 ns (``rtl_simulation_s``). The survivors are
+simulated 1.8 s together at 0.9 ns (``rtl_simulation_s``). The survivors are
 those listed in the README: two ways holding one signature, a command load
 while ``reg_rst_n`` is low, and bit 27 of a counter. The random draw of 50
 mutants has none in the ``DROPPED`` logic, which the nine planted faults
 test.
 
-CI (``.ci/run`` on a clean clone of commit 6f27c98 with an empty ``HOME``)
-passed in 30.6 minutes, while the record runs above shared the machine. Its
+CI (``.ci/run`` on a clean clone of commit 2cc0fbc with an empty ``HOME``)
+passed in 27.9 minutes, the first 16 of them beside the record run at 1.0 ns;
+its planted faults alone took 13 minutes. Its
 synthesis of release 1.3's sources needs 49.4% of the fixed core (3,609.4 um2
 of cells with 4,251 flip-flops at scan area), and its placed design passes
 the floorplan check with ``fixed_outline``.
