@@ -385,10 +385,12 @@ puts "cts_post: $strays stray registers moved to nearer leaves of their trees"
 # taken, the same 30 um that every register keeps to its leaf buffer: run 17 hung spares 100 um
 # from their leaves, which broke the 60 ps clock slew limit at TT, and releases 1.2 and 1.3 hung
 # four up to 69 um away. Where no leaf in reach has room, the spare takes the one that it reaches
-# earliest. Where no free leaf's buffer lies within reach at all, as for the spares among gated
-# postcard registers far from any ungated register, the spare gets a leaf buffer of its own beside
-# it, fed from the net above the nearest free leaf's buffer, so that it stays a sibling of that
-# leaf. The arrivals are then timed again, and a spare within SPARE_CLOCK_MARGIN ps of the tree's
+# earliest, if that ends SPARE_CLOCK_MARGIN ps ahead of the tree. Where no free leaf's buffer in
+# reach can take it, as for the spares among gated postcard registers far from any ungated
+# register, or where every leaf in reach ends too late (run 25's build E), the spare takes a leaf
+# buffer of the spares' own within reach with fewer than SPARE_LEAF_SPARES spares, or else gets
+# one beside it, fed from the net above the nearest free leaf's buffer, so that it stays a
+# sibling of that leaf. The arrivals are then timed again, and a spare within SPARE_CLOCK_MARGIN ps of the tree's
 # latest moves to its next leaf, three times at most.
 proc clock_sinks {} {
   set ::leaf_latest [dict create]
@@ -428,6 +430,7 @@ proc free_leaves {clock} {
 }
 
 set ::own_leaves 0
+set ::own_leaf_items {}
 proc own_leaf {inst clock} {
   set block [ord::get_db_block]
   lassign [centre [$inst getBBox]] x y
@@ -453,6 +456,7 @@ proc own_leaf {inst clock} {
   set box [$inst getBBox]
   $buffer setLocation [expr {[$box xMin] - [[$buffer getMaster] getWidth] - 500}] [$box yMin]
   $buffer setPlacementStatus PLACED
+  lappend ::own_leaf_items [list [$net getName] [centre [$buffer getBBox]]]
   incr ::own_leaves
   puts [format "cts_post: %s has no leaf buffer within %g um that can take it, gets %s beside it, fed from %s above %s (%.1f um away)" \
     [$inst getName] $::env(SPARE_CLOCK_REACH) [$buffer getName] [$parent getName] [$best getName] \
@@ -484,16 +488,40 @@ proc hang_spare {inst_name clock} {
   }]
   if {[llength $roomy]} {
     lassign [lindex [lsort -integer -index 0 $roomy] 0] distance leaf
-  } elseif {[llength $candidates]} {
-    lassign [lindex [lsort -real -index 2 $candidates] 0] distance leaf arrival
-    if {$arrival > $::tree_latest - $::env(SPARE_CLOCK_MARGIN)} {
-      utl::error FLW 968 "cts_post: no leaf of $clock within reach of $inst_name ends $::env(SPARE_CLOCK_MARGIN) ps ahead of the tree"
-    }
-    puts [format "cts_post: %s has no leaf with full room within reach, takes the earliest (%.1f ps predicted)" \
-      $inst_name $arrival]
   } else {
-    set leaf [own_leaf $inst $clock]
-    set distance [expr {[[$inst getMaster] getWidth] + 500}]
+    set leaf ""
+    if {[llength $candidates]} {
+      lassign [lindex [lsort -real -index 2 $candidates] 0] distance leaf arrival
+      if {$arrival > $::tree_latest - $::env(SPARE_CLOCK_MARGIN)} {
+        puts [format "cts_post: %s has no leaf within reach that ends %g ps ahead of the tree (earliest %.1f ps predicted)" \
+          $inst_name $::env(SPARE_CLOCK_MARGIN) $arrival]
+        set leaf ""
+      } else {
+        puts [format "cts_post: %s has no leaf with full room within reach, takes the earliest (%.1f ps predicted)" \
+          $inst_name $arrival]
+      }
+    }
+    if {$leaf eq ""} {
+      # A leaf buffer of the spares' own within reach with room, else a new one beside the spare
+      set own ""
+      foreach item $::own_leaf_items {
+        lassign $item name place
+        if {[dict exists $::spare_leaves $name] && [llength [dict get $::spare_leaves $name]] >= $::env(SPARE_LEAF_SPARES)} continue
+        if {[dict exists $::spare_tried $inst_name] && $name in [dict get $::spare_tried $inst_name]} continue
+        set own_distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+        if {$own_distance > $reach} continue
+        if {$own eq "" || $own_distance < $distance} {
+          set own $name
+          set distance $own_distance
+        }
+      }
+      if {$own ne ""} {
+        set leaf [$block findNet $own]
+      } else {
+        set leaf [own_leaf $inst $clock]
+        set distance [expr {[[$inst getMaster] getWidth] + 500}]
+      }
+    }
   }
   [$inst findITerm CLK] connect $leaf
   dict lappend ::spare_leaves [$leaf getName] $inst_name
