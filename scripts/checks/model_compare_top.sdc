@@ -1,7 +1,11 @@
 # Correlator model in a small top (ps, fF)
 
 # Clocks
-create_clock -name clk -period 1000 [get_ports clk]
+# clk at the block's 0.9 ns speed grade, as in the block's SDC: the comparison reads slacks, so a
+# period other than the block's shifts every clk port by the difference (100 ps at 1.0 ns, which
+# stopped the views of run 25's builds C and E at the 100 ps shift limit).
+set clk_period 900
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -45,14 +49,15 @@ set_input_delay -clock reg_clk -min [expr {0 + $early(reg_clk)}] [get_ports {reg
 set_output_delay -clock reg_clk -max [expr {4000 - $late(reg_clk)}] [get_ports {reg_ack reg_rdata*}]
 set_output_delay -clock reg_clk -min [expr {0 - $early(reg_clk)}] [get_ports {reg_ack reg_rdata*}]
 
-# Scan ports
-set_input_delay -clock clk -max [expr {300 + $late(clk)}] [get_ports scan_en]
+# Scan ports, each with 30% of its clock's period as in the block
+set scan_core [expr {0.3 * $clk_period}]
+set_input_delay -clock clk -max [expr {$scan_core + $late(clk)}] [get_ports scan_en]
 set_input_delay -clock clk -min [expr {0 + $early(clk)}] [get_ports scan_en]
-set_input_delay -clock clk -max [expr {300 + $late(clk)}] [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk -max [expr {$scan_core + $late(clk)}] [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay -clock clk -min [expr {0 + $early(clk)}] [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay -clock reg_clk -max [expr {3000 + $late(reg_clk)}] [get_ports {scan_in[7]}]
 set_input_delay -clock reg_clk -min [expr {0 + $early(reg_clk)}] [get_ports {scan_in[7]}]
-set_output_delay -clock clk -max [expr {300 - $late(clk)}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk -max [expr {$scan_core - $late(clk)}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay -clock clk -min [expr {0 - $early(clk)}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay -clock reg_clk -max [expr {3000 - $late(reg_clk)}] [get_ports {scan_out[7]}]
 set_output_delay -clock reg_clk -min [expr {0 - $early(reg_clk)}] [get_ports {scan_out[7]}]
