@@ -50,7 +50,8 @@ BACKEND_SETTINGS += \
 # Timing repair after global route aims 20 ps over zero: at 0.9 ns a capture path of the lane 0
 # table that repair had left at +5.5 ps in sign-off stood under the +10 ps target (run 25). A pin
 # that hold repair leaves short gets an HB2 hold cell, which kept two SRAM read enables at +48 ps
-# of setup where an HB4 took them to -21 ps.
+# of setup where an HB4 took them to -21 ps. An SRAM clock buffer keeps SLVT where its SRAM's clock
+# pins arrive within 2 ps of the latest flip-flop at FF (flow/route_post_detail.tcl).
 ROUTE_SETTINGS := \
   PRE_GLOBAL_ROUTE_TCL=$(FLOW_PROJECT)/flow/route_pre_global.tcl \
   POST_DETAIL_ROUTE_TCL=$(FLOW_PROJECT)/flow/route_post_detail.tcl \
@@ -59,6 +60,7 @@ ROUTE_SETTINGS := \
   ROUTE_HOLD_ROUNDS=3 \
   ROUTE_HOLD_SETUP_SPARE=40 \
   ROUTE_HOLD_CELL=HB2xp67_ASAP7_75t_R \
+  ROUTE_SRAM_CLOCK_MARGIN=2 \
   SETUP_SLACK_MARGIN=20
 
 # Final views

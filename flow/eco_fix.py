@@ -138,6 +138,9 @@ say(f"{removed_cuts} rail V1 cuts removed from {split_arrays} arrays, {len(made)
 # Swap flavours where no wire moves
 # The SRAM clock buffers take RVT: with SLVT, the two buffers in a pin channel drew enough to
 # lift the drop at the channel's top rows over 3% (run 05), and the SRAMs have timing to spare.
+# The route stage gives them RVT before its hold repair, and keeps SLVT where an SRAM would set
+# the block's insertion delay (flow/route_post_detail.tcl), so here they keep the flavour that it
+# chose, and any other fails.
 # The drivers of nets with 100 or more pins take SLVT: one such net in the batch buffer read
 # 334 ps of slew at FF against 320 ps (run 05).
 swapped = collections.Counter()
@@ -154,9 +157,17 @@ def swap(inst, flavour):
         swapped[f"{name} to {twin}"] += 1
 
 
+sram_flavours = collections.Counter()
 for inst in block.getInsts():
     if inst.getName().startswith("sram_clock_buffer_"):
-        swap(inst, "R")
+        flavour = inst.getMaster().getName().rsplit("_", 1)[1]
+        if flavour not in ("R", "SL"):
+            fail(f"{inst.getName()} is {inst.getMaster().getName()}, where the route stage gives RVT or SLVT")
+        sram_flavours[flavour] += 1
+if not sram_flavours:
+    fail("no SRAM clock buffer found")
+say("SRAM clock buffers as the route stage left them: "
+    + ", ".join(f"{count} on {flavour}" for flavour, count in sorted(sram_flavours.items())))
 for net in block.getNets():
     if net.getSigType() in ("POWER", "GROUND", "CLOCK") or len(net.getITerms()) < 100:
         continue

@@ -72,6 +72,37 @@ foreach net [$block getNets] {
 }
 puts "route_post_detail: $swapped cells given the eco stage's flavour"
 route_extract routed
+
+# Keep SLVT on an SRAM clock buffer whose SRAM would set the block's insertion delay
+# With RVT, the buffers of lane 1's ways 0 and 1 put their read clock pins at 200.5 and 199.8 ps
+# at FF, after every flip-flop (199.7 ps) and over the 200 ps insertion limit with the first
+# (run 25, build E); with SLVT they came to 193.9 and 193.6 ps, and the SRAMs' own paths kept
+# over 300 ps of setup slack at SS and 20 ps of hold at FF. A buffer goes back to SLVT where one
+# of its SRAM's clock pins arrives within ROUTE_SRAM_CLOCK_MARGIN ps of the latest flip-flop, or
+# after it, at the fast corner: the early arrivals, the smaller of the two corners.
+proc route_sram_clocks {} {
+  set latest 0.0
+  foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "direction == input"] {
+    if {![get_property $pin is_register_clock] || [get_property [get_cells -of_objects $pin] is_memory]} continue
+    set latest [expr {max($latest, [get_property $pin arrival_min_rise])}]
+  }
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sram_clock_buffer_* [$inst getName]]} continue
+    set arrival 0.0
+    foreach pin [get_pins -of_objects [get_nets [[[$inst findITerm Y] getNet] getName]] -filter "direction == input"] {
+      set arrival [expr {max($arrival, [get_property $pin arrival_min_rise])}]
+    }
+    if {$arrival >= $latest - $::env(ROUTE_SRAM_CLOCK_MARGIN)} {
+      route_flavour $inst SL
+      incr kept
+      puts [format "route_post_detail: %s keeps SLVT, its SRAM clocked at %.1f ps at FF against the latest flip-flop's %.1f ps" \
+        [$inst getName] $arrival $latest]
+    }
+  }
+  puts "route_post_detail: $kept SRAM clock buffers kept on SLVT"
+}
+route_sram_clocks
 route_hold_slack routed
 
 # Insert hold cells against the extracted wires
