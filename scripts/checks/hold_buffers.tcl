@@ -222,7 +222,8 @@ set delay_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {[regexp {(^|/)hold[0-9]+$} $name]} {
+  # hold<N> from repair_timing, hold_pin_* from the route stage's cells at pins that it left short
+  if {[regexp {(^|/)hold[0-9]+$} $name] || [regexp {(^|/)hold_pin_[0-9_]+$} $name]} {
     if {![is_buffer $inst]} {
       fail "$name is a $master, not a buffer"
     }
@@ -244,7 +245,7 @@ foreach inst $buffers {
     incr prefixed
   }
 }
-puts "hold_buffers: [llength $buffers] hold buffers ([expr {[llength $buffers] - $prefixed}] named hold<N>,\
+puts "hold_buffers: [llength $buffers] hold buffers ([expr {[llength $buffers] - $prefixed}] named hold<N> or hold_pin_*,\
   $prefixed with a hierarchy prefix): [join [lmap {key value} $masters {string cat $value " " $key}] {, }]"
 if {[dict size $others]} {
   puts "hold_buffers: other cells with hold in their name, not counted:\
