@@ -544,7 +544,8 @@ their plusargs (see the README for the list).
      - The locked bench at 0.9 ns, 16 of 16 items with the three
        ``reg_clk`` sweeps (run 25, on release 1.3's RTL and on each RTL
        change); gate-level simulation and the workload's power in sign-off
-       (run 25, build B, a trial layout: ``gatesim`` 24 of 24, ``power`` 4 of 4).
+       (run 25, build B, a trial layout: ``gatesim`` 24 of 24, ``power`` 4 of 4;
+       release 2.0, run 26: the same).
    * - T2
      - medium
      - Found in the plan: moving the export output slice's clock gate and
@@ -559,10 +560,10 @@ their plusargs (see the README for the list).
        1.3's logic.
      - The export group's worst path: -5.8 ps at the clock tree stage with
        release 1.3's logic, +105.8 ps with ``ready_choice`` (run 25); in
-       sign-off of build C the block's worst ``func`` path, +18.0 ps, runs
-       from ``export_tready`` to the batch buffer's level. Sign-off
-       ``clocks`` 16 of 16 on build C; own ``clock_tree`` there 209.7 ps at
-       FF on two SRAM clock pins (row F5, open).
+       sign-off of release 2.0 (run 26) the block's worst ``func`` path,
+       +13.9 ps, runs from ``export_tready`` to the batch buffer's level.
+       Sign-off ``clocks`` 16 of 16 (port skew 34.3 ps against 45 ps); own
+       ``clock_tree`` 199.7 ps at FF (row F5).
    * - T3
      - medium
      - Found in the plan: port budgets taken as 40% and 45% of the period
@@ -572,7 +573,7 @@ their plusargs (see the README for the list).
        and 4 ns (register port), as the chip gave them; the block takes the
        whole cut. The scan ports' functional budgets, which the project sets
        at 30% of their clock, are written from the period (270 ps).
-     - Sign-off ``sdc`` and ``slack`` (run 25).
+     - Sign-off ``sdc`` and ``slack`` (run 25; release 2.0, run 26).
    * - T4
      - medium
      - Found in the plan: crossing bounds of one core period would put
@@ -586,8 +587,8 @@ their plusargs (see the README for the list).
        which holds the bound, the clocks' insertion difference and setup
        (specification, Timing exceptions). The model covers 2 to 12 edges.
      - Sign-off ``crossings``, ``constrained`` and ``slack`` in ``shift``
-       (+189.1 ps on build C, target +50 ps); ``make model`` with 1,320,037 states
-       (run 25).
+       (+191.5 ps on release 2.0, run 26, target +50 ps); ``make model`` with
+       1,320,037 states (run 25).
    * - F2
      - low
      - Release 1.3's GDS has 34 more V5.M6.AUX.2 and 2 more M4.S.3 markers
@@ -606,17 +607,24 @@ their plusargs (see the README for the list).
        leaf's buffer. The spare check fails a spare more than 30 um from its
        leaf buffer, and a leaf of spares alone without a sibling leaf of
        ordinary registers.
-     - ``make check-spares`` (build C's first route: all ten rules, at most 27.9 um from a leaf
-       buffer, eight leaf buffers of the spares' own) and ``check-spares-test`` with the far
-       leaf and lone leaf faults (run 25).
+     - ``make check-spares`` on release 2.0 (run 26: all ten rules, at most 29.7 um from a
+       leaf buffer, four leaf buffers of the spares' own) and ``check-spares-test`` with the
+       far leaf and lone leaf faults (run 25). A spare whose leaves in reach all end within
+       3 ps of the tree's latest sink also takes a leaf buffer of the spares' own (run 25,
+       build E).
    * - F5
      - medium
      - The FF insertion maximum of releases 1.2 and 1.3 is 199.9 ps against
        the 200 ps promised to the chip, with no room for a later change of
        the tree.
      - Release 2.0's record gives the margin and the branches that set it.
-     - Open: build C of run 25 reached 209.7 ps at FF, on the clock pins of
-       SRAMs ``u_lane1`` ``g_way[3]`` and ``g_way[2]``, whose clock buffers
-       had moved 25 um to a rail stack, against 198.3 ps at its latest
-       flip-flop. The flow now moves an SRAM clock cell only within 6 um.
-       Release 2.0's record is to give the margin and its branches.
+     - Release 2.0's record (run 26, Fast clock insertion): 199.7 ps at FF,
+       0.3 ps of margin, set by the seven registers on
+       ``clknet_leaf_18_clk_regs`` behind ``clkbuf_3_5_0_clk_regs``, whose
+       leaf buffer takes 65.1 ps with the block's largest clock slew at its
+       input; the next leaf ends at 198.9 ps and the latest SRAM clock pin
+       at 196.1 ps. On the way: build C reached 209.7 ps on two SRAM clock
+       pins whose buffers had moved 25 um (the flow now moves an SRAM clock
+       cell only within 6 um), and build E 200.5 ps on lane 1's way 0, whose
+       RVT clock buffer now keeps SLVT (route stage). The margin stays
+       small: a later change can't load that leaf (README, Open).

@@ -7,10 +7,9 @@ its postcard pins on the north edge, its export pins on the south edge, and
 clock, resets, register port and scan on the west edge. Signals use M2 to M7,
 and nothing of the block is above M7.
 
-The figures in these notes come from run 18 (``runs/18-release-1.2.rst``), the
-layout of release 1.2, unless a table names another source. Release 1.3
-(runs 21 and 22) repeats them, except where the table of changes by release
-below says otherwise.
+The figures in these notes come from run 26 (``runs/26-release-2.0.rst``),
+the layout of release 2.0, unless a table names another source. The figures
+of releases 1.0 to 1.3 are in these notes at their tags.
 
 Pins
 ----
@@ -40,17 +39,20 @@ at the fast corner.
      - Mean arrival at the port registers, FF
      - Largest insertion delay, SS / FF
    * - ``clk``
-     - 251.1 ps
-     - 165.5 ps
-     - 295.1 / 199.9 ps
+     - 245.2 ps (251.1 ps in release 1.3)
+     - 161.3 ps (165.5 ps)
+     - 288.1 / 199.7 ps (295.1 / 199.9 ps)
    * - ``reg_clk``
-     - 112.8 ps
-     - 70.9 ps
-     - 123.0 / 76.5 ps
+     - 113.1 ps (112.8 ps)
+     - 71.0 ps (70.9 ps)
+     - 123.7 / 76.5 ps (123.0 / 76.5 ps)
 
 The mean arrivals are those that ``make views`` reports while it writes the
 SDC (``write_sdc_view``), and the largest insertion delays come from the
-clock tree check over every sink, the SRAM clock pins included.
+clock tree check over every sink, the SRAM clock pins included. The
+fast corner's 199.7 ps leaves 0.3 ps under the 200 ps limit, set by one leaf
+of ``clk`` (``runs/26-release-2.0.rst``, Fast clock insertion); the chip can
+count on 200 ps, not on less.
 
 Port budgets
 ------------
@@ -83,10 +85,10 @@ Views
 ``make views`` writes every view from the final database and its extracted
 parasitics into ``build/views``. The abstract and the four timing models are
 also committed in ``views/``, and sign-off holds the committed copies equal to
-the ones just built. The committed views come from run 21's changed
-layout, release 1.3 (``make eco13-views`` at tag ``v1.3``), which the clean rebuild of run 22
-wrote again byte for byte; the abstract is release 1.2's. The views of
-releases 1.0 to 1.2 are those of their tags.
+the ones just built. The committed views come from run 26's layout,
+release 2.0, which the clean rebuild of run 27 wrote again byte for byte; the
+abstract is byte for byte release 1.2's and 1.3's. The views of releases 1.0
+to 1.3 are those of their tags.
 
 .. list-table::
    :header-rows: 1
@@ -162,245 +164,20 @@ of these. It also drives the clock pins with a ``BUFx2`` and with a ``BUFx8``
 in place of the ``BUFx4``, and then takes the top's budgets from the block's
 clock arrivals under the same driver. The check fails if a model is more
 than 3 ps optimistic in any port group under any of these conditions, or if
-a model lacks the supply pins. The tables give the model's slack minus the
-block's for each group on the layout of release 1.3 (run 22, the same
-models as run 21's), so a positive value is optimistic.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port group
-     - Check
-     - ``BUFx2``, SS
-     - ``BUFx4``, SS
-     - ``BUFx8``, SS
-     - ``BUFx2``, FF
-     - ``BUFx4``, FF
-     - ``BUFx8``, FF
-   * - Postcard inputs
-     - setup
-     - -0.1
-     - +0.0
-     - +0.2
-     - -0.1
-     - -0.0
-     - +0.4
-   * - Postcard inputs
-     - hold
-     - +0.7
-     - +0.0
-     - -0.6
-     - -0.1
-     - +0.0
-     - -0.5
-   * - ``export_tready``
-     - setup
-     - +0.7
-     - +0.0
-     - +0.1
-     - +0.1
-     - -0.0
-     - +0.2
-   * - ``export_tready``
-     - hold
-     - -0.1
-     - +0.0
-     - -0.1
-     - +0.0
-     - +0.0
-     - -0.2
-   * - Register port inputs
-     - setup
-     - -0.1
-     - -0.0
-     - +0.1
-     - -0.1
-     - +0.0
-     - -0.0
-   * - Register port inputs
-     - hold
-     - +0.6
-     - +0.0
-     - -0.6
-     - -0.2
-     - +0.0
-     - -0.7
-   * - Scan inputs
-     - setup
-     - -0.1
-     - -0.0
-     - +0.0
-     - -0.0
-     - -0.0
-     - +0.0
-   * - Scan inputs
-     - hold
-     - +0.7
-     - +0.0
-     - -0.6
-     - -0.1
-     - +0.0
-     - -0.5
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port group
-     - Check
-     - 2 fF, SS
-     - 5 fF, SS
-     - 15 fF, SS
-     - 2 fF, FF
-     - 5 fF, FF
-     - 15 fF, FF
-   * - Export outputs
-     - max
-     - +0.0
-     - +0.0
-     - +0.1
-     - +0.0
-     - +0.0
-     - +0.0
-   * - Export outputs
-     - min
-     - -0.0
-     - -0.0
-     - -0.0
-     - -0.0
-     - +0.0
-     - -0.0
-   * - Register port outputs
-     - max
-     - +0.0
-     - -0.0
-     - -0.2
-     - +0.0
-     - -0.0
-     - +0.0
-   * - Register port outputs
-     - min
-     - -0.0
-     - +0.0
-     - -0.0
-     - -0.0
-     - +0.0
-     - -0.0
-   * - Scan outputs
-     - max
-     - +0.0
-     - +0.0
-     - +0.0
-     - +0.0
-     - +0.0
-     - +0.0
-   * - Scan outputs
-     - min
-     - -0.0
-     - -0.0
-     - +0.2
-     - -0.0
-     - -0.0
-     - +0.2
+a model lacks the supply pins. The tables below give the model's slack minus
+the block's for each group on the layout of release 2.0 (run 26), so a
+positive value is optimistic; ``make check-models`` writes them
+(``doc/model_tables.rst`` is its ``models.rst`` under a comment that says
+so).
 
 The models follow the slew of the data pins but not that of the clock pins,
 which the calibration drives with the ``BUFx4`` alone. A clock pin slew away
 from the ``BUFx4``'s (47.3 ps on ``clk`` at SS, 21.8 ps at FF, run 07)
-therefore costs accuracy, up to 2.4 ps with a ``BUFx2`` on release 1.3's layout. Keep the
-slew at the clock pins near the ``BUFx4``'s, or allow a margin of that size.
+therefore costs accuracy, up to 2.5 ps with a ``BUFx2`` on release 2.0's
+layout (2.4 ps on release 1.3's), as the last table gives. Keep the slew at
+the clock pins near the ``BUFx4``'s, or allow a margin of that size.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Port group
-     - Check
-     - ``BUFx2`` on the clock pins, SS
-     - ``BUFx8`` on the clock pins, SS
-     - ``BUFx2`` on the clock pins, FF
-     - ``BUFx8`` on the clock pins, FF
-   * - Postcard inputs
-     - setup
-     - -1.6
-     - +0.9
-     - +0.3
-     - -0.2
-   * - Postcard inputs
-     - hold
-     - +2.4
-     - -1.5
-     - -0.1
-     - +0.1
-   * - ``export_tready``
-     - setup
-     - -1.6
-     - +0.9
-     - +0.3
-     - -0.2
-   * - ``export_tready``
-     - hold
-     - +2.4
-     - -1.5
-     - -0.2
-     - +0.1
-   * - Register port inputs
-     - setup
-     - -0.7
-     - +0.7
-     - -0.3
-     - +0.2
-   * - Register port inputs
-     - hold
-     - +2.1
-     - -1.6
-     - +0.7
-     - -0.6
-   * - Scan inputs
-     - setup
-     - -1.6
-     - +0.9
-     - +0.3
-     - -0.2
-   * - Scan inputs
-     - hold
-     - +2.4
-     - -1.5
-     - -0.1
-     - +0.1
-   * - Export outputs
-     - max
-     - +2.4
-     - -1.5
-     - -0.2
-     - +0.1
-   * - Export outputs
-     - min
-     - -1.6
-     - +0.9
-     - +0.3
-     - -0.2
-   * - Register port outputs
-     - max
-     - +2.1
-     - -1.6
-     - +0.7
-     - -0.5
-   * - Register port outputs
-     - min
-     - -0.7
-     - +0.7
-     - -0.2
-     - +0.2
-   * - Scan outputs
-     - max
-     - +2.4
-     - -1.5
-     - -0.1
-     - +0.1
-   * - Scan outputs
-     - min
-     - -1.6
-     - +0.9
-     - +0.3
-     - -0.2
+.. include:: model_tables.rst
 
 Before this calibration, each pin took one shift at the ``BUFx4`` and 5 fF.
 On run 07's layout those models were up to 3.5 ps optimistic in the postcard
@@ -424,10 +201,12 @@ budget must leave the block its 3%. Each SRAM is taken at 1.67 mW from release
 
    * - Figure
      - Value
-   * - Static IR drop, from the pins, SRAMs at 1.5 mW
-     - 2.76% (19.3 mV)
-   * - Power on the workload, TT
-     - 47.6 mW (SRAMs 30.4 mW, clock 5.4 mW, leakage 0.08 mW)
+   * - Static IR drop, from the pins, SRAMs at 1.67 mW
+     - 2.61% (18.3 mV on ``VSS``; release 1.3: 2.76% with the SRAMs at
+       1.5 mW)
+   * - Power on the workload, TT, ``clk`` at 0.9 ns
+     - 52.7 mW (SRAMs 33.8 mW, clock 6.0 mW, leakage 0.09 mW; release 1.3
+       at 1.0 ns: 47.6 mW, SRAMs 30.4 mW, clock 5.4 mW)
 
 Resets and start-up
 -------------------
@@ -462,8 +241,8 @@ inverts its data.
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``clk``
-     - 601
-     - inverted
+     - 602
+     - as shifted in
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - ``clk``
@@ -501,11 +280,11 @@ inverts its data.
      - inverted
 
 To shift, hold ``scan_en`` at 1 and run both clocks at 10 ns or slower. In
-that mode (``shift``) the block has +184.5 ps of setup slack at SS and
-+10.5 ps of hold slack at FF (sign-off, run 18). ``scan_en`` is also the
+that mode (``shift``) the block has +191.5 ps of setup slack at SS and
++11.0 ps of hold slack at FF (sign-off, run 26). ``scan_en`` is also the
 test enable of every clock gate, so the gated branches clock while it is high.
 In functional operation ``scan_en`` must be held at 0. It is timed against
-``clk`` with the 300 ps budget above, and reaches the ``reg_clk`` registers
+``clk`` with the 270 ps budget above, and reaches the ``reg_clk`` registers
 under the crossing bound of the specification.
 
 SRAM timing
@@ -525,16 +304,23 @@ Changes by release
 
    * - Release
      - What changes for the chip
-   * - 2.0 (not released yet)
+   * - 2.0
      - ``clk`` at 0.9 ns (1.11 GHz), with release 1.3's function cycle for
-       cycle. The port budgets of the functional interfaces stay as above;
-       the scan ports' functional budgets are 270 ps, 30% of the period.
-       Each SRAM is taken at 1.67 mW. Outline, every signal pin's layer and
-       rectangle and the power pins are release 1.3's: the flow fixes each
-       pin where release 1.3's abstract has it, and ``make abstract-compare``
-       fails on any difference. The timing models, clock arrivals and power
-       figures of this document are release 1.3's until release 2.0's views
-       are written (run 25 is the trial record).
+       cycle (the locked bench and reference model of release 1.3 pass
+       unchanged). The port budgets of the functional interfaces stay as
+       above; the scan ports' functional budgets are 270 ps, 30% of the
+       period. Each SRAM is taken at 1.67 mW. Outline, every signal pin's
+       layer and rectangle and the power pins are release 1.3's: the flow
+       fixes each pin where release 1.3's abstract has it, ``make
+       abstract-compare`` fails on any difference, and the abstract is byte
+       for byte release 1.3's. The block is built on every layer again, so
+       the spare cells (971, 100.0 um2), the scan chains' order and the
+       timing models are new. Against release 1.3's the models moved by up
+       to 174 ps at SS and 81 ps at FF in a setup or hold table, and up to
+       71 ps at SS and 41 ps at FF in a clock-to-output table (``make
+       model-shift MODEL_SHIFT_BEFORE=v1.3``, run 26), since the period,
+       the placement and the paths changed: read release 2.0's models, not
+       release 1.3's. Release 2.0 is signed off (runs 26 to 28).
    * - 1.3
      - ``STATUS[1]`` is ``DROPPED``: it is set when either lane's ``DROPS``
        counter counts, cleared by a write of ``STATUS`` with data bit 1

@@ -294,7 +294,12 @@ register tree, not on a tree of their own: each SRAM has a ``BUFx24`` beside
 its clock pins, fed by a branch buffer of its own halfway to the driver above
 the SRAM's nearest leaf buffer, on that driver's input, so that the two
 buffers to an SRAM stand in for that driver and the leaf. The two clock pins
-of an SRAM load their driver with 50 fF. The tree builder balances the free
+of an SRAM load their driver with 50 fF. The SRAM clock buffers are RVT, for
+the drop at the SRAM channels, except where an SRAM's clock pins would then
+arrive within 2 ps of the latest flip-flop at the fast corner: those keep
+SLVT, so that no SRAM sets the block's insertion delay (with RVT, lane 1's
+ways 0 and 1 reached 200.5 ps at FF in run 25, over the 200 ps limit). The
+tree builder balances the free
 registers against the gated ones with a chain of delay buffers ahead of the
 free tree. Because the SRAM branches load the free tree's upper nets, the
 tree script then takes buffers out of that chain while the free tree's latest
@@ -740,8 +745,9 @@ an AND2 or OR2.
 The clusters follow the density of the logic, not a grid. The scan stage
 counts the placed cells on 2.5 um bins and takes cluster centres one at a
 time, each where it reaches the most cells not yet reached within 17.5 um, until
-every cell is reached. That gives 44 clusters, 7.5 um inside the 25 um rule to
-allow for the bins and for legalization. Each cluster holds one gate set, and
+every cell is reached. That gave 44 clusters in releases 1.2 and 1.3 and 46
+in release 2.0, whose placement is new (971 cells, 100.0 um2), 7.5 um inside
+the 25 um rule to allow for the bins and for legalization. Each cluster holds one gate set, and
 sets are added to the cluster with the most cells per set until the spares
 reach 100 um2. The dense clusters in the lanes and the shared column hold
 three or four sets, and the sparse ones among the SRAMs and at the corners one.
@@ -867,7 +873,10 @@ its row, at the pair nearest to where it would stand, if that pair lies
 within 6 um. On run 25's build C, without that limit, two SRAMs whose clock
 pins face a 1.5 um gap took buffers 25 um away, and their clock pins came 10
 ps after the 200 ps insertion limit at FF; those two buffers now stay where
-they would stand.
+they would stand. On release 2.0's layout (run 26) every one of the 40 cells
+stands within 5.51 um of where it would, and sign-off ``ir`` gives 2.61%
+(18.3 mV on ``VSS``, at ``sram_clock_branch_14``; ``VDD`` 2.13%); build B
+of run 25, with every cell moved to a pair however far, gave 1.94%.
 
 Supply stacks
 ~~~~~~~~~~~~~

@@ -340,14 +340,52 @@ the tree's latest sink at FF. A spare in that case may take a leaf buffer of
 its own, whose single load brings its arrival ahead of the loaded leaves; the
 script does that today only where no leaf is in reach at all.
 
+Build E, continued: the spares' own leaves
+------------------------------------------
+
+From commit 1075076, a spare whose leaves in reach all end within 3 ps of
+the tree's latest sink takes a leaf buffer of the spares' own within reach
+that has room, or a new one beside it. Build E ran again from its clock tree
+stage (the same placement): the 40 spare flip-flops hung on 22 leaves, four
+of them the spares' own (``clkbuf_spare_0`` to ``_3``), the latest spare at
+179.7 ps against the tree's 186.3 ps at the stage's estimate. The stages to
+the final files took 52.5 minutes. The route stage's extraction gave setup
++14.2 ps at SS and hold +11.0 ps at FF after two rounds of hold repair.
+
+On that layout (``build/signoff/trial_e``, ``--only slack,clocks,power``):
+``func`` setup +13.9 ps, hold +11.0 ps, ``clocks`` 16 of 16, 52.723 mW
+(19.32 mW of logic). ``make check-spares``: every one of the ten rules, 100.0
+um2 in 971 spares, reach at most 21.6 um, spare flip-flops at most 29.7 um
+from their leaf buffers. ``make abstract-compare``: outline, 1,125 pins and
+the power pins equal to release 1.3's. SLVT 17.38%.
+
+Two misses remained:
+
+- ``make check-clock-tree`` gave 200.5 ps at FF, over the 200 ps limit, at
+  lane 1's way 0 read clock (way 1: 199.8 ps). The latest flip-flops
+  (``u_regs/prescaler``, lane 0's table) stood at 199.7 ps. The two SRAM
+  clock buffers are RVT, given by the route stage for the drop at the SRAM
+  channels (run 05). In an STA session at FF on the same wires, SLVT took
+  the two clock pins to 193.9 and 193.6 ps; the SRAMs' own paths kept 321 ps
+  of setup slack at SS, and their hold went from +13.5 to +20.1 ps at FF.
+  From commit 1827364 the route stage keeps SLVT on an SRAM clock buffer
+  whose SRAM's clock pins arrive within 2 ps of the latest flip-flop at FF,
+  before its hold repair, and ``flow/eco_fix.py`` keeps the flavour that the
+  route stage chose.
+- ``make views`` stopped in the model calibration: ``12615 shifts beyond
+  100 ps``, every ``clk`` port shifted by about 122 ps. The model
+  comparison's top (``scripts/checks/model_compare_top.sdc``) still ran
+  ``clk`` at 1.0 ns; it compares slacks, so each ``clk`` port moved by the
+  100 ps of the period. Build C's views had stopped the same way. From
+  commit e2a754b the top runs ``clk`` at 0.9 ns and the scan budgets at 30%
+  of it; on build E the calibration's shifts were then 9 to 73 ps at SS and
+  the views were written.
+
 What is open
 ------------
 
-No layout has been built yet with the fixed pins and the 6 um limit on the
-SRAM clock cells. That layout's views, its record sign-off, the clean
-rebuild and its sign-off against the record, the release run, the whole-die
-DRC with seeds chosen for its GDS, the base digests and ``make model-shift``
-against ``v1.3`` remain, as the README lists.
+The layout of commit 1827364, its views, record sign-off, clean rebuild and
+release run are run 26 and after.
 
 ``make bench-period BENCH_PERIOD=1.0`` (commit 8c8bd40, the RTL of build C)
 passed the bench at release 1.3's 1.0 ns: 16 of 16 items, 367 s at three

@@ -260,7 +260,7 @@ standard-cell area without the 20 SRAMs (5,618 um2).
      - placed databases equal to run 22's
      - ``24-bench-at-other-periods.rst``
    * - 25
-     - 545da6d to 447a0e5 (builds A to C), fe53be0 (build D, stopped)
+     - 545da6d to 447a0e5 (builds A to C), fe53be0 (build D, stopped), fd1ed7a and 1075076 (build E)
      - release 2.0 at 0.9 ns: placement and clock tree of release 1.3's logic, two export logic changes, the SRAM clock cells at the rails' stacks, spares within 30 um of their leaves, the routed hold repair on sign-off's reference registers; trial sign-off runs on builds B and C
      - +18.0 ps (sign-off ``slack``, SS, build C)
      - 0
@@ -269,3 +269,13 @@ standard-cell area without the 20 SRAMs (5,618 um2).
      - build B: 0 judged markers in the run's 40 windows after the wire-tail fix; 0 router markers
      - 4,176.5 um2 (build B, 101.4 of spares)
      - ``25-release-2.0.rst``
+   * - 26
+     - 1827364 (views ee680df, record ba25042); placement and tree of run 25's build E
+     - release 2.0 at 0.9 ns: route stage with the SRAM clock buffers' flavour chosen by arrival, views with the model comparison at 0.9 ns, ``make signoff SIGNOFF_RECORD=--record`` (SIGNOFF PASS, own checks but ``check-models-test``)
+     - +13.9 ps (sign-off, SS)
+     - 0
+     - +11.0 ps (sign-off, FF)
+     - 0
+     - 0 judged markers in the run's 40 windows; 0 router markers
+     - 4,189.8 um2 (100.0 of spares)
+     - ``26-release-2.0.rst``
