@@ -279,3 +279,13 @@ standard-cell area without the 20 SRAMs (5,618 um2).
      - 0 judged markers in the run's 40 windows; 0 router markers
      - 4,189.8 um2 (100.0 of spares)
      - ``26-release-2.0.rst``
+   * - 27
+     - clean checkout of 1827364 with an empty build, then ba25042 and 0dacfed
+     - release 2.0 from an empty build: final DEF and netlist byte for byte run 26's, views equal to the committed ones, ``make signoff`` against run 26's record and ``make release``, both SIGNOFF PASS; base digests equal to run 26's
+     - +13.9 ps (sign-off, SS)
+     - 0
+     - +11.0 ps (sign-off, FF)
+     - 0
+     - 0 judged markers in the run's 40 windows; 0 router markers
+     - 4,189.8 um2 (100.0 of spares)
+     - ``27-clean-checkout-release-2.0.rst``

@@ -43,7 +43,11 @@ of logic), FF clock insertion 199.7 ps. Its figures are `runs/signoff.csv`
 (commit ba25042) and its views are in `views/` (commit ee680df); the abstract
 is byte for byte release 1.3's, and `make abstract-compare` holds the
 outline, the 1,125 signal pins and the power pins equal to release 1.3's
-(`signoff/abstract_v1.3.json`). CLEAN_REBUILD DRC_WHOLE_DIE
+(`signoff/abstract_v1.3.json`). A full rebuild from a clean checkout (run
+27, `runs/27-clean-checkout-release-2.0.rst`) made the same final DEF and
+netlist, views byte for byte those of `views/` and equal base digests
+(`runs/26-base-digest.txt`), and passed `make signoff`, whose record check
+compared it with run 26, and `signoff run --release`. DRC_WHOLE_DIE
 
 Three changes in the design, each found in a report of run 25, meet the
 timing and drop targets: `export_tready` now chooses the export output
@@ -142,17 +146,17 @@ ba25042), and the clean rebuild column from run 27.
 
 | Figure | Release 1.3 (run 21) | Release 2.0 target | Release 2.0 (run 26) | Clean rebuild (run 27) | Source |
 |---|---|---|---|---|---|
-| Setup WNS at SS, `func` / `shift` | +37.9 / +184.4 ps at 1.0 ns | at least +10 / +50 ps at 0.9 ns | +13.9 / +191.5 ps (`export_tready` to `u_buffer/level[0]`) | R27_SETUP | sign-off `slack` |
-| Hold WNS at FF, both modes | +10.6 ps | at least +10 ps | +11.0 ps | R27_HOLD | sign-off `slack` |
-| Static IR drop | 2.76% (SRAMs at 1.5 mW) | at most 3%, SRAMs at 1.67 mW | 2.61% (18.3 mV on `VSS` at an SRAM clock branch) | R27_IR | sign-off ir |
-| Clock insertion maximum FF / SS | 199.9 / 295.1 ps | at most 200 / 350 ps | 199.7 / 288.1 ps (0.3 ps of margin at FF, one leaf: run 26, design review F5) | R27_CLOCK | own check `clock_tree` |
-| Standard-cell area, spares included | 4,181.2 um2 | at most 4,400 um2 | 4,189.8 um2 | R27_AREA | sign-off |
-| Logic power on the workload (`power_mw` minus `macro_power_mw`) | 17.17 mW | at most 19.8 mW | 18.89 mW (52.73 minus 33.85) | R27_POWER | sign-off power |
-| SLVT share of cells | 14.44% | at most 35% | 17.39% | R27_SLVT | own check `vt_share` |
-| Hold buffers (`make hold-buffers`) | 1,630 | at most 2,000 | 1,535 | R27_HOLDBUF | own check |
-| Spare cells | 101.4 um2, 40 flip-flops, 25 um reach | 2% to 3% of the standard-cell area, at most 64 flip-flops, 25 um reach, each spare flip-flop within 30 um of its leaf | 100.0 um2 (2.39%), 40 flip-flops, 21.6 um reach, spare flip-flops at most 29.7 um from their leaf buffers | R27_SPARES | own check `check-spares` |
-| Abstract against release 1.3's | | outline and every pin equal | equal; the LEF is byte for byte release 1.3's | R27_ABSTRACT | own check `abstract-compare` |
-| Every other row of the table below | within its limit | within its limit | within its limit | R27_OTHER | as below |
+| Setup WNS at SS, `func` / `shift` | +37.9 / +184.4 ps at 1.0 ns | at least +10 / +50 ps at 0.9 ns | +13.9 / +191.5 ps (`export_tready` to `u_buffer/level[0]`) | the same | sign-off `slack` |
+| Hold WNS at FF, both modes | +10.6 ps | at least +10 ps | +11.0 ps | the same | sign-off `slack` |
+| Static IR drop | 2.76% (SRAMs at 1.5 mW) | at most 3%, SRAMs at 1.67 mW | 2.61% (18.3 mV on `VSS` at an SRAM clock branch) | the same | sign-off ir |
+| Clock insertion maximum FF / SS | 199.9 / 295.1 ps | at most 200 / 350 ps | 199.7 / 288.1 ps (0.3 ps of margin at FF, one leaf: run 26, design review F5) | the same | own check `clock_tree` |
+| Standard-cell area, spares included | 4,181.2 um2 | at most 4,400 um2 | 4,189.8 um2 | the same | sign-off |
+| Logic power on the workload (`power_mw` minus `macro_power_mw`) | 17.17 mW | at most 19.8 mW | 18.89 mW (52.73 minus 33.85) | the same | sign-off power |
+| SLVT share of cells | 14.44% | at most 35% | 17.39% | the same | own check `vt_share` |
+| Hold buffers (`make hold-buffers`) | 1,630 | at most 2,000 | 1,535 | the same | own check |
+| Spare cells | 101.4 um2, 40 flip-flops, 25 um reach | 2% to 3% of the standard-cell area, at most 64 flip-flops, 25 um reach, each spare flip-flop within 30 um of its leaf | 100.0 um2 (2.39%), 40 flip-flops, 21.6 um reach, spare flip-flops at most 29.7 um from their leaf buffers | the same | own check `check-spares` |
+| Abstract against release 1.3's | | outline and every pin equal | equal; the LEF is byte for byte release 1.3's | the same | own check `abstract-compare` |
+| Every other row of the table below | within its limit | within its limit | within its limit | the same | as below |
 
 ### Targets of release 1.2
 
@@ -230,7 +234,10 @@ Release 1.0's figures are in its tag.
 
 - Release 2.0 signed off (run 26): `make signoff SIGNOFF_RECORD=--record`
   on the layout of commit 1827364 gave SIGNOFF PASS at 0.9 ns with an empty
-  pending list, its views and record committed; CLEAN_CLOSED DRC_CLOSED
+  pending list, its views and record committed; the clean rebuild of run 27
+  with the same final DEF, netlist, views and base digests, `make signoff`
+  against run 26's record and `signoff run --release`, both SIGNOFF PASS.
+  DRC_CLOSED
 - Release 2.0's speed grade (run 25): the specification's limits at 0.9 ns
   copied, `clk` at 0.9 ns in `design.json` and the functional SDC with the
   scan ports' budgets written from the period, the crossing bounds kept at
