@@ -8,11 +8,10 @@
 # The seeds are chosen for one GDS: the draws follow the layout, so a new GDS needs its list
 # chosen again.
 
-# Chosen for run 18's GDS (release 1.2) by make drc-draws drc-cover over the look-ups of
-# DRC_DRAW_SEEDS; the lists of releases 1.0 and 1.1 are in their tags, and release 1.3's, the same
-# 40 seeds, in tag v1.3.
-DRC_SEEDS ?= 1 2 5 7 8 12 13 14 16 20 21 33 34 35 38 40 42 44 50 52 58 61 67 68 75 80 90 105 109 127 \
-  128 149 150 184 446 455 483 511 533 721
+# Chosen for run 26's GDS (release 2.0) by make drc-draws drc-cover over the look-ups of
+# DRC_DRAW_SEEDS, in the cover's order; the lists of releases 1.0 to 1.3 are in their tags.
+DRC_SEEDS ?= 2 12 34 26 149 105 29 85 90 13 35 446 483 71 1 8 14 23 30 56 186 511 533 5 38 44 46 50 51 \
+  52 60 61 67 109 127 150 184 455 721
 DRC_SEED_PREFIX ?= $(CHECKS_PROJECT)/build/signoff/drc_seed
 DRC_RUN_FOLDER ?= $(CHECKS_PROJECT)/build/signoff/correlator
 DRC_JOBS ?= 4
