@@ -21,7 +21,7 @@ DRC_SEED_LOOPS ?= 1
 DRC_CONFIG ?= $(CHECKS_PROJECT)/signoff/correlator.toml
 DRC_TABLES = $(addsuffix .json,$(addprefix $(DRC_SEED_PREFIX),$(DRC_SEEDS)))
 
-.PHONY: drc-seeds drc-windows drc-windows-test drc-draws drc-cover
+.PHONY: drc-seeds drc-windows drc-windows-test drc-draws drc-cover drc-markers-by-cell
 
 # Seed look-ups: which windows a seed draws on the GDS at hand. Each look-up starts a sign-off drc
 # run with the seed in its own folder, stops it once its DRC_WINDOWS window files are cut and
@@ -101,3 +101,17 @@ drc-windows-test:
 	  $(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/drc_draws.py cover --gds 0123456789abcdef \
 	  --read $(CHECKS_CASES)/../drc/cover_read.json \
 	  --draws $(CHECKS_CASES)/../drc/cover_draw1.json $(CHECKS_CASES)/../drc/cover_draw2.json)
+
+# Markers of the whole die by rule and by the cells under them, against an earlier layout: its
+# final DEF and its seed tables (DRC_BEFORE_DEF, DRC_BEFORE_TABLES, the run's table first). Each
+# rule whose count rose is listed with the cells that carry the rise (scripts/docs).
+DRC_BEFORE_DEF ?=
+DRC_BEFORE_TABLES ?=
+drc_lef = $(addprefix $(CHECKS_PLATFORM)/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_SRAM_1x_220121a.lef asap7sc7p5t_DFFHQNV2X.lef fakeregfile_128x64.lef)
+drc-markers-by-cell:
+	@test -n "$(DRC_BEFORE_DEF)" && test -n "$(DRC_BEFORE_TABLES)" || \
+	  { echo "drc-markers-by-cell: FAIL DRC_BEFORE_DEF and DRC_BEFORE_TABLES name the earlier layout"; exit 1; }
+	$(CHECKS_PYTHON) $(CHECKS_PROJECT)/scripts/docs/drc_markers_by_cell.py --lef $(drc_lef) \
+	  --before-def $(DRC_BEFORE_DEF) --before $(DRC_BEFORE_TABLES) \
+	  --after-def $(DRC_GDS:.gds=.def) --after $(DRC_DRAW_PREFIX)_run.json $(DRC_TABLES)

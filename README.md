@@ -445,9 +445,9 @@ F2_OPEN
   short of the east edge. The GDS has no metal in that strip, and the east
   edge carries no pins.
 - The drc seed list of `scripts/checks/drc.mk` is chosen for the GDS of
-  run 18 (release 1.2); the cover chose the same 40 seeds for run 22's GDS
-  (release 1.3). The draws follow the layout, so a new GDS needs its seeds
-  chosen again (`make drc-draws drc-cover`).
+  run 26 (release 2.0; the lists of releases 1.0 to 1.3 are in their tags).
+  The draws follow the layout, so a new GDS needs its seeds chosen again
+  (`make drc-draws drc-cover`).
 - `power/instances.tsv` of sign-off power lists each SRAM at its Liberty
   pin power only (15 to 26 uW). The report's macro power (33.85 mW in run
   26) and the drop analysis carry the specification's 1.67 mW per SRAM (1.5
@@ -511,6 +511,7 @@ these runs, each named by its plusargs; sign-off adds `+period_ns` of `clk`.
 | `make signoff` | every stage to GDS, the full sign-off run and the own checks; `SIGNOFF_RECORD=--record` writes `runs/signoff.csv` |
 | `make release` | the sign-off run with the release bars, on the full build |
 | `make drc-seeds drc-windows` | sign-off drc with each seed of `scripts/checks/drc.mk`, each in its own folder, which is tabulated and removed, `DRC_SEED_LOOPS` seeds side by side; then the windows read and the markers by rule over the run's folder and the tables. `drc-windows-test` runs the tabulator and the seed cover on bad inputs |
+| `make drc-markers-by-cell` | the whole die's markers by rule against an earlier layout's (`DRC_BEFORE_DEF`, `DRC_BEFORE_TABLES`), each rule that rose with the cells under the rise (`scripts/docs/drc_markers_by_cell.py`) |
 | `make drc-draws drc-cover` | seed look-ups: each starts sign-off drc with a seed, stops it once its windows are cut and places them on the die's grid, judging nothing; then the seeds that read every window that the run of `make signoff` did not |
 
 ## Layout
