@@ -595,8 +595,15 @@ their plusargs (see the README for the list).
        than release 1.2's over the whole die, not traced to shapes.
      - Release 2.0's whole-die DRC table gives every rule's marker count
        beside release 1.3's, and a count that rose is traced to its shapes.
-     - Open: release 2.0 has no final layout yet, so its whole-die DRC
-       has not run (README, Open).
+     - Run 28: all 196 windows of release 2.0's GDS read with the sign-off
+       run and 39 seeds chosen for it, 0 judged markers in every run; the
+       table of every rule against run 23's, with ``make
+       drc-markers-by-cell``. Six rules rose by 1 to 14 markers: five inside
+       cells, traced to the masters whose cell counts rose with the new
+       synthesis and repair; M4.S.5 (+14, of 686) lies on routed M4 and is
+       not traced to single wires (README, Open). V5.M6.AUX.2 and M4.S.3
+       fell below both release 1.3's and release 1.2's counts; release
+       1.3's own rise stays untraced in its tag.
    * - F4
      - medium
      - Four spare flip-flops of release 1.2 and 1.3 hang 39 to 69 um from

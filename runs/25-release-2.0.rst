@@ -77,7 +77,7 @@ export outputs +161.4, crossings +12.1 ps (``scan_en`` to a register port
 register, the flow's own view).
 
 Build B: one gate from ``export_tready`` to the output slice's enable
---------------------------------------------------------------------
+---------------------------------------------------------------------
 
 ``ready_choice`` (``rtl/stream_export.sv``) takes ``load_stall`` and
 ``load_ready``, both from registered state, and ``export_tready`` chooses in
@@ -136,7 +136,7 @@ With the final files made again, ``lvs`` and ``drc`` passed
 (``build/signoff/trial_lvs`` of build B).
 
 Build C: every export register chosen by ``export_tready`` in the last gate
---------------------------------------------------------------------------
+---------------------------------------------------------------------------
 
 ``ready_select`` chooses, for each of the 32 bits of ``tkeep``, ``tlast``,
 the assembly and batch counts, the held cycles and ``export_tvalid``,

@@ -289,3 +289,13 @@ standard-cell area without the 20 SRAMs (5,618 um2).
      - 0 judged markers in the run's 40 windows; 0 router markers
      - 4,189.8 um2 (100.0 of spares)
      - ``27-clean-checkout-release-2.0.rst``
+   * - 28
+     - run 26's GDS; scripts of ba25042 to 90d8ccf
+     - sign-off drc with 39 seeds chosen by ``make drc-draws drc-cover``, ``make drc-windows``, ``make drc-markers-by-cell`` against run 23
+     - as run 26
+     - as run 26
+     - as run 26
+     - as run 26
+     - all 196 windows read by sign-off drc, 0 judged markers in every run
+     - 4,189.8 um2 (100.0 of spares)
+     - ``28-drc-whole-die.rst``

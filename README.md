@@ -36,8 +36,10 @@ cycle at every port and release 1.3's outline, pins and power pins, built on
 every layer again from the tree's sources. It is built from the RTL of
 commit 0020f79 and the flow of commit 1827364. `make signoff
 SIGNOFF_RECORD=--record` on run 26 (`runs/26-release-2.0.rst`) gave
-**SIGNOFF PASS** with an empty pending list and every own check
-passing: `func` setup +13.9 ps and `shift` +191.5 ps at SS, hold +11.0 ps at
+**SIGNOFF PASS** with an empty pending list, and every own check passed on
+the layout; of the own checks' tests on bad inputs, one failed (`flat_slew`
+of `check-models-test`, listed under Open), so `make signoff` itself exits
+with that failure. `func` setup +13.9 ps and `shift` +191.5 ps at SS, hold +11.0 ps at
 FF, IR drop 2.61%, 4,189.8 um2 of cells, 52.73 mW on the workload (18.89 mW
 of logic), FF clock insertion 199.7 ps. Its figures are `runs/signoff.csv`
 (commit ba25042) and its views are in `views/` (commit ee680df); the abstract
@@ -47,7 +49,11 @@ outline, the 1,125 signal pins and the power pins equal to release 1.3's
 27, `runs/27-clean-checkout-release-2.0.rst`) made the same final DEF and
 netlist, views byte for byte those of `views/` and equal base digests
 (`runs/26-base-digest.txt`), and passed `make signoff`, whose record check
-compared it with run 26, and `signoff run --release`. DRC_WHOLE_DIE
+compared it with run 26, and `signoff run --release`. Run 28
+(`runs/28-drc-whole-die.rst`) read every window of run 26's GDS with
+sign-off drc, the run's draw and 39 seeds chosen for that GDS, each run
+passing with no marker of a judged rule, and tabulated every rule's markers
+against release 1.3's.
 
 Three changes in the design, each found in a report of run 25, meet the
 timing and drop targets: `export_tready` now chooses the export output
@@ -219,7 +225,7 @@ Release 1.0's figures are in its tag.
 | Slew, capacitance | Liberty limits | worst slew 226.6 ps SS against 320 ps, worst load 15.08 fF against 23.04 fF | worst slew 242.5 ps SS against 320 ps, worst load 17.3 fF (FF) against 23.04 fF | worst slew 242.5 ps SS against 320 ps, worst load 17.3 fF (FF) against 23.04 fF | worst slew 241.0 ps SS against 320 ps, worst load 17.3 fF (FF) against 23.04 fF | sign-off electrical |
 | Starting utilization | 50% | 49.7% at the floorplan; 52.5% routed | 49.7% at the floorplan; 53.1% routed | 49.7% at the floorplan; 53.1% routed | 49.8% at the floorplan; 53.1% routed | own floorplan check; sign-off |
 | Outline | 4:1, at most 19,411 um2 | 278.64 x 69.66 um, 19,410 um2 | 278.64 x 69.66 um, 19,410 um2 | 278.64 x 69.66 um, 19,410 um2 (sign-off `frozen`: outline unchanged) | 278.64 x 69.66 um, 19,410 um2; outline and pins equal to release 1.3's (`abstract-compare`) | sign-off goals |
-| DRC | none | 0 markers of judged rules in the run's 40 windows; all 196 windows read with 42 seeds, each run with 0 judged markers (run 16) | 0 markers of judged rules in the run's 40 windows; all 196 windows read with 40 seeds, each run with 0 judged markers (run 20) | 0 markers of judged rules in the run's 40 windows; all 196 windows read with 40 seeds, each run with 0 judged markers (run 23) | R28_DRC | sign-off drc |
+| DRC | none | 0 markers of judged rules in the run's 40 windows; all 196 windows read with 42 seeds, each run with 0 judged markers (run 16) | 0 markers of judged rules in the run's 40 windows; all 196 windows read with 40 seeds, each run with 0 judged markers (run 20) | 0 markers of judged rules in the run's 40 windows; all 196 windows read with 40 seeds, each run with 0 judged markers (run 23) | 0 markers of judged rules in the run's 40 windows; all 196 windows read with 39 seeds, each run with 0 judged markers (run 28) | sign-off drc |
 | SLVT share of cells | at most 35% | 14.92% | 14.44% | 14.44% | 17.39% | own check `vt_share` |
 | Routing layers | M1 to M7 | nothing above M7 in GDS, DEF and abstract | nothing above M7 in GDS, DEF and abstract | nothing above M7 in GDS, DEF and abstract | nothing above M7 in GDS, DEF and abstract | own checks `top_layer`, `abstract_gds` |
 | M6 strap share | at most 20% of tracks | 14.40% | 14.40% | 14.40% | 14.40% | own check `strap_share` |
@@ -237,7 +243,10 @@ Release 1.0's figures are in its tag.
   pending list, its views and record committed; the clean rebuild of run 27
   with the same final DEF, netlist, views and base digests, `make signoff`
   against run 26's record and `signoff run --release`, both SIGNOFF PASS.
-  DRC_CLOSED
+  The whole die of its GDS read by sign-off drc in run 28 with 39 seeds
+  chosen for it, no judged marker in any run, and every rule's markers
+  beside release 1.3's, each rise traced to the cells that carry it but one
+  (design review F2).
 - Release 2.0's speed grade (run 25): the specification's limits at 0.9 ns
   copied, `clk` at 0.9 ns in `design.json` and the functional SDC with the
   scan ports' budgets written from the period, the crossing bounds kept at
@@ -379,8 +388,8 @@ Release 1.0's figures are in its tag.
 - DRC over the whole die by sign-off drc with seeds: seed look-ups
   (`make drc-draws drc-cover`), each seed run in its own output folder and
   tabulated (`make drc-seeds drc-windows`, `DRC_SEED_LOOPS` seeds side by
-  side). Runs 09, 16, 20 and 23 read all 196 windows of the GDS of releases
-  1.0, 1.1, 1.2 and 1.3, with no marker of a judged rule.
+  side). Runs 09, 16, 20, 23 and 28 read all 196 windows of the GDS of
+  releases 1.0, 1.1, 1.2, 1.3 and 2.0, with no marker of a judged rule.
 
 ### Open
 
@@ -400,7 +409,12 @@ Release 1.0's figures are in its tag.
 - Branch coverage is 98.7%: the held-cycle count's saturation at 65,535
   cycles, now in both prepared outcomes of `ready_select`, is not reached
   by the bench (two arms; one in release 1.3).
-F2_OPEN
+- Whole-die DRC of release 2.0 against release 1.3 (design review F2, run
+  28): M4.S.5, a rule that sign-off does not judge, has 686 markers against
+  672, on routed M4 over cells that wires cross (38 more over scan
+  flip-flops, whose count did not change). The rise is not traced to single
+  wires, since every wire was routed anew; the other five rules that rose
+  (by 1 to 13) lie inside cells whose counts rose.
 - Stage stamps hash the paths of their input files with their contents, so a
   build folder reached through another path (the `build` link against the
   folder it names) runs every stage again.
@@ -419,7 +433,8 @@ F2_OPEN
 - Release 1.3's GDS has 34 more V5.M6.AUX.2 markers and 2 more M4.S.3
   markers than release 1.2's over the whole die (run 23 against run 20).
   Sign-off does not judge these rules, and the markers were not traced to
-  the change's wires.
+  the change's wires. Release 2.0 has fewer of both than releases 1.2 and
+  1.3 (run 28).
 - At tag `v1.3`, the own checks of `make signoff-eco13` still rewrite the
   settings files of the `eco13` and `views` stages (design review F3, fixed
   on main).
