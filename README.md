@@ -53,7 +53,14 @@ compared it with run 26, and `signoff run --release`. Run 28
 (`runs/28-drc-whole-die.rst`) read every window of run 26's GDS with
 sign-off drc, the run's draw and 39 seeds chosen for that GDS, each run
 passing with no marker of a judged rule, and tabulated every rule's markers
-against release 1.3's.
+against release 1.3's. Release 2.0 is built from its tag or from main:
+
+```
+git checkout v2.0
+make signoff SIGNOFF_RECORD=   # every stage to GDS, the views, sign-off against runs/signoff.csv and the own checks
+make release                   # the release bars
+make drc-seeds drc-windows     # whole-die DRC with the seeds chosen for release 2.0's GDS
+```
 
 Three changes in the design, each found in a report of run 25, meet the
 timing and drop targets: `export_tready` now chooses the export output
