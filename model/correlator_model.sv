@@ -367,11 +367,15 @@ package correlator_model_pkg;
     endfunction
 
     // one rising edge_count of clk, with the inputs that it samples
+    // tvalid is export_tvalid in the cycle that ends at this edge: with tready, it tells whether
+    // the buffer issued a read in that cycle (export_tready high or export_tvalid low)
     function void tick(bit rst_n, bit valid0, logic [223:0] data0, bit valid1,
-                       logic [223:0] data1, bit tready);
+                       logic [223:0] data1, bit tready, bit tvalid);
       int slot;
       longint phase;
       longint mask;
+      bit read_cycle;
+      read_cycle = tready || !tvalid;
       edge_count++;
       slot = int'(edge_count % HISTORY);
 
@@ -391,17 +395,17 @@ package correlator_model_pkg;
       for (int index = expected.size() - 1; index >= 0 && index >= expected.size() - 8; index--) begin
         if (!expected[index].entered && expected[index].buffer_edge == edge_count) begin
           expected[index].entered = 1;
-          expected[index].ready = tready;
+          expected[index].ready = read_cycle;
           expected[index].accepted_before = accepted_records;
           if (!expected[index].stale) begin
             entered_upper++;
-            if (tready && !expected[index].optional) begin
+            if (read_cycle && !expected[index].optional) begin
               entered_sure++;
             end
-            if (!tready && !expected[index].optional) begin
+            if (!read_cycle && !expected[index].optional) begin
               count(expected[index].lane * CNT_LANE1 + CNT_DROPS, 0, 1);
             end
-            if (!tready) begin
+            if (!read_cycle) begin
               drops.push_back('{edge_count + 1, expected[index].lane, 1'b0});
             end
           end
@@ -756,7 +760,7 @@ package correlator_model_pkg;
       string problem;
       problem = "";
       if (!item.entered || item.ready) begin
-        return "record missing although export_tready was high at its buffer edge_count";
+        return "record missing although the buffer issued a read in the cycle of its buffer edge_count";
       end
       count(item.lane * CNT_LANE1 + CNT_DROPS, 1, 0);
       drop_resolved(item.lane, item.buffer_edge + 1, 1);

@@ -136,6 +136,7 @@ module correlator
     .clk            (clk),
     .reset_n        (core_reset_n),
     .export_tready  (export_tready),
+    .export_tvalid  (export_tvalid),
     .record0_valid  (lane0_record_valid),
     .record0_data   (lane0_record_data),
     .record1_valid  (lane1_record_valid),

@@ -70,9 +70,13 @@ module stream_export
   assign flush_due = holding_few & (held_cycles_next >= {1'b0, flush_time});
 
   // form a beat
-  // Reads are issued only in cycles with export_tready high, so at most three
-  // records wait in the assembly while the output register holds a beat, and
-  // a full beat always finds the output register free.
+  // A read is issued only in a cycle at whose end the output register is free
+  // (export_tready high or export_tvalid low), and a beat loaded at that edge
+  // leaves at most one record in the assembly. So at most three records are
+  // available while the output register holds a beat, and a full beat always
+  // finds the output register free. A partial beat is due only once no record
+  // is left in the SRAMs, which the reads empty while the output register is
+  // free.
   assign beat_full = available[2];
   assign partial_due = flush_due & (level == 8'd0);
 

@@ -133,6 +133,10 @@ module correlator_tb;
   beat_t prev_beat;
   bit prev_beat_full;
   bit prev_beat_nth;
+
+  // receiver that waits for export_tvalid (test=waiting)
+  bit receiver_waits;
+  bit receiver_next;
   int prev_beat_run;
   beat_t beats[$];
   longint records_exported;
@@ -397,7 +401,8 @@ module correlator_tb;
     sampled_data[0] = postcard0_data;
     sampled_data[1] = postcard1_data;
     sampled_tready = export_tready;
-    model.tick(rst_n, postcard0_valid, postcard0_data, postcard1_valid, postcard1_data, export_tready);
+    model.tick(rst_n, postcard0_valid, postcard0_data, postcard1_valid, postcard1_data, export_tready,
+               export_tvalid === 1'b1);
     if (model.edge_count != now) begin
       fail($sformatf("model edge %0d out of step", model.edge_count));
     end
@@ -448,6 +453,10 @@ module correlator_tb;
       prev_last = export_tlast;
     end
     ready_run = export_tready ? ready_run + 1 : 0;
+
+    // the waiting receiver raises export_tready after an edge at which it saw export_tvalid high
+    // and took no beat, and lowers it after the edge that takes the beat
+    receiver_next = export_tvalid === 1'b1 && export_tready !== 1'b1;
 
     // records of the old traffic may leave only in the first cycles of rst_n
     while (model.expected.size() > 0 && model.expected[0].stale &&
@@ -683,6 +692,14 @@ module correlator_tb;
       #(drive_delay);
     end
   endtask
+
+  // the waiting receiver drives export_tready at the bench's drive time
+  always @(posedge clk) begin
+    if (receiver_waits) begin
+      #(drive_delay);
+      export_tready = receiver_next;
+    end
+  end
 
   task automatic reg_step(int cycles = 1);
     repeat (cycles) begin
@@ -2660,6 +2677,100 @@ module correlator_tb;
     finish_checks();
   endtask
 
+  // A receiver that waits for export_tvalid before it raises export_tready (AXI4-Stream allows
+  // it). Beats must still be offered: export_tvalid of a full beat rises at most two edges after
+  // the later of the edge at which its last record entered the buffer and the edge that took the
+  // previous beat, and that of a partial beat at most two edges after the later of those and the
+  // edge FLUSH_TIME cycles after its first record entered. No record may drop unless a beat is
+  // held with export_tready low.
+  function automatic void check_waits(int first_beat, int expected_beats, string what);
+    int flush;
+    flush = flush_effective();
+    if (beats.size() - first_beat != expected_beats) begin
+      fail($sformatf("%s: %0d beats where %0d were due, with a receiver that waits for export_tvalid",
+                     what, beats.size() - first_beat, expected_beats));
+    end
+    for (int index = first_beat; index < beats.size(); index++) begin
+      longint rise;
+      longint free;
+      longint bound;
+      rise = beats[index].present_edge - 1;
+      free = index > first_beat ? beats[index - 1].accept_edge : 0;
+      bound = (beats[index].last_buffer > free ? beats[index].last_buffer : free) + 2;
+      if (beats[index].records < 4 && beats[index].first_buffer + flush > bound) begin
+        bound = beats[index].first_buffer + flush;
+      end
+      if (rise > bound) begin
+        fail($sformatf("%s: export_tvalid of a beat of %0d records rose at edge %0d, %0d edges late",
+                       what, beats[index].records, rise, rise - bound));
+      end
+    end
+  endfunction
+
+  // The flush run ends with these cases, from a core reset; test=waiting runs them alone.
+  task automatic test_waiting();
+    power_on(40, 5);
+    wait_clear();
+    waiting_receiver();
+  endtask
+
+  task automatic waiting_receiver();
+    int first_beat;
+    longint dropped_before;
+    reg_write_word(ADDR_FLUSH_TIME, 32'd16);
+    receiver_waits = 1;
+    step(2);
+
+    note("waiting receiver: eight records, two full beats");
+    first_beat = beats.size();
+    for (int index = 0; index < 8; index++) begin
+      lanes(1, postcard(new_flow(-1)), 0, '0);
+    end
+    idle(40);
+    check_waits(first_beat, 2, "eight records");
+    reg_check(ADDR_STATUS);
+
+    note("waiting receiver: one record, a partial beat after FLUSH_TIME");
+    first_beat = beats.size();
+    lanes(1, postcard(new_flow(-1)), 0, '0);
+    idle(60);
+    check_waits(first_beat, 1, "one record");
+    reg_check(ADDR_STATUS);
+
+    note("waiting receiver: 300 records on lane 0, one per cycle");
+    first_beat = beats.size();
+    dropped_before = records_dropped[0] + records_dropped[1];
+    for (int index = 0; index < 300; index++) begin
+      lanes(1, postcard(new_flow(-1)), 0, '0);
+    end
+    fork
+      idle(60);
+      begin
+        reg_check(ADDR_STATUS);
+        reg_check(ADDR_LANE0_DROPS);
+      end
+    join
+    check_waits(first_beat, 75, "300 records");
+    reg_check(ADDR_STATUS);
+    reg_check(ADDR_LANE0_DROPS);
+    reg_check(ADDR_EXPORT_BEATS);
+
+    note("waiting receiver: both lanes flood; records may drop only while a beat waits");
+    flood(400);
+    fork
+      idle(60);
+      reg_check(ADDR_STATUS);
+    join
+    drain();
+    if (records_dropped[0] + records_dropped[1] != dropped_before) begin
+      note($sformatf("%0d records dropped while beats waited for export_tready",
+                     records_dropped[0] + records_dropped[1] - dropped_before));
+    end
+    check_all_registers();
+    receiver_waits = 0;
+    finish_checks();
+  endtask
+
   // random traffic, register use and stalls
   task automatic test_random();
     int cycles;
@@ -2839,6 +2950,8 @@ module correlator_tb;
     prev_beat_full = 0;
     prev_beat_nth = 0;
     prev_beat_run = 0;
+    receiver_waits = 0;
+    receiver_next = 0;
     records_exported = 0;
     records_dropped[0] = 0;
     records_dropped[1] = 0;
@@ -2879,8 +2992,15 @@ module correlator_tb;
       "resets": test_resets();
       "table": test_table();
       "registers": test_registers();
-      "flush": test_flush();
+      "flush": begin
+        test_flush();
+        note("core reset for the receiver that waits for export_tvalid");
+        core_reset(5);
+        wait_clear();
+        waiting_receiver();
+      end
       "random": test_random();
+      "waiting": test_waiting();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     report_request_phases();
