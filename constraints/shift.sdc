@@ -61,7 +61,11 @@ set_output_delay {*}$port -min 0 [get_ports {scan_out[7]}]
 # Clock crossings
 # reg_clk and clk are asynchronous. The request and acknowledge cross through two-stage
 # synchronizers and the held address, write data and read data cross as qualified data. Each
-# way keeps the functional bound of one core period, well inside a shift cycle.
+# way is bounded to 1,000 ps, as in func, which is not the period: the reg_clk edge that loads
+# the held bits also loads the request, and the first clk edge that uses them comes two clk edges
+# after the synchronizer's first stage takes the request, at least 1,800 ps at the functional
+# 0.9 ns and 20,000 ps in shift. The bound, the two clocks' insertion difference (at most 350 ps)
+# and setup fit inside that. The bound back into reg_clk has two reg_clk periods.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # Hold has no meaning between asynchronous clocks.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
