@@ -62,11 +62,14 @@ their plusargs (see the README for the list).
        ``export_tready`` rises two to four records drop while the export is
        ready.
      - Two reserve slots: drop at 254 held; a reserve slot is used only in a
-       cycle that issues a read, issued from ``export_tready`` in the same
-       cycle.
-     - Bench ``test=stall`` (flood with ``export_tready`` low until drops,
-       then high: no record missing from a cycle with ``export_tready``
-       high).
+       read cycle (``export_tready`` high or ``export_tvalid`` low), chosen by
+       ``export_tready`` in the same cycle.
+     - Bench ``test=stalls`` (flood with ``export_tready`` low until drops,
+       then high: no record missing from a read cycle), and the end of
+       ``test=flush``, whose receiver raises ``export_tready`` only after it
+       sees ``export_tvalid`` (eight records, one record and 300 records on
+       lane 0: every beat offered within the interface document's bound, no
+       record dropped).
    * - R6
      - medium
      - With all ways written in one epoch every distance is 0, so every new

@@ -196,8 +196,8 @@ cycle (see `Timing of a postcard`_) both as its age and to compute the
 distances. An entry that has been idle for 128 epochs or more looks as new as
 one written in the current epoch, because ages alias modulo 128. Set k so that
 128 x 2^k cycles exceed the longest idle time that an entry should survive.
-For example, k = 20 gives about 1.05 ms per epoch and 134 ms before aliasing,
-and the useful range is 10 to 31.
+For example, with ``clk`` at 0.9 ns, k = 20 gives about 0.94 ms per epoch and
+121 ms before aliasing, and the useful range is 10 to 31.
 
 Records
 ~~~~~~~
@@ -246,7 +246,8 @@ Count the rising edge of ``clk`` at which a postcard is sampled as edge n.
      - Table entry written
    * - n+6
      - Record enters the batch buffer or is dropped; the cycle ending at this
-       edge decides, with that cycle's ``export_tready``
+       edge decides, with whether that cycle issues a read (see `Batch buffer
+       and export`_)
 
 A postcard sees every update of an older postcard on its own lane, including
 the one made by the postcard sampled one edge earlier. From the cycle in which
@@ -263,22 +264,34 @@ is high, it stays high and ``tdata``, ``tkeep`` and ``tlast`` stay unchanged
 until a cycle in which ``export_tready`` is also high. The export drains at most
 two records per cycle, which equals the largest fill rate.
 
-A record that finds the buffer full is dropped and counted in its lane's
-``DROPS`` counter. The buffer counts as full for a record when it holds 254
-records or more, unless a read is issued in the same cycle, in which case
-the two reserve slots can be used. A read is issued in every cycle in which
-``export_tready`` is high and the buffer holds a record, so no record is ever
-dropped in a cycle in which ``export_tready`` is high. When two records arrive
-and only one slot is free, lane 0's record is kept.
+A read of up to two records is issued in every cycle in which the buffer
+holds a record and no beat waits at the cycle's end, that is, with
+``export_tready`` high or ``export_tvalid`` low. The export never waits for
+``export_tready`` to offer a beat. A record that finds the buffer full is
+dropped and counted in its lane's ``DROPS`` counter. The buffer counts as full
+for a record when it holds 254 records or more, unless a read is issued in the
+same cycle, in which case the two reserve slots can be used. A record is
+therefore dropped only in a cycle in which a beat waits with ``export_tready``
+low. When two records arrive and only one slot is free, lane 0's record is
+kept.
 
 Records held means records accepted into the buffer and not yet loaded into
-a beat. A beat is partial (fewer than four records, ``tkeep`` set only for
-records 0 to n-1) only when one to three records have been held for
-``FLUSH_TIME`` consecutive cycles since the last partial beat. ``tlast`` is
+a beat. A full beat is formed as soon as four records have been read.
+``export_tvalid`` of a full beat rises at most two edges after the later of
+the edge at which its fourth record enters the buffer and the edge at which
+the previous beat is accepted. A beat is partial (fewer than four records,
+``tkeep`` set only for records 0 to n-1) only when one to three records have
+been held for ``FLUSH_TIME`` consecutive cycles since the last partial beat,
+which makes it due. A due partial beat is formed at the first edge at which
+no held record is left in the SRAMs and no beat waits, so its
+``export_tvalid`` rises at most two edges after the later of the edge at which
+it falls due and the edge at which the previous beat is accepted. ``tlast`` is
 set on a beat that is partial, on a full beat that takes the last records
-held when it is formed, and on the ``BATCH_BEATS``-th beat since the last
-``tlast``. Lowering ``BATCH_BEATS`` in the middle of a batch ends the batch on
-the next beat. ``tdata`` of an absent record is undefined.
+held when it is formed (a record that enters the buffer at the edge that loads
+the beat is not yet held), and on every beat numbered ``BATCH_BEATS`` or more
+since the last ``tlast``, so a value lowered to or below the beats already
+sent ends the batch on the next beat. ``tdata`` of an absent record is
+undefined.
 
 A record of a postcard sampled at edge n is on ``export_tdata`` from edge n+8
 at the earliest, when it completes a beat. A record that is held alone leaves
@@ -402,14 +415,16 @@ Registers
      - 0
      - Records accepted on the export.
 
+Bits outside a register's fields read as 0, and writes to them are ignored.
+
 Releases up to 1.2 read ``ID`` as 0x4C544301 and ``STATUS[1]`` as 0.
 
 RC counters are 32 bits wide and wrap. A write of any data clears the counter.
-A lane counter counts an event in the cycle of that event's pipeline stage:
-``POSTCARDS`` at the input register, ``RECORDS`` and ``EVICTIONS`` at the
-decision. ``DROPS``, ``EXPORT_BEATS`` and ``EXPORT_RECORDS`` count one edge
-after the event, because ``export_tready`` arrives too late to reach the
-counters in the same cycle.
+A read leaves the counter unchanged. Every counter counts one edge after its
+event: for a postcard sampled at edge n, ``POSTCARDS`` at edge n+1, after the
+input register, ``RECORDS`` and ``EVICTIONS`` at edge n+5, after the decision,
+and ``DROPS`` at edge n+7, after the drop; ``EXPORT_BEATS`` and
+``EXPORT_RECORDS`` at the edge after the one that accepts the beat.
 
 DROPPED tells you whether any record was dropped since you last looked,
 without reading both ``DROPS`` counters. It becomes 1 at the edge at which
@@ -444,6 +459,9 @@ Collisions
        prescaler's low k bits, with the new k, are all ones.
    * - A record arrives at a full buffer in the cycle a read is issued
      - It uses a reserve slot and is kept.
+   * - ``FLUSH_TIME`` or ``BATCH_BEATS`` is written while records are held
+     - A beat loaded at the edge that ends the access cycle uses the old
+       value, and every later beat the new one.
    * - A ``DROPS`` counter counts in the cycle in which DROPPED is cleared
      - DROPPED stays 1, as the counter keeps that cycle's increment.
    * - ``STATUS`` is read in the cycle in which DROPPED becomes 1
@@ -489,9 +507,10 @@ inside the block is synchronous.
        and the requester is expected to be reset with it. A write whose
        access was already made stays made, and may be made again if
        ``reg_req`` is still high after the reset. If an acknowledge was
-       already on its way, ``reg_ack`` can rise for one ``reg_clk`` cycle
-       after ``reg_rst_n`` falls, with the correct read data, because the
-       read data register is loaded only by an access and is never reset.
+       already on its way, ``reg_ack`` can rise and stay high until the
+       third ``reg_clk`` edge after ``reg_rst_n`` falls, with the correct
+       read data, because the read data register is loaded only by an access
+       and is never reset.
        A requester that is not reset with the port can therefore see
        ``reg_ack`` rise and fall while its ``reg_req`` is still high, and
        then a second acknowledge for the same request. Every acknowledge

@@ -189,24 +189,35 @@ consecutive indices and so to different banks. Reads take two records per
 cycle, one from each bank, so a beat of four records needs two read cycles
 and the drain rate equals the largest fill rate.
 
+A read cycle is a cycle at whose end the output slice is free:
+``export_tready`` is high, or ``export_tvalid`` is low. In a read cycle in
+which the buffer is not empty, a read takes two records, or one if only one is
+held. The export therefore never waits for ``export_tready`` to offer a beat,
+as the AXI4-Stream rules require of a transmitter.
+
 Because drain equals fill, a buffer that filled during a stall stays nearly
 full for as long as the flood lasts. Without a reserve, the cycles after
 ``export_tready`` rises would drop records while the export is ready. Two
 slots are therefore held in reserve: a record is dropped at 254 held, and a
-write may use a reserve slot only in a cycle that also issues a read. The read
-is issued from ``export_tready`` in the same cycle, which is the tightest
-input path of the block.
+write may use a reserve slot only in a read cycle. A record is therefore
+dropped only in a cycle in which a beat waits with ``export_tready`` low. The
+read enables are chosen by ``export_tready`` in the same cycle, which is the
+tightest input path of the block. Both outcomes of ``export_tready`` are
+prepared from registered state (``export_tvalid`` among it), and
+``export_tready`` chooses in one gate ahead of the read enables
+(``ready_choice``) and of the pointers and drop flags (``ready_select``).
 
-In a cycle in which ``export_tready`` is high and the buffer is not empty, a
-read takes two records, or one if only one is held. The read data goes
-straight into a three-record assembly stage or into the four-record output
-slice, with no capture register after the SRAMs. Because reads happen only in
-cycles with ``export_tready`` high, at most three records wait in assembly
-while the output slice holds a beat that has not been accepted. A full beat
-therefore always finds the output slice free, and three assembly slots
-suffice. With the reserve, the level never exceeds 254 at a clock edge. A
-dropped record is still written into a free slot, and the pointer does not
-move past it.
+The read data goes straight into a three-record assembly stage or into the
+four-record output slice, with no capture register after the SRAMs. A read
+cycle ends with the output slice free unless a beat loads at its end, and a
+beat that loads leaves at most one record in assembly. So at most three
+records are available while the output slice holds a beat that has not been
+accepted, a full beat always finds the output slice free, and three assembly
+slots suffice. A full beat loads as soon as four records have been read, and a
+due partial beat once no held record is left in the SRAMs, which read cycles
+empty within two cycles. With the reserve, the level never exceeds 254 at a
+clock edge. A dropped record is still written into a free slot, and the
+pointer does not move past it.
 
 The output slice's 512 registers share one clock gate, high in the tree, so
 its enable is captured at an early clock; the registers themselves stay at the
