@@ -151,15 +151,77 @@ proc route_hold_leftovers {round} {
   puts "route_post_detail: round $round, $added hold cells at pins that repair_timing left"
 }
 
+# Endpoints short on the extracted wires that repair_timing passed by
+# In run 29 two batch buffer SRAM read enables stood 1.9 and 1.3 ps short at FF on the extracted
+# wires, with 161 ps of setup slack at SS, while repair_timing, on its estimated wires, took them
+# over the target without a cell on their paths; three rounds left them as they were. Each
+# endpoint short on the extracted wires, listed before the round's repair, whose worst hold path
+# has no cell that the round added once repair_timing is done, gets a hold cell of its own in
+# front of it, with the same setup spare as above.
+proc route_hold_short {} {
+  set fast [lindex $::env(CORNERS) end]
+  set paths [find_timing_paths -path_delay min -corner $fast -slack_max $::env(ROUTE_HOLD_TARGET) \
+    -group_path_count 200 -endpoint_path_count 1]
+  set short {}
+  foreach path $paths {
+    lappend short [list [get_full_name [get_property $path endpoint]] [sta::time_sta_ui [$path slack]]]
+  }
+  return $short
+}
+
+proc route_hold_passed_by {round short before} {
+  set fast [lindex $::env(CORNERS) end]
+  # Read every path before the netlist changes
+  set todo {}
+  foreach item $short {
+    lassign $item name slack
+    set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pins] != 1} continue
+    set path [find_timing_paths -path_delay min -corner $fast -to $pins -group_path_count 1 \
+      -endpoint_path_count 1]
+    if {[llength $path] != 1} continue
+    set touched 0
+    foreach point [get_property $path points] {
+      set inst [file dirname [get_full_name [get_property $point pin]]]
+      if {$inst ne "." && ![dict exists $before $inst]} {
+        set touched 1
+      }
+    }
+    lappend todo [list $name $slack $touched]
+  }
+  set added 0
+  foreach item $todo {
+    lassign $item name slack touched
+    if {$touched} continue
+    set pins [get_pins [string map {[ \\[ ] \\]} $name]]
+    set setup [get_property $pins slack_max]
+    if {$setup < $::env(ROUTE_HOLD_SETUP_SPARE)} {
+      puts [format "route_post_detail: %s %.1f ps of hold slack at %s, passed by, only %.1f ps of setup slack, left" \
+        $name $slack $fast $setup]
+      continue
+    }
+    insert_buffer -buffer_cell $::env(ROUTE_HOLD_CELL) -net [get_nets -of_objects $pins] -load_pins $pins \
+      -buffer_name hold_pin_${round}_passed_$added -net_name hold_pin_net_${round}_passed_$added
+    puts [format "route_post_detail: %s %.1f ps of hold slack at %s on the extracted wires, passed by, a hold cell in front of it" \
+      $name $slack $fast]
+    incr added
+  }
+  puts "route_post_detail: round $round, $added hold cells at pins that repair_timing passed by"
+}
+
 proc route_hold_round {round} {
   set block [ord::get_db_block]
   set before [dict create]
+  set before_names [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
+    dict set before_names [string map {\\ ""} [$inst getName]] 1
   }
+  set short [route_hold_short]
   global_route -start_incremental
   repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
   route_hold_leftovers $round
+  route_hold_passed_by $round $short $before_names
 
   # Legalize the new cells alone
   set added {}
