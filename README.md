@@ -501,7 +501,7 @@ these runs, each named by its plusargs; sign-off adds `+period_ns` of `clk`.
 | `+test=resets` | both resets at their minimum, in each cycle of a register transfer, during traffic, and the first accepted edge |
 | `+test=table` | one postcard, postcards to one set one to four cycles apart, saturating counts, BIN and PATH records, the latency bins with timestamp wrap, full sets, shared signatures, epoch steps and forwarding |
 | `+test=registers` | every register, counters cleared while they count, `DROPPED` at the edges of its set and clear, configuration written while postcards flow |
-| `+test=flush` | partial beats under `FLUSH_TIME` and `tlast` under `BATCH_BEATS` |
+| `+test=flush` | partial beats under `FLUSH_TIME` and `tlast` under `BATCH_BEATS`; then, after a core reset, a receiver that raises `export_tready` only after it sees `export_tvalid`: eight records, one record and 300 records on lane 0 must leave in 2, 1 and 75 beats, each offered within the interface document's bound, with no record dropped, then a flood of both lanes (`+test=waiting` runs this part alone) |
 | `+test=random +seed=1` to `3` | random traffic, stalls, configuration, reads, clears and `rst_n` |
 | `+test=registers +reg_period_ns=10.07`, `+test=resets +reg_period_ns=9.93 +reg_start_ns=0.5`, `+test=random +seed=4 +reg_period_ns=10.03 +reg_start_ns=7.1` | the same with `reg_clk` moved against `clk`, so that requests come at every tenth of the `clk` period, which each run must show |
 
@@ -540,7 +540,7 @@ these runs, each named by its plusargs; sign-off adds `+period_ns` of `clk`.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the design, one module per file, but for the two one-gate choice modules of `stream_export.sv` (`ready_choice`, `ready_select`) |
+| `rtl/` | the design, one module per file, but for the two one-gate choice modules in `stream_export.sv` (`ready_choice`, `ready_select`), which the batch buffer uses too |
 | `model/`, `tb/` | reference model, testbench, SRAM and clock-gate simulation models |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | ORFS settings, Tcl hooks and the platform script |
