@@ -566,7 +566,10 @@ their plusargs (see the README for the list).
        sign-off of release 2.0 (run 26) the block's worst ``func`` path,
        +13.9 ps, runs from ``export_tready`` to the batch buffer's level.
        Sign-off ``clocks`` 16 of 16 (port skew 34.3 ps against 45 ps); own
-       ``clock_tree`` 199.7 ps at FF (row F5).
+       ``clock_tree`` 199.7 ps at FF (row F5). In release 2.1 (run 30),
+       where ``export_tready`` also chooses the read cycle in the batch
+       buffer's ``ready_choice`` and ``ready_select``, the export group's
+       worst path is +45.3 ps and the SRAM read address group's +68.2 ps.
    * - T3
      - medium
      - Found in the plan: port budgets taken as 40% and 45% of the period

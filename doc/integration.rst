@@ -7,9 +7,9 @@ its postcard pins on the north edge, its export pins on the south edge, and
 clock, resets, register port and scan on the west edge. Signals use M2 to M7,
 and nothing of the block is above M7.
 
-The figures in these notes come from run 26 (``runs/26-release-2.0.rst``),
-the layout of release 2.0, unless a table names another source. The figures
-of releases 1.0 to 1.3 are in these notes at their tags.
+The figures in these notes come from run 30 (``runs/30-release-2.1.rst``),
+the layout of release 2.1, unless a table names another source. The figures
+of releases 1.0 to 2.0 are in these notes at their tags.
 
 Pins
 ----
@@ -39,19 +39,18 @@ at the fast corner.
      - Mean arrival at the port registers, FF
      - Largest insertion delay, SS / FF
    * - ``clk``
-     - 245.2 ps (251.1 ps in release 1.3)
-     - 161.3 ps (165.5 ps)
-     - 288.1 / 199.7 ps (295.1 / 199.9 ps)
+     - 250.7 ps (245.2 ps in release 2.0)
+     - 164.5 ps (161.3 ps)
+     - 298.4 / 197.6 ps (288.1 / 199.7 ps)
    * - ``reg_clk``
-     - 113.1 ps (112.8 ps)
-     - 71.0 ps (70.9 ps)
-     - 123.7 / 76.5 ps (123.0 / 76.5 ps)
+     - 113.2 ps (113.1 ps)
+     - 71.1 ps (71.0 ps)
+     - 123.7 / 76.4 ps (123.7 / 76.5 ps)
 
 The mean arrivals are those that ``make views`` reports while it writes the
 SDC (``write_sdc_view``), and the largest insertion delays come from the
 clock tree check over every sink, the SRAM clock pins included. The
-fast corner's 199.7 ps leaves 0.3 ps under the 200 ps limit, set by one leaf
-of ``clk`` (``runs/26-release-2.0.rst``, Fast clock insertion); the chip can
+fast corner's 197.6 ps leaves 2.4 ps under the 200 ps limit; the chip can
 count on 200 ps, not on less.
 
 Port budgets
@@ -85,10 +84,9 @@ Views
 ``make views`` writes every view from the final database and its extracted
 parasitics into ``build/views``. The abstract and the four timing models are
 also committed in ``views/``, and sign-off holds the committed copies equal to
-the ones just built. The committed views come from run 26's layout,
-release 2.0, which the clean rebuild of run 27 wrote again byte for byte; the
-abstract is byte for byte release 1.2's and 1.3's. The views of releases 1.0
-to 1.3 are those of their tags.
+the ones just built. The committed views come from run 30's layout,
+release 2.1; the abstract is byte for byte that of releases 1.2 to 2.0. The
+views of releases 1.0 to 2.0 are those of their tags.
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +163,7 @@ in place of the ``BUFx4``, and then takes the top's budgets from the block's
 clock arrivals under the same driver. The check fails if a model is more
 than 3 ps optimistic in any port group under any of these conditions, or if
 a model lacks the supply pins. The tables below give the model's slack minus
-the block's for each group on the layout of release 2.0 (run 26), so a
+the block's for each group on the layout of release 2.1 (run 30), so a
 positive value is optimistic; ``make check-models`` writes them
 (``doc/model_tables.rst`` is its ``models.rst`` under a comment that says
 so).
@@ -173,8 +171,8 @@ so).
 The models follow the slew of the data pins but not that of the clock pins,
 which the calibration drives with the ``BUFx4`` alone. A clock pin slew away
 from the ``BUFx4``'s (47.3 ps on ``clk`` at SS, 21.8 ps at FF, run 07)
-therefore costs accuracy, up to 2.5 ps with a ``BUFx2`` on release 2.0's
-layout (2.4 ps on release 1.3's), as the last table gives. Keep the slew at
+therefore costs accuracy, up to 2.6 ps with a ``BUFx2`` on release 2.1's
+layout (2.5 ps on release 2.0's), as the last table gives. Keep the slew at
 the clock pins near the ``BUFx4``'s, or allow a margin of that size.
 
 .. include:: model_tables.rst
@@ -202,11 +200,11 @@ budget must leave the block its 3%. Each SRAM is taken at 1.67 mW from release
    * - Figure
      - Value
    * - Static IR drop, from the pins, SRAMs at 1.67 mW
-     - 2.61% (18.3 mV on ``VSS``; release 1.3: 2.76% with the SRAMs at
-       1.5 mW)
+     - 2.96% (20.7 mV on ``VDD``; release 2.0: 2.61%; release 1.3: 2.76%
+       with the SRAMs at 1.5 mW)
    * - Power on the workload, TT, ``clk`` at 0.9 ns
-     - 52.7 mW (SRAMs 33.8 mW, clock 6.0 mW, leakage 0.09 mW; release 1.3
-       at 1.0 ns: 47.6 mW, SRAMs 30.4 mW, clock 5.4 mW)
+     - 52.8 mW (SRAMs 33.8 mW, clock 6.1 mW, leakage 0.09 mW; release 2.0:
+       52.7 mW; release 1.3 at 1.0 ns: 47.6 mW, SRAMs 30.4 mW, clock 5.4 mW)
 
 Resets and start-up
 -------------------
@@ -280,8 +278,8 @@ inverts its data.
      - inverted
 
 To shift, hold ``scan_en`` at 1 and run both clocks at 10 ns or slower. In
-that mode (``shift``) the block has +191.5 ps of setup slack at SS and
-+11.0 ps of hold slack at FF (sign-off, run 26). ``scan_en`` is also the
+that mode (``shift``) the block has +180.9 ps of setup slack at SS and
++10.4 ps of hold slack at FF (sign-off, run 30). ``scan_en`` is also the
 test enable of every clock gate, so the gated branches clock while it is high.
 In functional operation ``scan_en`` must be held at 0. It is timed against
 ``clk`` with the 270 ps budget above, and reaches the ``reg_clk`` registers
@@ -304,6 +302,24 @@ Changes by release
 
    * - Release
      - What changes for the chip
+   * - 2.1
+     - The export offers a beat without waiting for ``export_tready``, as
+       the AXI4-Stream rules require: the batch buffer reads in every cycle
+       in which no beat waits (``export_tready`` high or ``export_tvalid``
+       low), where release 2.0 read only with ``export_tready`` high and so
+       gave a receiver that waits for ``export_tvalid`` no beat. A record
+       now drops only in a cycle in which a beat waits with
+       ``export_tready`` low (interface, Batch buffer and export, with the
+       longest wait of a full and of a due partial beat). Port budgets,
+       outline, every pin and the power pins are release 2.0's, and the
+       abstract is byte for byte release 2.0's. The block is built on every
+       layer again, so the spare cells (984, 101.4 um2) and the timing
+       models are new; the scan chains' lengths and inversions are release
+       2.0's. Against release 2.0's the models moved by up to 189 ps at SS
+       and 89 ps at FF in a setup or hold table, and up to 58 ps at SS and
+       28 ps at FF in a clock-to-output table (``make model-shift
+       MODEL_SHIFT_BEFORE=v2.0``, run 30): read release 2.1's models.
+       Release 2.1 is signed off (run 30).
    * - 2.0
      - ``clk`` at 0.9 ns (1.11 GHz), with release 1.3's function cycle for
        cycle (the locked bench and reference model of release 1.3 pass
@@ -320,7 +336,9 @@ Changes by release
        71 ps at SS and 41 ps at FF in a clock-to-output table (``make
        model-shift MODEL_SHIFT_BEFORE=v1.3``, run 26), since the period,
        the placement and the paths changed: read release 2.0's models, not
-       release 1.3's. Release 2.0 is signed off (runs 26 to 28).
+       release 1.3's. Release 2.0 is signed off (runs 26 to 28). Its export
+       waits for ``export_tready`` before it offers a beat (mended in
+       release 2.1).
    * - 1.3
      - ``STATUS[1]`` is ``DROPPED``: it is set when either lane's ``DROPS``
        counter counts, cleared by a write of ``STATUS`` with data bit 1

@@ -1,5 +1,5 @@
 .. Written by make check-models (scripts/checks/model_compare_table.py writes build/models_dev/models.rst)
-.. on run 26's layout, release 2.0; the lines below are that file, unchanged.
+.. on run 30's layout, release 2.1; the lines below are that file, unchanged.
 
 .. Input groups, model - block (ps) by driver
 
@@ -16,43 +16,43 @@
      - fast, BUFx8
    * - postcard_inputs
      - setup
+     - -0.2
      - +0.0
+     - -0.1
+     - -0.1
      - +0.0
-     - +0.1
-     - +0.0
-     - +0.0
-     - +0.0
+     - -0.0
    * - postcard_inputs
      - hold
-     - -0.2
-     - -0.0
+     - +0.8
+     - +0.0
      - -0.7
-     - -0.1
-     - +0.0
-     - -0.2
-   * - export_tready
-     - setup
-     - -0.0
-     - +0.0
-     - -0.0
-     - +0.0
-     - +0.0
-     - +0.0
-   * - export_tready
-     - hold
-     - +0.4
-     - +0.0
-     - -0.5
      - +0.2
      - +0.0
-     - -0.2
-   * - register_inputs
+     - -0.5
+   * - export_tready
      - setup
-     - -0.1
+     - +0.0
      - -0.0
      - +0.1
-     - -0.0
      - +0.0
+     - +0.0
+     - +0.0
+   * - export_tready
+     - hold
+     - -0.3
+     - +0.0
+     - -0.6
+     - +0.2
+     - +0.0
+     - -0.1
+   * - register_inputs
+     - setup
+     - -0.1
+     - +0.0
+     - +0.1
+     - -0.0
+     - -0.0
      - +0.0
    * - register_inputs
      - hold
@@ -69,15 +69,15 @@
      - +0.0
      - -0.0
      - +0.0
-     - -0.0
+     - +0.0
    * - scan_inputs
      - hold
      - +0.7
      - +0.0
      - -0.6
      - -0.1
-     - +0.0
-     - -0.6
+     - -0.5
+     - -0.5
 
 .. Output groups, model - block (ps) by load
 
@@ -96,18 +96,18 @@
      - max
      - +0.0
      - +0.0
+     - +0.0
+     - +0.0
+     - -0.0
      - +0.1
-     - +0.0
-     - +0.0
-     - +0.3
    * - export_outputs
      - min
      - -0.0
      - -0.0
      - -0.0
+     - -0.0
      - +0.0
-     - +0.0
-     - +0.2
+     - +0.1
    * - register_outputs
      - max
      - +0.0
@@ -118,11 +118,11 @@
      - -0.0
    * - register_outputs
      - min
-     - -0.1
+     - -0.0
+     - -0.0
+     - -0.0
      - -0.0
      - +0.0
-     - -0.0
-     - -0.0
      - -0.0
    * - scan_outputs
      - max
@@ -131,7 +131,7 @@
      - +0.0
      - +0.0
      - +0.0
-     - +0.0
+     - +0.1
    * - scan_outputs
      - min
      - -0.0
@@ -154,27 +154,27 @@
      - fast, clock BUFx8
    * - postcard_inputs
      - setup
-     - -1.6
-     - +0.8
-     - +0.4
-     - -0.3
+     - -1.7
+     - +1.2
+     - +0.3
+     - -0.2
    * - postcard_inputs
      - hold
-     - +2.5
-     - -1.4
-     - -0.2
+     - +2.6
+     - -1.9
+     - -0.1
      - +0.2
    * - export_tready
      - setup
-     - -1.6
-     - +0.8
-     - +0.4
-     - -0.3
+     - -1.7
+     - +1.2
+     - +0.3
+     - -0.2
    * - export_tready
      - hold
      - +2.5
-     - -1.4
-     - -0.2
+     - -1.8
+     - -0.1
      - +0.2
    * - register_inputs
      - setup
@@ -190,28 +190,28 @@
      - -0.6
    * - scan_inputs
      - setup
-     - -1.6
-     - +0.8
-     - +0.4
-     - -0.3
+     - -1.7
+     - +1.2
+     - +0.3
+     - -0.2
    * - scan_inputs
      - hold
-     - +2.5
-     - -1.4
-     - -0.2
-     - +0.2
+     - +2.6
+     - -1.9
+     - -0.6
+     - -0.3
    * - export_outputs
      - max
-     - +2.5
-     - -1.4
-     - -0.2
+     - +2.6
+     - -1.8
+     - -0.1
      - +0.2
    * - export_outputs
      - min
-     - -1.6
-     - +0.8
-     - +0.4
-     - -0.3
+     - -1.7
+     - +1.2
+     - +0.3
+     - -0.2
    * - register_outputs
      - max
      - +2.2
@@ -222,18 +222,18 @@
      - min
      - -0.8
      - +0.7
-     - -0.3
-     - +0.2
-   * - scan_outputs
-     - max
-     - +2.5
-     - -1.4
      - -0.2
      - +0.2
    * - scan_outputs
+     - max
+     - +2.6
+     - -1.9
+     - -0.1
+     - +0.2
+   * - scan_outputs
      - min
-     - -1.6
-     - +0.8
-     - +0.4
-     - -0.3
+     - -1.7
+     - +1.2
+     - +0.3
+     - -0.2
 

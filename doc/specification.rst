@@ -887,7 +887,10 @@ ps after the 200 ps insertion limit at FF; those two buffers now stay where
 they would stand. On release 2.0's layout (run 26) every one of the 40 cells
 stands within 5.51 um of where it would, and sign-off ``ir`` gives 2.61%
 (18.3 mV on ``VSS``, at ``sram_clock_branch_14``; ``VDD`` 2.13%); build B
-of run 25, with every cell moved to a pair however far, gave 1.94%.
+of run 25, with every cell moved to a pair however far, gave 1.94%. On
+release 2.1's layout (run 30) every cell stands within 4.89 um of where it
+would, and sign-off ``ir`` gives 2.96% (20.7 mV on ``VDD``, at
+``sram_clock_branch_19``; ``VSS`` 2.53%).
 
 Supply stacks
 ~~~~~~~~~~~~~

@@ -299,3 +299,23 @@ standard-cell area without the 20 SRAMs (5,618 um2).
      - all 196 windows read by sign-off drc, 0 judged markers in every run
      - 4,189.8 um2 (100.0 of spares)
      - ``28-drc-whole-die.rst``
+   * - 29
+     - RTL 3fcdcb0 (the export repair) with the flow of 1827364, from an empty build
+     - release 2.1's first layout: bench with the waiting receiver, ``make bench``, ``make bench-period``; flow to GDS, hold repair at the route stage left two SRAM read enables short; not signed off
+     - +33.4 ps (flow, extracted, SS)
+     - 0
+     - -1.9 ps (flow, extracted, FF)
+     - 0
+     - not run
+     - not measured
+     - ``29-release-2.1-first-build.rst``
+   * - 30
+     - 2bd00c1 on RTL 3fcdcb0 (views d4d48b6, record ed1b724); placement and tree of run 29
+     - release 2.1: route stage with hold cells at endpoints that repair passed by, ``make views``, ``make signoff SIGNOFF_RECORD=--record`` (SIGNOFF PASS, every own check and every test on bad inputs)
+     - +33.5 ps (sign-off, SS)
+     - 0
+     - +10.4 ps (sign-off, FF)
+     - 0
+     - 0 judged markers in the run's 40 windows; 0 router markers
+     - 4,198.8 um2 (101.4 of spares)
+     - ``30-release-2.1.rst``

@@ -223,7 +223,8 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   # hold<N> from repair_timing, hold_pin_* from the route stage's cells at pins that it left short
-  if {[regexp {(^|/)hold[0-9]+$} $name] || [regexp {(^|/)hold_pin_[0-9_]+$} $name]} {
+  # (hold_pin_<round>_<n>) or passed by (hold_pin_<round>_passed_<n>)
+  if {[regexp {(^|/)hold[0-9]+$} $name] || [regexp {(^|/)hold_pin_[0-9]+_(passed_)?[0-9]+$} $name]} {
     if {![is_buffer $inst]} {
       fail "$name is a $master, not a buffer"
     }

@@ -14,10 +14,10 @@ to 1.3.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture (`flow/final_picture.tcl`) shows the routed layout of run 26,
-release 2.0: the 20 SRAMs along the north edge and the logic band below
-them. `doc/layout_spares.png` (`make picture-spares`) marks the 971 spare
-cells of the same layout and frames their 46 clusters. Release 1.3 changed
+The picture (`flow/final_picture.tcl`) shows the routed layout of run 30,
+release 2.1: the 20 SRAMs along the north edge and the logic band below
+them. `doc/layout_spares.png` (`make picture-spares`) marks the 984 spare
+cells of the same layout and frames their 44 clusters. Release 1.3 changed
 only metal on release 1.2's layout: `doc/layout_eco13.png` (made at tag
 `v1.3` by `make picture-eco13`) draws its 51 rerouted nets in red over pale
 cells and frames in black the 19 spares that it took, all in the west strip
@@ -28,6 +28,44 @@ The placed design of run 02, coloured by unit, is in `doc/layout.png`
 ![Release 1.3's change](doc/layout_eco13.png)
 
 ## Status
+
+**Release 2.1** is tag `v2.1` and is **signed off**. It mends the export of
+release 2.0, which offered no beat before `export_tready` had been high: the
+batch buffer read only in cycles with `export_tready` high, so an
+AXI4-Stream receiver that waits for `export_tvalid` before it raises
+`export_tready`, as the protocol allows, got no beat, and the buffer filled
+and dropped records while no beat was stalled. From release 2.1 the buffer
+reads in every cycle in which no beat waits (`export_tready` high or
+`export_tvalid` low), so a beat is offered whatever `export_tready` does,
+and a record drops only in a cycle in which a beat waits with
+`export_tready` low. The interface document states when a read is issued,
+when a beat is formed and how long it can wait, and corrects the timing of
+the counters, the `tlast` and `BATCH_BEATS` rule, the acknowledge after
+`reg_rst_n` and the epoch example at 0.9 ns. Everything else at the ports,
+the timing targets, the outline, the pins and the power pins are release
+2.0's; the abstract is byte for byte release 2.0's. Release 2.1 is built
+from the RTL of commit 3fcdcb0 and the flow of commit 2bd00c1. The bench
+has a receiver that waits for `export_tvalid` (at the end of `+test=flush`,
+alone as `+test=waiting`), which fails on release 2.0's RTL (run 29,
+`runs/29-release-2.1-first-build.rst`). `make signoff
+SIGNOFF_RECORD=--record` on run 30 (`runs/30-release-2.1.rst`) gave
+**SIGNOFF PASS** with 30 checks and an empty pending list; every own check
+passed on the layout and failed on each of its bad inputs, so `make
+signoff` ends with no failure. `func` setup +33.5 ps and `shift` +180.9 ps
+at SS, hold +10.4 ps at FF, IR drop 2.96%, 4,198.8 um2 of cells, 52.81 mW
+on the workload (18.96 mW of logic), FF clock insertion 197.6 ps. Its
+figures are `runs/signoff.csv` (commit ed1b724) and its views are in
+`views/` (commit d4d48b6). `make release` (`signoff run --release`) on the
+same build gave SIGNOFF PASS, 31 checks, release true, nothing left unrun
+(`runs/30-release-report.json`). Release 2.1's GDS has not been read over
+the whole die: the sign-off run read its own 40 of the 196 windows (Open,
+below). Release 2.1 is built from its tag or from main:
+
+```
+git checkout v2.1
+make signoff SIGNOFF_RECORD=   # every stage to GDS, the views, sign-off against runs/signoff.csv and the own checks
+make release                   # the release bars
+```
 
 **Release 2.0** is tag `v2.0` and is **signed off**. It closes the same
 block with `clk` at 0.9 ns (1.11 GHz), under the specification's limits at
@@ -53,7 +91,8 @@ compared it with run 26, and `signoff run --release`. Run 28
 (`runs/28-drc-whole-die.rst`) read every window of run 26's GDS with
 sign-off drc, the run's draw and 39 seeds chosen for that GDS, each run
 passing with no marker of a judged rule, and tabulated every rule's markers
-against release 1.3's. Release 2.0 is built from its tag or from main:
+against release 1.3's. Its export waits for `export_tready` before it
+offers a beat, which release 2.1 mends. Release 2.0 is built from its tag:
 
 ```
 git checkout v2.0
@@ -151,6 +190,27 @@ um2 of standard cells in place of 4,375, with hold at +10.8 ps (runs 10 to
 **Release 1.0** is tag `v1.0` (commit 384ea08) and is signed off (runs 07 to
 09). Each release is built from its tag.
 
+### Targets of release 2.1
+
+These targets are the project's: release 2.0's, with the export's handshake
+added. The release 2.0 column comes from run 26, the release 2.1 column from
+run 30 (RTL 3fcdcb0, flow 2bd00c1, views d4d48b6, record ed1b724).
+
+| Figure | Release 2.0 (run 26) | Release 2.1 target | Release 2.1 (run 30) | Source |
+|---|---|---|---|---|
+| Export to a receiver that waits for `export_tvalid` | no beat; records dropped with no beat stalled | every beat offered within the interface document's bound, no record dropped while no beat waits | 2, 1 and 75 beats for 8, 1 and 300 records on lane 0, no drop (run 29: fails on release 2.0's RTL) | bench `+test=flush` (`+test=waiting`) |
+| Setup WNS at SS, `func` / `shift` | +13.9 / +191.5 ps | at least +10 / +50 ps at 0.9 ns | +33.5 / +180.9 ps (the export group +45.3 ps, `export_tready` to the output slice's clock gate) | sign-off `slack` |
+| Hold WNS at FF, both modes | +11.0 ps | at least +10 ps | +10.4 ps | sign-off `slack` |
+| Static IR drop | 2.61% | at most 3%, SRAMs at 1.67 mW | 2.96% (20.7 mV on `VDD` at an SRAM clock branch) | sign-off ir |
+| Clock insertion maximum FF / SS | 199.7 / 288.1 ps | at most 200 / 350 ps | 197.6 / 298.4 ps | own check `clock_tree` |
+| Standard-cell area, spares included | 4,189.8 um2 | at most 4,400 um2 | 4,198.8 um2 | sign-off |
+| Logic power on the workload (`power_mw` minus `macro_power_mw`) | 18.89 mW | at most 19.8 mW | 18.96 mW (52.81 minus 33.85) | sign-off power |
+| SLVT share of cells | 17.39% | at most 35% | 17.75% | own check `vt_share` |
+| Hold buffers (`make hold-buffers`) | 1,535 | at most 2,000 | 1,499 | own check |
+| Spare cells | 100.0 um2 (2.39%), 40 flip-flops, 21.6 um reach, at most 29.7 um from the leaf | 2% to 3% of the standard-cell area, at most 64 flip-flops, 25 um reach, each spare flip-flop within 30 um of its leaf | 101.4 um2 (2.41%), 40 flip-flops, 23.7 um reach, spare flip-flops at most 29.8 um from their leaf buffers | own check `check-spares` |
+| Abstract against release 1.3's | equal; byte for byte release 1.3's LEF | outline and every pin equal | equal; the LEF is byte for byte release 2.0's | own check `abstract-compare` |
+| Every other row of the table below | within its limit | within its limit | within its limit | as below |
+
 ### Targets of release 2.0
 
 These targets are the project's. The release 1.3 column comes from run 21,
@@ -215,35 +275,72 @@ base, views 38abf46, record f0d8569), whose figures run 22 repeated from an
 empty build, and its DRC cell from run 23. The release 2.0 column comes from
 run 26 (RTL 0020f79, flow 1827364, views ee680df, record ba25042), whose
 figures run 27 repeated from an empty build, and its DRC cell from run 28.
+The release 2.1 column comes from run 30 (RTL 3fcdcb0, flow 2bd00c1, views
+d4d48b6, record ed1b724).
 Release 1.0's figures are in its tag.
 
-| Target | Limit | Release 1.1 (run 14) | Release 1.2 (run 18) | Release 1.3 (run 21) | Release 2.0 (run 26) | Source |
-|---|---|---|---|---| --- |---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.9 ns (1.0 ns to release 1.3) | setup WNS +30.8 ps SS, +163.6 TT, +237.6 FF (func); +184.9 ps SS (shift) | setup WNS +37.9 ps SS, +167.4 TT, +237.9 FF (func); +184.5 ps SS (shift) | setup WNS +37.9 ps SS, +167.4 TT, +238.0 FF (func); +184.4 ps SS (shift) | setup WNS +13.9 ps SS, +131.2 TT, +172.9 FF (func); +191.5 ps SS (shift), at 0.9 ns | sign-off |
-| Hold, 8 ps uncertainty | 0 ps | +10.8 ps FF, +13.3 TT, +16.9 SS, both modes | +10.5 ps FF, +13.7 TT, +19.0 SS, both modes | +10.6 ps FF, +13.7 TT, +19.0 SS, both modes | +11.0 ps FF, +17.1 TT, +23.6 SS, both modes | sign-off |
-| Throughput | 2 postcards per cycle | 2.0 | 2.0 | 2.0 | 2.0 | sign-off bench `test=workload` |
-| Postcards lost | 0 | 0 | 0 | 0 | 0 | sign-off bench |
-| Records dropped with the export ready | 0 | 0 | 0 | 0 | 0 | sign-off bench |
-| Postcard to table write | at most 8 cycles | 6 (by design) | 6 (by design) | 6 (by design) | 6 (by design) | interface document |
-| Coverage | 90% of lines and branches | 100% lines, 99.4% branches | 100% lines, 99.4% branches | 100% lines, 99.4% branches (changed RTL) | 100% lines, 98.7% branches (two arms of the held-cycle count's saturation not reached) | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90.0% | 96.7%, 90.0% | 96.7%, 90.0% (changed RTL), and 9 of 9 planted faults of the new logic caught | 96.7%, 90.0%, and 9 of 9 planted faults caught | sign-off mutants |
-| Static IR drop, SRAMs at 1.5 mW (1.67 mW from release 2.0) | at most 3% | 2.76% (19.3 mV) | 2.76% (19.3 mV) | 2.76% (19.3 mV) | 2.61% (18.3 mV), SRAMs at 1.67 mW | sign-off ir |
-| Power on the workload | none | 47.5 mW (SRAMs 30.4, clock 5.4) | 47.6 mW (SRAMs 30.4, clock 5.4) | 47.6 mW (SRAMs 30.4, clock 5.4) | 52.7 mW (SRAMs 33.8, clock 6.0) at 0.9 ns | sign-off power |
-| Slew, capacitance | Liberty limits | worst slew 226.6 ps SS against 320 ps, worst load 15.08 fF against 23.04 fF | worst slew 242.5 ps SS against 320 ps, worst load 17.3 fF (FF) against 23.04 fF | worst slew 242.5 ps SS against 320 ps, worst load 17.3 fF (FF) against 23.04 fF | worst slew 241.0 ps SS against 320 ps, worst load 17.3 fF (FF) against 23.04 fF | sign-off electrical |
-| Starting utilization | 50% | 49.7% at the floorplan; 52.5% routed | 49.7% at the floorplan; 53.1% routed | 49.7% at the floorplan; 53.1% routed | 49.8% at the floorplan; 53.1% routed | own floorplan check; sign-off |
-| Outline | 4:1, at most 19,411 um2 | 278.64 x 69.66 um, 19,410 um2 | 278.64 x 69.66 um, 19,410 um2 | 278.64 x 69.66 um, 19,410 um2 (sign-off `frozen`: outline unchanged) | 278.64 x 69.66 um, 19,410 um2; outline and pins equal to release 1.3's (`abstract-compare`) | sign-off goals |
-| DRC | none | 0 markers of judged rules in the run's 40 windows; all 196 windows read with 42 seeds, each run with 0 judged markers (run 16) | 0 markers of judged rules in the run's 40 windows; all 196 windows read with 40 seeds, each run with 0 judged markers (run 20) | 0 markers of judged rules in the run's 40 windows; all 196 windows read with 40 seeds, each run with 0 judged markers (run 23) | 0 markers of judged rules in the run's 40 windows; all 196 windows read with 39 seeds, each run with 0 judged markers (run 28) | sign-off drc |
-| SLVT share of cells | at most 35% | 14.92% | 14.44% | 14.44% | 17.39% | own check `vt_share` |
-| Routing layers | M1 to M7 | nothing above M7 in GDS, DEF and abstract | nothing above M7 in GDS, DEF and abstract | nothing above M7 in GDS, DEF and abstract | nothing above M7 in GDS, DEF and abstract | own checks `top_layer`, `abstract_gds` |
-| M6 strap share | at most 20% of tracks | 14.40% | 14.40% | 14.40% | 14.40% | own check `strap_share` |
-| M7 strap share | at most 25% of tracks | 24.44% | 24.44% | 24.44% | 24.44% | own check `strap_share` |
-| Clock insertion delay (integration notes) | 350 ps slow, 200 ps fast | max 301.0 / mean 250.4 ps slow, max 198.9 / mean 164.8 ps fast | max 295.1 / mean 251.2 ps slow, max 199.9 / mean 165.6 ps fast | max 295.1 / mean 251.2 ps slow, max 199.9 / mean 165.6 ps fast | max 288.1 / mean 245.2 ps slow, max 199.7 / mean 161.5 ps fast | own check `clock_tree` |
-| Clock skew | none | 67.6 ps (sign-off), port skew 36.9 ps, clock pin slew 38.5 ps | 59.4 ps (sign-off), port skew 35.7 ps, clock pin slew 48.9 ps | 59.4 ps (sign-off), port skew 35.7 ps, clock pin slew 48.9 ps | 57.5 ps (sign-off), port skew 34.3 ps, clock pin slew 47.7 ps | sign-off clocks |
-| Abstract against GDS | match | outline, 1,317 pin shapes and every other M1 to M7 shape under obstructions | the same abstract file as release 1.1; outline, pin shapes and every other M1 to M7 shape under obstructions | the same abstract file as release 1.2 | outline, 1,317 pin shapes and every other M1 to M7 shape under obstructions; the same abstract file as releases 1.2 and 1.3 | own check `abstract_gds` |
-| Timing models against the block | at most 3 ps optimistic | at most 0.7 ps optimistic with `BUFx2`, `BUFx4` and `BUFx8` drivers and 2, 5 and 15 fF loads, 2.4 ps with a `BUFx2` on the clock pins, SS and FF | at most 0.7 ps optimistic in those conditions, 2.4 ps with a `BUFx2` on the clock pins | at most 0.7 ps optimistic in those conditions, 2.4 ps with a `BUFx2` on the clock pins | at most 0.7 ps optimistic in those conditions, 2.5 ps with a `BUFx2` on the clock pins | own check `model_compare` |
-| Size | 48,000 cells planned | 25,337 at synthesis, 30,040 placed | 25,337 at synthesis, 31,037 placed (984 spares) | 25,251 at synthesis of the changed RTL; 31,037 placed, as release 1.2 | 25,410 at synthesis, 31,047 placed (971 spares) | sign-off |
+| Target | Limit | Release 1.1 (run 14) | Release 1.2 (run 18) | Release 1.3 (run 21) | Release 2.0 (run 26) | Release 2.1 (run 30) | Source |
+|---|---|---|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.9 ns (1.0 ns to release 1.3) | setup WNS +30.8 ps SS, +163.6 TT, +237.6 FF (func); +184.9 ps SS (shift) | setup WNS +37.9 ps SS, +167.4 TT, +237.9 FF (func); +184.5 ps SS (shift) | setup WNS +37.9 ps SS, +167.4 TT, +238.0 FF (func); +184.4 ps SS (shift) | setup WNS +13.9 ps SS, +131.2 TT, +172.9 FF (func); +191.5 ps SS (shift), at 0.9 ns | setup WNS +33.5 ps SS, +130.7 TT, +179.3 FF (func); +180.9 ps SS (shift), at 0.9 ns | sign-off |
+| Hold, 8 ps uncertainty | 0 ps | +10.8 ps FF, +13.3 TT, +16.9 SS, both modes | +10.5 ps FF, +13.7 TT, +19.0 SS, both modes | +10.6 ps FF, +13.7 TT, +19.0 SS, both modes | +11.0 ps FF, +17.1 TT, +23.6 SS, both modes | +10.4 ps FF, +14.9 TT, +22.6 SS, both modes | sign-off |
+| Throughput | 2 postcards per cycle | 2.0 | 2.0 | 2.0 | 2.0 | 2.0 | sign-off bench `test=workload` |
+| Postcards lost | 0 | 0 | 0 | 0 | 0 | 0 | sign-off bench |
+| Records dropped with the export ready | 0 | 0 | 0 | 0 | 0 | 0 | sign-off bench |
+| Postcard to table write | at most 8 cycles | 6 (by design) | 6 (by design) | 6 (by design) | 6 (by design) | 6 (by design) | interface document |
+| Coverage | 90% of lines and branches | 100% lines, 99.4% branches | 100% lines, 99.4% branches | 100% lines, 99.4% branches (changed RTL) | 100% lines, 98.7% branches (two arms of the held-cycle count's saturation not reached) | 100% lines, 98.7% branches (the same two arms) | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90.0% | 96.7%, 90.0% | 96.7%, 90.0% (changed RTL), and 9 of 9 planted faults of the new logic caught | 96.7%, 90.0%, and 9 of 9 planted faults caught | 90.0%, 90.0% (two new survivors read a bank while a beat waits, which no port shows), and 9 of 9 planted faults caught | sign-off mutants |
+| Static IR drop, SRAMs at 1.5 mW (1.67 mW from release 2.0) | at most 3% | 2.76% (19.3 mV) | 2.76% (19.3 mV) | 2.76% (19.3 mV) | 2.61% (18.3 mV), SRAMs at 1.67 mW | 2.96% (20.7 mV), SRAMs at 1.67 mW | sign-off ir |
+| Power on the workload | none | 47.5 mW (SRAMs 30.4, clock 5.4) | 47.6 mW (SRAMs 30.4, clock 5.4) | 47.6 mW (SRAMs 30.4, clock 5.4) | 52.7 mW (SRAMs 33.8, clock 6.0) at 0.9 ns | 52.8 mW (SRAMs 33.8, clock 6.1) at 0.9 ns | sign-off power |
+| Slew, capacitance | Liberty limits | worst slew 226.6 ps SS against 320 ps, worst load 15.08 fF against 23.04 fF | worst slew 242.5 ps SS against 320 ps, worst load 17.3 fF (FF) against 23.04 fF | worst slew 242.5 ps SS against 320 ps, worst load 17.3 fF (FF) against 23.04 fF | worst slew 241.0 ps SS against 320 ps, worst load 17.3 fF (FF) against 23.04 fF | worst slew 227.9 ps SS against 320 ps, worst load 15.9 fF (FF) against 23.04 fF | sign-off electrical |
+| Starting utilization | 50% | 49.7% at the floorplan; 52.5% routed | 49.7% at the floorplan; 53.1% routed | 49.7% at the floorplan; 53.1% routed | 49.8% at the floorplan; 53.1% routed | 49.9% at the floorplan; 53.2% routed | own floorplan check; sign-off |
+| Outline | 4:1, at most 19,411 um2 | 278.64 x 69.66 um, 19,410 um2 | 278.64 x 69.66 um, 19,410 um2 | 278.64 x 69.66 um, 19,410 um2 (sign-off `frozen`: outline unchanged) | 278.64 x 69.66 um, 19,410 um2; outline and pins equal to release 1.3's (`abstract-compare`) | 278.64 x 69.66 um, 19,410 um2; outline and pins equal to release 1.3's (`abstract-compare`) | sign-off goals |
+| DRC | none | 0 markers of judged rules in the run's 40 windows; all 196 windows read with 42 seeds, each run with 0 judged markers (run 16) | 0 markers of judged rules in the run's 40 windows; all 196 windows read with 40 seeds, each run with 0 judged markers (run 20) | 0 markers of judged rules in the run's 40 windows; all 196 windows read with 40 seeds, each run with 0 judged markers (run 23) | 0 markers of judged rules in the run's 40 windows; all 196 windows read with 39 seeds, each run with 0 judged markers (run 28) | 0 markers of judged rules in the run's 40 windows; the other 156 windows not read | sign-off drc |
+| SLVT share of cells | at most 35% | 14.92% | 14.44% | 14.44% | 17.39% | 17.75% | own check `vt_share` |
+| Routing layers | M1 to M7 | nothing above M7 in GDS, DEF and abstract | nothing above M7 in GDS, DEF and abstract | nothing above M7 in GDS, DEF and abstract | nothing above M7 in GDS, DEF and abstract | nothing above M7 in GDS, DEF and abstract | own checks `top_layer`, `abstract_gds` |
+| M6 strap share | at most 20% of tracks | 14.40% | 14.40% | 14.40% | 14.40% | 14.40% | own check `strap_share` |
+| M7 strap share | at most 25% of tracks | 24.44% | 24.44% | 24.44% | 24.44% | 24.44% | own check `strap_share` |
+| Clock insertion delay (integration notes) | 350 ps slow, 200 ps fast | max 301.0 / mean 250.4 ps slow, max 198.9 / mean 164.8 ps fast | max 295.1 / mean 251.2 ps slow, max 199.9 / mean 165.6 ps fast | max 295.1 / mean 251.2 ps slow, max 199.9 / mean 165.6 ps fast | max 288.1 / mean 245.2 ps slow, max 199.7 / mean 161.5 ps fast | max 298.4 / mean 250.7 ps slow, max 197.6 / mean 164.5 ps fast | own check `clock_tree` |
+| Clock skew | none | 67.6 ps (sign-off), port skew 36.9 ps, clock pin slew 38.5 ps | 59.4 ps (sign-off), port skew 35.7 ps, clock pin slew 48.9 ps | 59.4 ps (sign-off), port skew 35.7 ps, clock pin slew 48.9 ps | 57.5 ps (sign-off), port skew 34.3 ps, clock pin slew 47.7 ps | 60.2 ps (sign-off), port skew 32.7 ps, clock pin slew 36.4 ps | sign-off clocks |
+| Abstract against GDS | match | outline, 1,317 pin shapes and every other M1 to M7 shape under obstructions | the same abstract file as release 1.1; outline, pin shapes and every other M1 to M7 shape under obstructions | the same abstract file as release 1.2 | outline, 1,317 pin shapes and every other M1 to M7 shape under obstructions; the same abstract file as releases 1.2 and 1.3 | outline, 1,317 pin shapes and every other M1 to M7 shape under obstructions; the same abstract file as releases 1.2 to 2.0 | own check `abstract_gds` |
+| Timing models against the block | at most 3 ps optimistic | at most 0.7 ps optimistic with `BUFx2`, `BUFx4` and `BUFx8` drivers and 2, 5 and 15 fF loads, 2.4 ps with a `BUFx2` on the clock pins, SS and FF | at most 0.7 ps optimistic in those conditions, 2.4 ps with a `BUFx2` on the clock pins | at most 0.7 ps optimistic in those conditions, 2.4 ps with a `BUFx2` on the clock pins | at most 0.7 ps optimistic in those conditions, 2.5 ps with a `BUFx2` on the clock pins | at most 0.8 ps optimistic in those conditions, 2.6 ps with a `BUFx2` on the clock pins | own check `model_compare` |
+| Size | 48,000 cells planned | 25,337 at synthesis, 30,040 placed | 25,337 at synthesis, 31,037 placed (984 spares) | 25,251 at synthesis of the changed RTL; 31,037 placed, as release 1.2 | 25,410 at synthesis, 31,047 placed (971 spares) | 25,662 at synthesis, 31,212 placed (984 spares) | sign-off |
 
 ### Closed
+
+- Release 2.1 signed off (run 30): `make signoff SIGNOFF_RECORD=--record`
+  on the layout of commit 2bd00c1 gave SIGNOFF PASS at 0.9 ns with an empty
+  pending list, every own check and every own check's test on bad inputs
+  passing, its views (d4d48b6) and record (ed1b724) committed, with base
+  digests (`runs/30-base-digest.txt`), timing groups and `make model-shift
+  MODEL_SHIFT_BEFORE=v2.0` (`runs/30-model-shift.txt`).
+- The export's handshake: the batch buffer reads in every cycle in which no
+  beat waits (`export_tready` high or `export_tvalid` low), with both
+  outcomes of `export_tready` prepared from registered state and
+  `export_tready` choosing last (`ready_choice`, `ready_select`), so that a
+  beat never waits for `export_tready` and a record drops only while a beat
+  waits with `export_tready` low. The reference model takes a record as
+  sure when its cycle issues a read, and the bench's receiver that waits
+  for `export_tvalid` (eight records, one record, 300 records on lane 0,
+  then a flood of both lanes) fails on release 2.0's RTL and passes on
+  release 2.1's, with `check_waits`' bound seen to fail on an RTL that reads
+  one edge late (run 29). `make bench-period` passes at 1.0 ns (run 29).
+- The interface document states when a read is issued, when a full and a
+  due partial beat are formed and how long each can wait, the counters'
+  edges, that a read leaves a counter unchanged, that bits outside the
+  fields read 0, the `tlast` rule under `BATCH_BEATS` and at the edge that
+  loads a beat, the writes of `FLUSH_TIME` and `BATCH_BEATS` while records
+  are held, the acknowledge after `reg_rst_n` falls, and the epoch example
+  at 0.9 ns; the specification's batch buffer section follows the read
+  cycle.
+- `constraints/shift.sdc` gives the crossing bounds the reason that
+  `constraints/func.sdc` gives (1,000 ps, not the period).
+- Routed hold repair: an endpoint short on the extracted wires whose worst
+  hold path `repair_timing` left without a new cell gets a hold cell of its
+  own (commit 2bd00c1; run 29 had ended three rounds at -1.9 ps on two SRAM
+  read enables, run 30 reached +10.2 ps in one), and `make hold-buffers`
+  counts those cells.
+- `check-models-test` passes on release 2.1's models: its `flat_slew` case
+  is 3.3 ps optimistic there, over the check's 3 ps (run 30).
 
 - Release 2.0 signed off (run 26): `make signoff SIGNOFF_RECORD=--record`
   on the layout of commit 1827364 gave SIGNOFF PASS at 0.9 ns with an empty
@@ -376,9 +473,9 @@ Release 1.0's figures are in its tag.
   the cells by class.
 - Hand-off views (`make views`, and `make eco13-views` at tag `v1.3` for release 1.3): GDS,
   abstract, a late and an early timing model for each corner, netlist, SPEF
-  for each corner and SDC for each mode, from the release's layout (run 26's
-  for release 2.0, repeated byte for byte by run 27; run 21's for release
-  1.3 at its tag). Each model is written in a session with its own
+  for each corner and SDC for each mode, from the release's layout (run 30's
+  for release 2.1; run 26's for release 2.0 at its tag, repeated byte for
+  byte by run 27; run 21's for release 1.3 at its tag). Each model is written in a session with its own
   corner alone, from an SDC without drivers or loads on the ports. The
   models are calibrated against the block over input slew and output load,
   and give `VDD` and `VSS` as supply pins. Where two calibration drivers give
@@ -391,7 +488,7 @@ Release 1.0's figures are in its tag.
   at drivers and loads that their calibration does not use.
 - `make signoff`: the sign-off run and the own checks, each own check also on
   its bad input; `make signoff-eco13` at tag `v1.3` does the same for
-  release 1.3. `runs/signoff.csv` holds run 26's figures (release 2.0).
+  release 1.3. `runs/signoff.csv` holds run 30's figures (release 2.1).
 - DRC over the whole die by sign-off drc with seeds: seed look-ups
   (`make drc-draws drc-cover`), each seed run in its own output folder and
   tabulated (`make drc-seeds drc-windows`, `DRC_SEED_LOOPS` seeds side by
@@ -400,22 +497,39 @@ Release 1.0's figures are in its tag.
 
 ### Open
 
-- `check-models-test` fails on release 2.0's models: its `flat_slew` case,
-  a model whose setup and hold ignore the input slew, is at most 1.4 ps
-  optimistic there, under the check's 3 ps, so the check passes it (run 26).
-  On this layout the check cannot tell such a model from a calibrated one.
-  The case stays in, so `make signoff` ends with that one failure; the
-  check's five other bad models fail as they should.
-- FF clock insertion has 0.3 ps of margin (199.7 ps, design review F5): the
-  seven latest registers sit on one leaf whose buffer has the block's
-  largest clock slew at its input. A later change can't load that leaf or
-  its wire; elsewhere there is at least 1 ps.
-- Static IR drop is 2.61% (run 26) where run 25's build B, with every SRAM
-  clock cell moved to a strap pair however far, gave 1.94%; the 6 um limit
-  that keeps the FF insertion under 200 ps costs that difference.
-- Branch coverage is 98.7%: the held-cycle count's saturation at 65,535
-  cycles, now in both prepared outcomes of `ready_select`, is not reached
-  by the bench (two arms; one in release 1.3).
+- Release 2.1 has not been read over the whole die by sign-off drc: the
+  sign-off run read its own 40 of the 196 windows, with no judged marker.
+  The seed list of `scripts/checks/drc.mk` was chosen for release 2.0's GDS
+  (run 28), so release 2.1's needs its seeds chosen again (`make drc-draws
+  drc-cover`) before `make drc-seeds drc-windows`.
+- Static IR drop is 2.96% in release 2.1 (run 30), 0.04 points under the 3%
+  limit, against 2.61% in release 2.0 (run 26); the worst point is again an
+  SRAM clock cell (`sram_clock_branch_19` on `VDD`). The cause of the rise
+  was not looked into. Run 25's build B, with every SRAM clock cell moved to
+  a strap pair however far, gave 1.94%; the 6 um limit that keeps the FF
+  insertion under 200 ps costs part of that difference.
+- Hold at FF is +10.4 ps in release 2.1 against the +10 ps target (run 30).
+- Two mutants survive in release 2.1's new logic (`rtl/batch_buffer.sv`:67
+  and the `ready_choice` it drives, bank 1): each reads a bank while a beat
+  waits. No pointer moves and no register takes the data, so nothing at the
+  ports but `tdata` of absent records, which the interface leaves undefined,
+  and the SRAMs' power can show them (run 29).
+- The beat wait bound of the interface document is checked by the bench
+  only in the waiting receiver's cases. A copy of the bench that checked it
+  on every full beat of thirteen runs (17,766 beats) passed, but is not
+  committed, and no committed check holds the partial-beat bound outside
+  the single-record case (run 29).
+- `check-models-test`'s `flat_slew` case passed on release 2.0's models (1.4
+  ps optimistic, under the check's 3 ps; run 26) and fails on release 2.1's
+  by 0.3 ps over it (run 30): whether the check tells a model that ignores
+  the input slew from a calibrated one rests on the layout.
+- FF clock insertion of release 2.0 has 0.3 ps of margin (199.7 ps, design
+  review F5): the seven latest registers sit on one leaf whose buffer has
+  the block's largest clock slew at its input. Release 2.1 has 2.4 ps
+  (197.6 ps, run 30).
+- Branch coverage is 98.7% in releases 2.0 and 2.1: the held-cycle count's
+  saturation at 65,535 cycles, in both prepared outcomes of `ready_select`,
+  is not reached by the bench (two arms; one in release 1.3).
 - Whole-die DRC of release 2.0 against release 1.3 (design review F2, run
   28): M4.S.5, a rule that sign-off does not judge, has 686 markers against
   672, on routed M4 over cells that wires cross (38 more over scan
@@ -467,9 +581,9 @@ Release 1.0's figures are in its tag.
   short of the east edge. The GDS has no metal in that strip, and the east
   edge carries no pins.
 - The drc seed list of `scripts/checks/drc.mk` is chosen for the GDS of
-  run 26 (release 2.0; the lists of releases 1.0 to 1.3 are in their tags).
-  The draws follow the layout, so a new GDS needs its seeds chosen again
-  (`make drc-draws drc-cover`).
+  run 26 (release 2.0; the lists of releases 1.0 to 1.3 are in their tags),
+  not for release 2.1's (above). The draws follow the layout, so a new GDS
+  needs its seeds chosen again (`make drc-draws drc-cover`).
 - `power/instances.tsv` of sign-off power lists each SRAM at its Liberty
   pin power only (15 to 26 uW). The report's macro power (33.85 mW in run
   26) and the drop analysis carry the specification's 1.67 mW per SRAM (1.5
@@ -547,7 +661,7 @@ these runs, each named by its plusargs; sign-off adds `+period_ns` of `clk`.
 | `murphi/` | protocol models |
 | `scripts/checks/` | the project's own checks |
 | `scripts/docs/` | generators of document tables |
-| `views/` | committed hand-off views: abstract and timing models of run 26 (release 2.0; the abstract is byte for byte that of releases 1.2 and 1.3) |
+| `views/` | committed hand-off views: abstract and timing models of run 30 (release 2.1; the abstract is byte for byte that of releases 1.2 to 2.0) |
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and a record of each |
