@@ -85,7 +85,8 @@ Views
 parasitics into ``build/views``. The abstract and the four timing models are
 also committed in ``views/``, and sign-off holds the committed copies equal to
 the ones just built. The committed views come from run 30's layout,
-release 2.1; the abstract is byte for byte that of releases 1.2 to 2.0. The
+release 2.1, which the clean rebuild of run 31 wrote again byte for byte; the
+abstract is byte for byte that of releases 1.2 to 2.0. The
 views of releases 1.0 to 2.0 are those of their tags.
 
 .. list-table::

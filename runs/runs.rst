@@ -319,3 +319,13 @@ standard-cell area without the 20 SRAMs (5,618 um2).
      - 0 judged markers in the run's 40 windows; 0 router markers
      - 4,198.8 um2 (101.4 of spares)
      - ``30-release-2.1.rst``
+   * - 31
+     - a clean clone at d4d48b6 (flow 2bd00c1, RTL 3fcdcb0), moved to ed1b724 for sign-off
+     - release 2.1 rebuilt from an empty build: ``make final``, ``make views``, ``make base-digest`` against run 30, ``make signoff`` against run 30's record (SIGNOFF PASS, record 19 of 19)
+     - as run 30
+     - as run 30
+     - as run 30
+     - as run 30
+     - as run 30
+     - 4,198.8 um2 (101.4 of spares)
+     - ``31-clean-checkout-release-2.1.rst``

@@ -57,9 +57,13 @@ on the workload (18.96 mW of logic), FF clock insertion 197.6 ps. Its
 figures are `runs/signoff.csv` (commit ed1b724) and its views are in
 `views/` (commit d4d48b6). `make release` (`signoff run --release`) on the
 same build gave SIGNOFF PASS, 31 checks, release true, nothing left unrun
-(`runs/30-release-report.json`). Release 2.1's GDS has not been read over
-the whole die: the sign-off run read its own 40 of the 196 windows (Open,
-below). Release 2.1 is built from its tag or from main:
+(`runs/30-release-report.json`). A full rebuild from a clean checkout
+(run 31, `runs/31-clean-checkout-release-2.1.rst`) made the same final DEF
+and netlist, views byte for byte those of `views/` and equal base digests
+(`runs/30-base-digest.txt`), and passed `make signoff`, whose record check
+compared it with run 30 (19 of 19). Release 2.1's GDS has not been read
+over the whole die: the sign-off run read its own 40 of the 196 windows
+(Open, below). Release 2.1 is built from its tag or from main:
 
 ```
 git checkout v2.1
@@ -312,7 +316,10 @@ Release 1.0's figures are in its tag.
   pending list, every own check and every own check's test on bad inputs
   passing, its views (d4d48b6) and record (ed1b724) committed, with base
   digests (`runs/30-base-digest.txt`), timing groups and `make model-shift
-  MODEL_SHIFT_BEFORE=v2.0` (`runs/30-model-shift.txt`).
+  MODEL_SHIFT_BEFORE=v2.0` (`runs/30-model-shift.txt`); `make release` on
+  the same build, SIGNOFF PASS with release true; the clean rebuild of run
+  31 with the same final DEF, netlist, views and base digests, and `make
+  signoff` against run 30's record, SIGNOFF PASS.
 - The export's handshake: the batch buffer reads in every cycle in which no
   beat waits (`export_tready` high or `export_tvalid` low), with both
   outcomes of `export_tready` prepared from registered state and
