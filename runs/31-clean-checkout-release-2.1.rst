@@ -82,7 +82,31 @@ model shift, so every stage stayed up to date. ``make signoff`` (no
 The ``record`` check compared the run's 19 recorded figures with run 30's
 in ``runs/signoff.csv`` and passed them all.
 
-``make signoff`` runs the own checks after the sign-off run. In run 31 they
-were still running when this record was written, so their results on the
-rebuilt files are not part of it; run 30's record gives them on files that
-are equal to these but for dates and paths.
+Every own check then ran on the rebuilt files, and each own check's test on
+its bad inputs, and ``make signoff`` ended with no failure::
+
+   top_layer: pass: no shape, wire, via or pin above M7
+   strap_share: pass
+   vt_share: ok SLVT is 17.75% of the standard cells, limit 35.0%
+   clock_tree: pass
+   xstate: pass
+   spares: PASS, all 10 rules hold
+   scan_shift: PASS all 8 chains shift the pattern through
+   floorplan_check: ok   utilization: 49.9% of the core from the floorplan, target 50%
+   floorplan_check: ok   fixed_outline: die 0 0 278.64 69.66 um and core 1.08 1.08 277.56 68.58 um in the placed design and the floorplan, to 1/1000 um
+   abstract_gds: PASS: the abstract matches the GDS
+   model_compare: pass, the model is nowhere more than 3 ps optimistic
+   checks-selftest: every check fails on its bad input
+   scan-shift-test: both broken chains were rejected, the intact ones passed
+   floorplan-check-test: the bad floorplan was rejected for each planted fault
+   check-abstract-test: every bad input was rejected for its own reason
+   check-models-test: the check fails on every bad model
+   views-residual-test: every bad input was rejected
+   base-digest-test: both bad inputs were rejected, the unchanged layout passed
+   model-shift-test: missing_table fails as it should
+   model-shift-test: short_values fails as it should
+   eco-route-neighbours-test: supply fails as it should
+   eco-route-neighbours-test: outside fails as it should
+   eco-route-neighbours-test: held releases u_regs/_1300_ as it should
+   abstract_compare: PASS outline, 1125 pins and the power pins (VDD, VSS: 192 rectangles) equal to /work/c30/signoff/abstract_v1.3.json
+   abstract-compare-test: every bad input was rejected for its own reason
