@@ -60,10 +60,10 @@ same build gave SIGNOFF PASS, 31 checks, release true, nothing left unrun
 (`runs/30-release-report.json`). A full rebuild from a clean checkout
 (run 31, `runs/31-clean-checkout-release-2.1.rst`) made the same final DEF
 and netlist, views byte for byte those of `views/` and equal base digests
-(`runs/30-base-digest.txt`), and passed `make signoff` with every own check, whose
-record check compared it with run 30 (19 of 19). Release 2.1's GDS has not been read
-over the whole die: the sign-off run read its own 40 of the 196 windows
-(Open, below). Release 2.1 is built from its tag or from main:
+(`runs/30-base-digest.txt`), and passed `make signoff` with every own
+check, whose record check compared it with run 30 (19 of 19). Release
+2.1's GDS has not been read over the whole die: the sign-off run read its
+own 40 of the 196 windows (Open, below). Release 2.1 is built from its tag or from main:
 
 ```
 git checkout v2.1
