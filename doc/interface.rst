@@ -282,10 +282,11 @@ the edge at which its fourth record enters the buffer and the edge at which
 the previous beat is accepted. A beat is partial (fewer than four records,
 ``tkeep`` set only for records 0 to n-1) only when one to three records have
 been held for ``FLUSH_TIME`` consecutive cycles since the last partial beat,
-which makes it due. A due partial beat is formed at the first edge at which
-no held record is left in the SRAMs and no beat waits, so its
-``export_tvalid`` rises at most two edges after the later of the edge at which
-it falls due and the edge at which the previous beat is accepted. ``tlast`` is
+which makes it due. A due partial beat is formed at the end of the first cycle
+in which no held record is in the SRAMs and no beat waits at the cycle's end,
+so its ``export_tvalid`` rises at most two edges after the latest of the edge
+at which it falls due, the edge at which its last record enters the buffer and
+the edge at which the previous beat is accepted. ``tlast`` is
 set on a beat that is partial, on a full beat that takes the last records
 held when it is formed (a record that enters the buffer at the edge that loads
 the beat is not yet held), and on every beat numbered ``BATCH_BEATS`` or more

@@ -214,10 +214,14 @@ beat that loads leaves at most one record in assembly. So at most three
 records are available while the output slice holds a beat that has not been
 accepted, a full beat always finds the output slice free, and three assembly
 slots suffice. A full beat loads as soon as four records have been read, and a
-due partial beat once no held record is left in the SRAMs, which read cycles
-empty within two cycles. With the reserve, the level never exceeds 254 at a
-clock edge. A dropped record is still written into a free slot, and the
-pointer does not move past it.
+due partial beat at the end of the first cycle in which no held record is in
+the SRAMs and the slice is free. A record that enters the buffer at an edge is
+in the SRAMs during the next cycle, so records that keep entering hold a due
+partial beat back. A partial beat takes at most three records, and the two
+read cycles after the edge at which the last of them enters empty the SRAMs of
+them. With the reserve, the level never exceeds 254 at a clock edge. A dropped
+record is still written into a free slot, and the pointer does not move past
+it.
 
 The output slice's 512 registers share one clock gate, high in the tree, so
 its enable is captured at an early clock; the registers themselves stay at the
