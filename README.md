@@ -64,9 +64,9 @@ and netlist, views byte for byte those of `views/` and equal base digests
 check, whose record check compared it with run 30 (19 of 19). Release
 2.1's GDS has not been read over the whole die: the sign-off run read its
 own 40 of the 196 windows (Open, below). Main differs from tag `v2.1` only
-in the interface document and the specification, which count the longest
-wait of a due partial beat from the edge at which its last record enters
-the buffer as well. Release 2.1 is built from its tag or from main:
+in its documents, where the interface document and the specification count
+the longest wait of a due partial beat from the edge at which its last
+record enters the buffer as well. Release 2.1 is built from its tag or from main:
 
 ```
 git checkout v2.1
